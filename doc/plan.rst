@@ -1,0 +1,572 @@
+=====================================
+DMAP soft demapper: specification
+=====================================
+
+1 Design
+========
+
+DMAP is one slice of the demapper of an 800G coherent DSP. In every cycle
+of the main clock it takes two dual-polarization 64QAM symbols (two lanes)
+and returns twelve 6-bit max-log LLRs for each symbol. Each of the four
+dimensions of a symbol (X in-phase, X quadrature, Y in-phase, Y quadrature)
+is demapped as Gray-labelled PAM-8 with a programmable log-prior per
+amplitude, which supports probabilistic shaping.
+
+The noise variance is conditioned on the local signal energy. The energy of
+a 512-symbol window centred on the symbol selects one of 128 bins, and the
+bin selects four inverse-variance scales (one per dimension) from a table.
+The table is adapted in the field from the decision-directed squared error
+of lane 0.
+
+The block is hardened flat in ASAP7 as the macro ``dmap`` and is closed at a
+941 ps clock at the SS corner (0.63 V, 100 C). The top-level parameter
+``LANES`` is 2. The RTL is Verilog with one module per file.
+
+1.1 Lane count
+--------------
+
+The lane count sets the size. Two lanes give 2.125 GBd per slice. One lane is
+not legal, because the 256-symbol look-ahead alone then takes 256 cycles
+against the 148-cycle latency bound. Three lanes are legal in principle, but
+need two macros each for the look-ahead and the history, a third table copy
+and another window schedule. The first synthesis (Section 12.1) gave the cell
+count that fixed ``LANES = 2``. The lane and table arrays of the RTL follow
+``LANES``, while the energy unit and the memory words are built for two
+lanes, so elaboration stops for any other value.
+
+1.2 Units
+---------
+
+The units are listed below with the function of each.
+
+============== ============================================================
+Module         Function
+============== ============================================================
+dmap           top level, port registers, valid tags
+dmap_lookahead 256-symbol delay in one macro, alignment registers
+dmap_energy    energies, history macro, window accumulator, bin quantizer
+dmap_table     one table copy per lane, held word, readback slot
+dmap_lane      one lane: four dimensions and the output register
+dmap_llr_dim   one dimension: product, metrics, minimum trees, rounding
+dmap_adapt     decision error, accumulator macro, scale unit, initialization
+dmap_ctrl      request/acknowledge port, crossings, register file
+dmap_sram_2p   wrapper of the two-port SRAM macro
+dmap_clock_gate wrapper of the integrated clock gate
+dmap_sync      two-flop synchronizer
+dmap_reset_sync reset synchronizer, asynchronous assertion
+============== ============================================================
+
+2 Symbols and formats
+=====================
+
+2.1 Slots and lanes
+-------------------
+
+The symbol stream is a sequence of slots. The pair of symbols sampled at the
+input in one cycle is a pair, and pair ``t`` holds slots ``2t`` (lane 0) and
+``2t + 1`` (lane 1). ``sym_valid`` qualifies both slots of a pair. An
+invalid slot carries no symbol, produces no output and counts as zero energy.
+
+Pairs are numbered from the first pair accepted after the release of the main
+reset (pair 0, Section 10.1). Every slot before pair 0 counts as an invalid
+slot with zero energy.
+
+2.2 Dimensions
+--------------
+
+Each lane's 32-bit word holds four 8-bit two's complement values ``r``.
+Dimension ``d`` of lane ``l`` lies in ``sym_data[32l + 8d +: 8]``.
+
+=== ========= ==============
+d   Dimension Polarization
+=== ========= ==============
+0   x_i       X
+1   x_q       X
+2   y_i       Y
+3   y_q       Y
+=== ========= ==============
+
+2.3 Constellation and labels
+----------------------------
+
+Level index ``i`` (0 to 7) has the odd amplitude index ``m = 2i - 7`` and the
+amplitude ``a = 16m`` (-112, -80, -48, -16, 16, 48, 80, 112). Its Gray label
+is ``g = i ^ (i >> 1)``, so bit 2 of the label is set for positive
+amplitudes. The labels of levels 0 to 7 are 000, 001, 011, 010, 110, 111,
+101 and 100.
+
+2.4 Number formats
+------------------
+
+The quantities of the datapath and their formats are listed below. All
+values are integers, and every truncation is written as a floor division.
+
+====================== ========== ==========================================
+Quantity               Format     Definition
+====================== ========== ==========================================
+r                      s8         one dimension of a symbol
+polarization energy E  u16        ``I^2 + Q^2`` (at most 32768)
+slot energy            u17        ``E_X + E_Y``
+window W               u26        sum of slot energies (Section 3)
+shift                  u5         register field, 0 to 31
+offset                 u16        register field
+bin                    u7         ``clamp(floor(W / 2^shift) - offset, 0, 127)``
+scale s                u16        inverse-variance scale of one dimension
+log-prior P            s10        one per amplitude index 1, 3, 5 and 7
+metric M               s28        Section 4
+difference Delta       s29        Section 4
+LLR                    s6         -31 to 31
+squared error e        u7         ``min(127, floor((r - a)^2 / 2))``
+error sum              u14        per bin and dimension
+count                  u8         per bin
+====================== ========== ==========================================
+
+3 Window and bin
+================
+
+The energy of slot ``n`` is ``E(n) = E_X(n) + E_Y(n)`` for a valid slot
+and 0 otherwise. The window of slot ``n`` holds the slots ``n - 255`` to
+``n + 256``:
+
+``W(n) = sum of E(j) for j = n - 255 ... n + 256``
+
+The bin of slot ``n`` is ``clamp(floor(W(n) / 2^shift) - offset, 0, 127)``,
+with ``shift`` and ``offset`` from the BIN register (Section 9).
+
+3.1 Recurrence
+--------------
+
+With ``Ep(p) = E(2p) + E(2p + 1)`` the energy of pair ``p``, the window
+accumulator after pair ``p`` has entered is
+
+``A(p) = A(p - 1) + Ep(p) - Ep(p - 256)``, with ``A(-1) = 0``,
+
+and it equals ``W(2(p - 128) + 1)``, the lane-1 window of pair ``p - 128``.
+The lane-0 window of the same pair is
+
+``W(2(p - 128)) = A(p - 1) + E(2p) - E(2p - 512)``.
+
+The entering energies come from the input, and the leaving energies of pair
+``p - 256`` from the history macro. The loop holds one 26-bit adder. Its
+input is the sum of both lane differences, formed one stage ahead.
+
+3.2 History after reset
+-----------------------
+
+The history macro holds no valid word for the first pairs after a main reset
+(X at power-up). The leaving energies are forced to zero while the history is
+read at addresses not yet written since the release, which covers entering
+pairs 0 to 124. From entering pair 125 on, the history returns words written
+after the release, and invalid centre pairs were written as zero. This
+keeps ``A(p)`` equal to the definition above after every reset.
+
+4 Metrics and LLRs
+==================
+
+For a dimension with value ``r``, scale ``s`` and log-priors ``P_1``,
+``P_3``, ``P_5`` and ``P_7``, the metric of level ``i`` is
+
+``M_i = s * m * (8m - r) - 256 * P_|m|``, with ``m = 2i - 7``.
+
+The term ``s * m * (8m - r)`` is ``s * ((r - a)^2 - r^2) / 32``. The common
+``r^2`` term cancels in every difference and is not built. The hardware forms
+one product ``s * r`` and the multiples ``8s``, ``72s``, ``200s`` and
+``392s``:
+
+``M_i = 8 m^2 s - m (s * r) - 256 P_|m|``
+
+For each label bit ``k`` the difference is
+
+``Delta_k = min(M_i : bit k of g_i is 1) - min(M_i : bit k of g_i is 0)``
+
+and the LLR is ``Delta_k / 4096``, rounded half away from zero and saturated
+to -31 and 31. A positive LLR favours bit value 0. The rounding is
+
+``q = floor((Delta_k + 2048) / 4096)`` for ``Delta_k >= 0``, and
+``q = -floor((2048 - Delta_k) / 4096)`` for ``Delta_k < 0``.
+
+A scale of ``s`` corresponds to a noise variance of ``2^17 / s`` squared
+input units per dimension, with one LLR unit equal to half a natural log.
+
+4.1 Decision
+------------
+
+The decision of a dimension is the level whose label has bit ``k`` set
+exactly where ``Delta_k < 0``. With no equal metrics this is the level of
+least metric. Equal metrics (equal priors and ``r = 0``, for example) give
+``Delta_k = 0`` on the bits where the tied levels differ, and the decision
+then takes 0 for those bits. Only lane 0's decisions are used, by the
+adaptation.
+
+5 Pipeline and latency
+======================
+
+5.1 Stage table
+---------------
+
+The pipeline has a fixed schedule. The table below gives, for the pair
+accepted at clock edge ``t``, the edge at which each register or macro port
+is loaded. Each stage is one clock cycle. The entering path is given for the
+pair ``p`` that enters the window at edge ``p``. The pair ``t`` uses the
+window that is complete when pair ``p = t + 128`` has entered.
+
+===================== ============================================= ==========
+Edge                  Stage                                         Unit
+===================== ============================================= ==========
+t                     input register (sym_valid, sym_data)          dmap
+t + 1                 look-ahead write; entering energies           lookahead, energy
+p                     history read of pair ``p - 256``              energy
+p + 1                 entering energies and history word registered energy
+p + 2                 lane differences and their sum                energy
+p + 3                 window accumulator and lane-0 window          energy
+t + 128               look-ahead read                               lookahead
+t + 129               look-ahead word registered                    lookahead
+t + 130               centre energies                               energy
+t + 131               history write of pair ``t``                   energy
+t + 132 (= p + 4)     bins of both lanes                            energy
+t + 133               table read, when the held word misses         table
+t + 134               scale register (held word)                    table
+t + 135               product ``s * r`` and multiples               lane
+t + 136               eight metrics per dimension                   lane
+t + 137               six minima per dimension                      lane
+t + 138               three differences per dimension               lane
+t + 139               rounded LLRs, output register                 lane
+===================== ============================================= ==========
+
+The symbols of pair ``t`` are carried from the look-ahead register (edge
+``t + 129``) to the lane in registers. A valid tag for each pair travels in
+a shift register beside the look-ahead and the lane.
+
+5.2 Latency
+-----------
+
+The latency is exactly 139 cycles. The pair sampled at edge ``t`` appears
+on ``llr_data`` with ``llr_valid`` high after edge ``t + 139``. The budget
+per segment is given below.
+
+=================================== ======
+Segment                             Cycles
+=================================== ======
+input register to look-ahead write  1
+look-ahead macro                    127
+look-ahead register                 1
+centre alignment to the scale       5
+lane (product to difference)        4
+rounding and output register        1
+total                               139
+=================================== ======
+
+The look-ahead segment covers the window: pair ``t + 128`` enters the window
+at edge ``t + 128``, and its accumulator and bin take stages ``t + 129`` to
+``t + 132``, while the symbols of pair ``t`` are read and aligned. The bound
+of 148 cycles leaves nine spare cycles.
+
+6 Memories
+==========
+
+Five ``fakeregfile_128x64`` two-port macros are used, each behind
+``dmap_sram_2p``. A read is synchronous: the address is sampled at an edge
+and the word appears after it. The read port, write port and both clocks
+run on ``clk``. The simulation model returns X for a read and a write of one
+address at one edge, and keeps its last word when no read is enabled.
+
+==================== ================================ ===========================
+Instance             Word                             Schedule
+==================== ================================ ===========================
+u_lookahead          sym_data of one pair (64 bits)   written at every edge at the
+                                                      write pointer, read 127
+                                                      edges later
+u_history            centre energies {E_Y1, E_X1,     written at every edge, read
+                     E_Y0, E_X0} (4 x 16 bits)        125 edges later
+u_table0, u_table1   scales {YQ, YI, XQ, XI}          Section 7
+                     (4 x 16 bits)
+u_accum              {count, sum_yq, sum_yi, sum_xq,  Section 8
+                     sum_xi} (8 + 4 x 14 bits)
+==================== ================================ ===========================
+
+The look-ahead and the history never read and write one address at one
+edge, because their delays stay under 128 edges. The table wrapper forwards
+a word written at the edge of a read of the same address. The accumulator
+forwards its two pending writes (Section 8).
+
+7 Variance table
+================
+
+7.1 Lookup
+----------
+
+Each lane owns one table copy. The word used by pair ``t`` of lane ``l`` is
+the content of bin ``b`` after every table write at edges up to and
+including ``t + 134``, where ``b`` is that pair's bin. All writes go to both
+copies, so both copies are always equal.
+
+Each lane keeps a held word, the scale register, with the bin it holds. For
+a valid pair whose bin differs from the held bin, or when no bin is held
+since reset, the lane reads its copy at edge ``t + 133`` and loads the
+scale register at ``t + 134``. Otherwise it does not read and keeps the held
+word. A table write to the held bin (or to the bin being read) also loads
+the held word at the same edge, so the held word is always equal to the
+table. Invalid pairs never read.
+
+7.2 Write port
+--------------
+
+The write port of both copies is shared in this order of priority:
+
+1. initialization, for 128 cycles after the main reset (Section 10.1);
+2. adaptation (Section 8);
+3. control preload (Section 9).
+
+A preload waits for an edge with no adaptation write. Because the rate is at
+least 1, each bin can fire at most once in any run of consecutive adaptation
+writes, so such a run is at most 128 edges long and a preload waits at most
+128 edges. No write is ever dropped, apart from adaptation writes while
+freeze is set.
+
+7.3 Readback
+------------
+
+A table readback reads one copy's read port at an edge where its lane does
+not read. When both are free, copy 0 is used. The word is captured for the
+control port (RB_LO and RB_HI). If neither port is free within 256 edges of
+the start of the access, the access completes with the "served" status bit
+clear and RB_LO and RB_HI unchanged.
+
+7.4 Initialization
+------------------
+
+After the release of a main reset, initialization writes the default scale
+4096 to all four scales of every bin of both table copies, and zero to every
+accumulator word, one bin per edge over 128 edges. Until it ends, every
+lookup returns the default word, so that outputs never depend on its
+progress. Control accesses wait until it has ended (Section 9.3).
+
+8 Adaptation
+============
+
+8.1 Accumulation
+----------------
+
+Each valid lane-0 pair ``u`` adds its squared error to the accumulator word
+of its bin, in all four dimensions, and increments the count, unless freeze
+is set. The error of a dimension is ``min(127, floor((r - a)^2 / 2))``,
+where ``a`` is the amplitude of its decision.
+
+The bin fires when the incremented count reaches ``2^rate``. A firing bin is
+written back as zero, and its four sums and its count go to the scale unit.
+Otherwise the incremented word is written back. Two samples of one bin in
+consecutive cycles both count.
+
+8.2 Scale unit
+--------------
+
+For each dimension the new scale is
+
+``s = 65535`` if ``sum <= count``, else ``floor(65536 * count / sum)``.
+
+This includes ``sum = 0``. The unit divides by the real count, so a bin that
+fires after the rate was lowered still gets a correct scale. It accepts one
+firing bin per cycle, and writes the four new scales to the bin in both
+table copies, unless freeze is set at that edge.
+
+8.3 Schedule
+------------
+
+The adaptation stages of lane-0 pair ``u`` are listed below.
+
+=========== =======================================================
+Edge        Stage
+=========== =======================================================
+u + 138     differences registered; decision known
+u + 139     squared errors registered; accumulator read of the bin
+u + 140     new sums and count, fire test
+u + 141     accumulator write; scale unit input
+u + 142     scale unit stage 1 (of 8)
+u + 149     scale unit stage 8
+u + 150     table write of both copies
+=========== =======================================================
+
+A table write from pair ``u`` is therefore used by pair ``t`` when
+``u + 150 <= t + 134``, that is from pair ``u + 16`` on. The accumulator
+read of pair ``u`` at edge ``u + 139`` misses the writes of pairs ``u - 1``
+(edge ``u + 140``) and ``u - 2`` (edge ``u + 139``), whose words are
+forwarded from the pipeline, newest first.
+
+9 Control port and registers
+============================
+
+The control port, its handshake and the register map are specified in the
+interface description (DMAP interface, Sections 3 and 4). The register file
+lives in the clk domain.
+
+9.1 Register effect
+-------------------
+
+A register write is performed at one clk edge ``w`` and takes effect at a
+fixed stage. The table gives the pairs that see the new value. Pairs near
+``w`` may see the old value only where stated.
+
+================ ================ =======================================
+Field            Used at edge     New value used by
+================ ================ =======================================
+shift, offset    t + 132          pairs ``t`` with ``t + 131 >= w``
+priors           t + 135          pairs ``t`` with ``t + 134 >= w``
+rate             u + 140          lane-0 pairs ``u`` with ``u + 139 >= w``
+freeze (accumulate) u + 139       lane-0 pairs ``u`` with ``u + 138 >= w``
+freeze (table)   u + 150          table writes at edges after ``w``
+================ ================ =======================================
+
+The edge ``w`` is not known at the port beyond the bounds of Section 9.3 of
+the interface description, so symbols in flight during an access may see
+either value. A test that needs exact LLRs changes these fields while no
+valid pair is between the input and the stage that uses them.
+
+9.2 Rate
+--------
+
+The rate is 1 to 7. A write of 0 stores 1. The bound on the preload wait in
+Section 7.2 rests on this.
+
+9.3 Crossings
+-------------
+
+``cfg_req`` is synchronized into clk by two flops. The address, write flag
+and write data are registered on cfg_clk one cycle before the internal
+request rises, and are neither reset nor reloaded while the request is
+high, so they cross as qualified data under a bound of one clk period. The
+acknowledge is synchronized into cfg_clk by two flops, and the read word is
+held stable while it is high. ``rst_n`` is synchronized into cfg_clk with
+asynchronous assertion.
+
+10 Resets
+=========
+
+Each domain's reset is asserted asynchronously at the synchronizer and
+released through two flops. All other flops reset synchronously from the
+synchronizer's output, or not at all. In test mode the synchronized resets
+follow their ports.
+
+10.1 Main reset
+---------------
+
+A main reset alone clears every clk-domain register, including the register
+file, the valid tags, the window accumulator, the held bins and every
+pending adaptation. The memories keep their contents, and are rewritten by
+initialization. The first pair accepted after release is the one sampled at
+the second rising edge of clk after the first edge at which ``rst_n`` is
+high (``rst_n`` rises at least 100 ps before that first edge). The
+initialization writes bins 0 to 127 at the edges of pairs 0 to 127.
+
+The cfg_clk side sees the main reset through its own synchronizer. While it
+is asserted, that side neither captures read data nor raises ``cfg_ack``,
+and it accepts no new request. A request that was registered before the
+reset stays high and is performed after release and initialization.
+
+10.2 Control reset
+------------------
+
+A control reset alone clears the handshake, the internal request and
+``cfg_ack``. The address, write flag and data registers and the read data
+register are not reset. The main side sees the request fall, abandons an
+access it has not performed, and drops its acknowledge. After release, the
+cfg_clk side accepts no request until the synchronized acknowledge is low.
+
+10.3 Minimum lengths
+--------------------
+
+Both resets must be held low for at least 16 ns, which is 4 cfg_clk cycles
+and 17 clk cycles. That covers two edges of the asserted synchronizer in
+each domain and the return of the request and acknowledge. Both resets may
+be asserted together and released in any order.
+
+11 Clocks, clock gating and scan
+================================
+
+``clk`` (941 ps) and ``cfg_clk`` (4 ns) are asynchronous. In scan shift both
+run at 100 MHz and are timed apart, since no chain mixes them.
+
+Every register bank with an enable is clock-gated through
+``dmap_clock_gate`` (ICGx1_ASAP7_75t_R), whose test enable is ``scan_en``.
+Each gate's enable includes its domain's synchronized reset, so that gated
+banks are cleared with no traffic. Gates cover the lane stages on the valid
+tag, the scale registers on lookup and write, the adaptation on its
+activity, and the register file on writes.
+
+Full scan has 16 chains. Chains 0 to 14 hold the clk domain, balanced to
+within one flop, and chain 15 holds the cfg_clk domain. The reset
+synchronizers stay off the chains, and no chain ends on a synchronizer's
+first stage. The scan flop SDFHx1 has only an inverted output, so the
+inversion count of each chain is recorded.
+
+12 Floorplan, power grid and clock tree
+=======================================
+
+12.1 Size
+---------
+
+The first synthesis sets the outline. Its figures are recorded in the run
+log and in this section when the outline is frozen.
+
+12.2 Placement
+--------------
+
+The outline is a 1.2:1 rectangle, long side east-west, at a starting
+utilization of 56% (scan-inserted cell area plus 1,404 um2 of macros, over
+the core area). The five macros stand upright, flush with the north or south
+core edge, mirrored so that their pins face east. The look-ahead and history
+stand near x = 12 um, the table copies near x = 32 um and the accumulator
+near x = 52 um beside lane 0. Macros keep a 2 um halo and channels of at
+least 10 um. Symbol pins are on the west edge, LLR pins on the east edge,
+ordered by lane and dimension with lane 0 north, and the control, scan,
+reset and clock pins on the south edge.
+
+12.3 Power grid
+---------------
+
+M1 and M2 carry the followpin rails. Vertical M9 straps at a pitch of 30 um
+or less join the rails through via stacks. Horizontal M8 straps join M9 only.
+The M8 and M9 straps are the supply pins. Over each SRAM a macro grid drops
+from M9 to the macro's M4 supply stripes. The static drop limit is 3% per
+rail, with 1.2 mW for each SRAM.
+
+12.4 Clock tree
+---------------
+
+The clk pin is at the south centre. A trunk takes the clock to the core
+centre, and the tree is built from there with clock wires rated on M5. The
+SRAM clock pins hang on the register tree. Port registers stay within 30 ps
+of the mean arrival. cfg_clk has a small tree of its own in the control
+region.
+
+13 Timing
+=========
+
+Setup is signed off at SS and hold at SS and FF, with 5% OCV, 28 ps setup
+and 8 ps hold uncertainty, and a 10% derate on the typical-only SRAM views.
+Figures that rest on the SRAM views are estimates.
+
+=============================== =================================================
+Path                            Budget
+=============================== =================================================
+sym_* to input register         941 - 420 - 28 = 493 ps
+output register to llr_*        941 - 380 - 28 = 533 ps
+table read to scale register    SRAM read 240 ps with derate, forwarding mux
+window loop                     one 26-bit adder
+lane stages                     worst slack of the stages at edges ``t + 135``
+                                to ``t + 139`` within one 50 ps band at SS
+cfg_* ports                     2 ns of the 4 ns period, in and out
+cfg to clk held data            one clk period (941 ps) by set_max_delay
+=============================== =================================================
+
+DMAP is a single flat level, so flat timing across a hierarchy does not
+apply.
+
+14 Verification
+===============
+
+A bit-exact Python reference model (``model/``) produces the expected
+``llr_valid`` and ``llr_data`` of every cycle for the test inputs in
+``tests/cases/``. The self-checking testbench compares them in every cycle,
+checks that outputs hold while ``llr_valid`` is low, and checks that the
+latency is constant. The workload run is an unbroken stream and prints
+``FIGURE lane_mbaud`` and ``FIGURE latency_cycles``.
