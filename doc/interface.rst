@@ -121,7 +121,7 @@ Address Name      Type Reset        Fields
 0x07    TABLE_CMD RW   0x00000000   [6:0] bin, [8] 0 preload, 1 readback
 0x08    RB_LO     RO   0x00000000   [15:0] XI scale, [31:16] XQ scale
 0x09    RB_HI     RO   0x00000000   [15:0] YI scale, [31:16] YQ scale
-0x0A    STATUS    RO   0x00000002   [0] served, [1] initialized, [11:8] LANES
+0x0A    STATUS    RO   0x00000202   [0] served, [1] initialized, [11:8] LANES
 ======= ========= ==== ============ =========================================
 
 Unused bits read as zero. A write of rate 0 stores 1. STATUS reads

@@ -1,0 +1,126 @@
+===================
+DMAP design review
+===================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was raised later from the
+same documents. Each finding below gives the failing case, its severity, the
+fix now in the specification (or the reason for none), and the test or run
+that covers it. Bench runs are named as ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - After a main reset the history holds old words (X at power-up). The
+       loop subtracts energies that were never added, so the window stays
+       wrong for ever.
+     - Leaving energies are forced to zero for entering pairs 0 to 124, and
+       invalid centre pairs are written as zero (specification, Window and
+       bin, History after reset).
+     - ``smoke`` from power-up with X-filled memories; ``mreset``.
+   * - DR-2
+     - high
+     - With every lane-0 symbol writing the table, lane 0 reads every cycle
+       and a readback never gets a port, so the control port hangs.
+     - Writes load the held word, so reuse depends only on the bin
+       repeating; readback takes either copy's free port and times out after
+       256 cycles with a status bit; the rate is at least 1 (DR-15).
+     - ``table`` (readback under unbroken traffic at rate 1, time-out under
+       changing bins, control reset during a waiting readback).
+   * - DR-3
+     - high
+     - A main reset during the acknowledge crossing clears the read word,
+       so the port acknowledges during reset with zero data.
+     - The read word is never reset; rst_n is synchronized into cfg_clk and
+       holds capture and cfg_ack off; a cut request is performed after
+       release.
+     - ``xreset`` (main reset in each cycle of a read and a write).
+   * - DR-4
+     - medium
+     - Synchronous resets behind clock gates never act while the enable is
+       low, so gated banks stay X after power-up.
+     - Every clock-gate enable includes its domain's synchronized reset.
+     - ``smoke`` and ``regs`` (reset with no traffic, registers read back);
+       four-state reset simulation.
+   * - DR-5
+     - medium
+     - After the rate is lowered, a bin with a large count is divided by the
+       new 2^rate, giving a scale far too small.
+     - The count travels with the sums and the scale unit divides by it.
+     - ``adapt`` (rate lowered in mid-accumulation, table read back).
+   * - DR-6
+     - medium
+     - A lane that reuses its held word in the cycle of a write to that bin
+       sees the new scale a pair late.
+     - Write-through into the held word; a write at edge w is used by every
+       pair whose scale register loads at w or later.
+     - ``adapt`` (constant bin at rate 7, LLRs bit-exact).
+   * - DR-7
+     - medium
+     - A 7-bit error without scaling clips most samples at sigma 8 to 20, so
+       the variance is underestimated.
+     - The error is (r - a)^2 / 2 saturated to 127.
+     - ``adapt`` (sigma 8, 14 and 20).
+   * - DR-8
+     - high
+     - The table-read stage has far more slack than the lane stages, so a
+       stage-balance band that includes it cannot be met.
+     - The band covers the lane stages at edges t + 135 to t + 139 only.
+     - Stage-balance script on the sign-off timing.
+   * - DR-9
+     - high
+     - M8 straps parallel to the rails can only join them through via bars
+       that wall off the vertical signal layers.
+     - Rails are stacked to M9 where they cross; M8 joins M9 only.
+     - Grid and IR drop in sign-off; floorplan check.
+   * - DR-10
+     - medium
+     - Tables far east squeeze the lanes into too little width.
+     - Tables at about x = 32 um, the accumulator at about 52 um.
+     - Density and congestion at global placement (run records).
+   * - DR-11
+     - medium
+     - cfg_addr, cfg_write and cfg_wdata end only at clk-domain registers,
+       so the input budget is never timed against cfg_clk.
+     - They are registered on cfg_clk at the port and cross as held data
+       under a one-period bound.
+     - sdc, slack and crossings in sign-off.
+   * - DR-12
+     - medium
+     - Initialization can still be running when the first lookups arrive.
+     - Lookups return the default word while initialization runs.
+     - ``mreset`` (symbols from the first accepted cycle).
+   * - DR-13
+     - high
+     - Control accesses performed during initialization leave bins with
+       mixed scales or read stale table contents, and the boundary depends
+       on the clock phase.
+     - The default scale is a constant, and every control access waits
+       until initialization has ended.
+     - ``mreset`` (access in the first cycle after release); ``xreset``.
+   * - DR-14
+     - high
+     - The asynchronous assertion of a reset reaches the port registers at
+       different times, so a write can land with a partly cleared address.
+     - Address, flag and data are loaded one cfg_clk cycle before the
+       internal request rises and are never reset; cfg_ack rises one cycle
+       after the read data is captured.
+     - ``xreset`` (register read back whole after a reset in each cycle).
+   * - DR-15
+     - medium
+     - A preload at the edge of a finished adaptation update drops that
+       update, so a rarely used bin keeps a stale scale.
+     - Adaptation takes the write port before preload, and the preload waits;
+       with the rate at least 1 the wait is at most 128 edges.
+     - ``table`` (preload meeting an adaptation write).
