@@ -178,7 +178,12 @@ sampled at the second rising edge of ``clk`` after the first edge at which
 the cfg_clk side sees the main reset, it captures no read data, raises no
 ``cfg_ack``, holds its acknowledge synchronizer at zero, and registers no new
 request. A request already registered stays high and is performed after
-release and initialization.
+release and initialization. This holds also where the read data was captured
+but ``cfg_ack`` had not yet risen: the access is then performed again, so a
+write ends with its new value and a read returns the value after reset.
+
+``cfg_rdata`` is reset by neither reset. It is unknown after power-up until
+the first read, and is valid only while ``cfg_ack`` is high.
 
 A control reset clears the cfg_clk handshake and ``cfg_ack``. An access that
 the clk side has not yet performed is abandoned. After release, no request is
