@@ -1,0 +1,73 @@
+# ------------------------------------------------------------------
+# Makefile   DMAP build from RTL to final layout
+# ------------------------------------------------------------------
+
+all: layout
+
+BUILD  := build
+STAMPS := $(BUILD)/stamps
+
+RTL_FILES := $(sort $(wildcard rtl/*.v))
+FUNC_SDC  := constraints/dmap_func.sdc
+SHIFT_SDC := constraints/dmap_shift.sdc
+
+SYNTH_DIR     := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/dmap.synth.v
+EQUIV_DIR     := $(BUILD)/eq
+
+NETLIST := $(SYNTH_NETLIST)
+SDC     := $(FUNC_SDC)
+
+include tools/tools.mk
+
+# ==================================================================
+# Stage stamps
+# ==================================================================
+
+# $(call stage_stamp,NAME,FILES,SETTINGS) gives $(STAMPS)/NAME.stamp,
+# whose date moves only when the content of FILES or SETTINGS does.
+# A stage that depends on its stamp alone is redone for real changes,
+# not for files that were merely touched or rewritten alike.
+define stage_stamp
+$(STAMPS)/$(1).stamp: FORCE
+	@scripts/hash_stamp.sh $$@ $(2) -- $(3)
+endef
+
+# ==================================================================
+# Synthesis
+# ==================================================================
+
+$(eval $(call stage_stamp,synth, \
+    $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPTS), \
+    $(SYNTH_VERSION) $(SYNTH_LIBS)))
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.stamp
+	$(run_synthesis)
+
+# ==================================================================
+# Equivalence
+# ==================================================================
+
+$(eval $(call stage_stamp,equiv, \
+    $(EQUIV_NETLIST) $(RTL_FILES) $(EQUIV_SCRIPTS), \
+    $(SYNTH_VERSION) $(EQUIV_VERSION) $(SYNTH_LIBS)))
+
+$(STAMPS)/equiv.stamp: $(EQUIV_NETLIST)
+
+equiv: $(EQUIV_DIR)/dmap.eq.pass
+
+$(EQUIV_DIR)/dmap.eq.pass: $(STAMPS)/equiv.stamp
+	rm -f $@
+	$(run_equivalence)
+	touch $@
+
+# ==================================================================
+# Layout and reference model
+# ==================================================================
+
+include flow/flow.mk
+-include model/model.mk
+
+.PHONY: all synth equiv FORCE
