@@ -1,0 +1,83 @@
+# ------------------------------------------------------------------
+# tools.mk   Command lines of the team tools
+# ------------------------------------------------------------------
+
+THREADS ?= 4
+
+# ==================================================================
+# Programs
+# ==================================================================
+
+SYNTH    := gatesyn
+PNR      := laypnr
+SIM      := poppy
+EQUIV    := eqcheck
+OPENROAD := openroad
+
+SYNTH_VERSION := $(shell $(SYNTH) --version)
+EQUIV_VERSION := $(shell $(EQUIV) --version)
+
+# ==================================================================
+# Synthesis
+# ==================================================================
+
+ASAP7_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# LVT comes first and the SRAM last, because the first file sets the
+# time unit and the SRAM view is in ns.
+SYNTH_LIBS := $(strip $(foreach vt,LVT SLVT RVT, \
+                $(ASAP7_NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                $(ASAP7_NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                $(ASAP7_NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                $(ASAP7_NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                $(ASAP7_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
+SYNTH_LIBS += $(ASAP7_NLDM)/fakeregfile_128x64.lib
+
+SYNTH_SCRIPTS := tools/synth.tcl /opt/signoff/sdc.tcl
+
+define run_synthesis
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_NETLIST)
+	mkdir -p $(SYNTH_DIR)
+	LIB_FILES="$(SYNTH_LIBS)" THREADS=$(THREADS) \
+	    $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) \
+	    > $(SYNTH_DIR)/dmap.synth.log 2>&1 \
+	    || { tail -n 30 $(SYNTH_DIR)/dmap.synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/dmap.synth.log || true
+	cat $(SYNTH_DIR)/dmap.synth.units.txt
+endef
+
+# ==================================================================
+# Equivalence
+# ==================================================================
+
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+
+EQUIV_SCRIPTS := tools/dmap.eq.yaml.in
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+EQUIV_LIBS := [$(subst $(space),$(comma) ,$(strip $(patsubst %,'%',$(SYNTH_LIBS))))]
+
+# eqcheck refuses inputs in its own folder and paths through a link, so
+# the job runs in the real folder with its inputs one level below. The
+# scan outputs leave both designs, since the chains are stitched only in
+# the layout.
+define run_equivalence
+	rm -rf $(EQUIV_DIR)/in
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH) ref --top dmap $(addprefix --lib ,$(SYNTH_LIBS)) \
+	    --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.findings \
+	    -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
+	    > $(EQUIV_DIR)/ref.log 2>&1 \
+	    || { tail -n 30 $(EQUIV_DIR)/ref.log; exit 1; }
+	sed -e '/^module dmap(/,/);/s/,[[:space:]]*scan_out\([,)]\)/\1/' \
+	    -e 's/^\( *\)output \(\[15:0\] \)\{0,1\}scan_out;/\1wire \2scan_out;/' \
+	    $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/dmap.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBS)|" \
+	    -e 's|@THREADS@|$(THREADS)|' \
+	    tools/dmap.eq.yaml.in > $(EQUIV_DIR)/dmap.eq.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config dmap.eq.yaml
+endef
