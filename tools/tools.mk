@@ -81,3 +81,21 @@ define run_equivalence
 	    tools/dmap.eq.yaml.in > $(EQUIV_DIR)/dmap.eq.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config dmap.eq.yaml
 endef
+
+# ==================================================================
+# Simulation
+# ==================================================================
+
+# Four-state runs of the bench, one process per run
+define run_bench_four_state
+	mkdir -p $(BENCH_DIR)
+	for run in $(BENCH_RUNS); do \
+	    $(SIM) sim $(BENCH_FILES) --top dmap_tb --timescale 1ps/100fs \
+	        +test=$$run +period_ns=0.941 > $(BENCH_DIR)/$$run.log 2>&1; \
+	    status=$$?; \
+	    last=$$(tail -n 1 $(BENCH_DIR)/$$run.log); \
+	    printf '%-10s %s\n' $$run "$$last"; \
+	    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed=1; fi; \
+	done; \
+	test -z "$$failed"
+endef
