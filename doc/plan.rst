@@ -504,8 +504,33 @@ inversion count of each chain is recorded.
 12.1 Size
 ---------
 
-The first synthesis sets the outline. Its figures are recorded in the run
-log and in this section when the outline is frozen.
+The first synthesis of the full RTL with ``LANES = 2`` gave the cell counts
+below (LVT and SLVT at SS, every register kept). Cells that no register names
+are counted with the unit whose registers they feed.
+
+================= ======= ========
+Unit              Cells   Share
+================= ======= ========
+lane 0            14,399  35.3%
+lane 1            14,094  34.5%
+adaptation        6,843   16.8%
+energy            2,317   5.7%
+look-ahead        1,068   2.6%
+control           901     2.2%
+table copies      912     2.2%
+top and resets    269     0.7%
+total             40,803
+================= ======= ========
+
+The lanes are smaller than planned (14,200 cells each against 18,000) and the
+adaptation larger (6,800 against 4,000), because its scale unit divides four
+dimensions in an eight-stage pipeline. A third lane would add about 15,500
+cells (lane, table copy and wider energy unit) and three macros, giving about
+56,300 synthesized cells against 40,800 with two. The target of about 50,000
+is stated in placed cells, which add repair, clock and hold buffers (6% at the
+first placement, before the clock tree), so two lanes come nearest it
+(about 45,000 to 48,000 placed cells against 60,000 or more with three).
+``LANES`` stays 2, and the planned size becomes about 47,000 placed cells.
 
 12.2 Placement
 --------------
