@@ -1,0 +1,42 @@
+# ------------------------------------------------------------------
+# final.tcl   DMAP final database, netlist and parasitics
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+
+open_stage 6_route 1
+
+# ==================================================================
+# Views
+# ==================================================================
+
+# The database and DEF go out before extraction, which drops the
+# router's patches.
+save_stage 7_final
+write_db  [file join $results_dir final.odb]
+write_def [file join $results_dir final.def]
+
+set physical_only {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER} ||
+        [string match DECAP* [[$inst getMaster] getName]]} {
+        lappend physical_only [[$inst getMaster] getName]
+    }
+}
+write_verilog -remove_cells [lsort -unique $physical_only] [file join $results_dir final.v]
+
+# ==================================================================
+# Parasitics and timing
+# ==================================================================
+
+# The timer sees the extraction only once the SPEF is read back, once
+# for each corner.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef_file [file join $results_dir final.spef]
+write_spef $spef_file
+foreach {corner tag} $corners {
+    read_spef -corner $corner $spef_file
+}
+report_clock_skew
+
+report_stage 7_final

@@ -1,0 +1,105 @@
+# ------------------------------------------------------------------
+# flow.mk   make rules of the DMAP layout stages
+# ------------------------------------------------------------------
+
+ifndef PNR
+include tools/tools.mk
+endif
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LAYOUT_DIR   ?= build/dmap
+LAYOUT_LOGS  := $(LAYOUT_DIR)/logs
+THREADS      ?= 4
+NETLIST      ?= build/synth/dmap.synth.v
+SDC          ?= constraints/dmap_func.sdc
+LAYOUT_HOOKS ?= tools/layout_hooks.tcl
+
+export PLATFORM_DIR LAYOUT_DIR THREADS NETLIST SDC LAYOUT_HOOKS
+
+LAYOUT_SETUP := flow/setup.tcl $(wildcard $(LAYOUT_HOOKS))
+
+# ==================================================================
+# Stages
+# ==================================================================
+
+# Each stage starts from the database of the one before.
+$(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl $(NETLIST) $(SDC)
+$(LAYOUT_DIR)/2_pdn.odb:       flow/pdn.tcl   $(LAYOUT_DIR)/1_floorplan.odb
+$(LAYOUT_DIR)/3_scan.odb:      flow/scan.tcl  $(LAYOUT_DIR)/2_pdn.odb
+$(LAYOUT_DIR)/4_place.odb:     flow/place.tcl $(LAYOUT_DIR)/3_scan.odb
+$(LAYOUT_DIR)/5_cts.odb:       flow/cts.tcl   $(LAYOUT_DIR)/4_place.odb $(SDC)
+$(LAYOUT_DIR)/6_route.odb:     flow/route.tcl $(LAYOUT_DIR)/5_cts.odb
+$(LAYOUT_DIR)/7_final.odb:     flow/final.tcl $(LAYOUT_DIR)/6_route.odb
+$(LAYOUT_DIR)/8_eco.odb:       flow/eco.tcl   $(LAYOUT_DIR)/7_final.odb $(wildcard eco/*.tcl)
+
+stage_script = $(firstword $(filter-out $(LAYOUT_SETUP),$(filter flow/%.tcl,$^)))
+
+$(LAYOUT_DIR)/%.odb: $(LAYOUT_SETUP)
+	@mkdir -p $(LAYOUT_LOGS)
+	$(PNR) -exit -no_splash -threads $(THREADS) -log $(LAYOUT_LOGS)/$*.log $(stage_script)
+
+# ==================================================================
+# Stream
+# ==================================================================
+
+# KLayout reads the LEFs named in its technology file, so a run-time
+# copy names them by absolute path.
+LAYOUT_LEFS := \
+    $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+LAYOUT_GDS := \
+    $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+    $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+    $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(LAYOUT_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(LAYOUT_DIR)
+	sed 's#<lef-files>.*</lef-files>#$(foreach lef,$(LAYOUT_LEFS),<lef-files>$(lef)</lef-files>)#' $< > $@
+
+# The SRAM abstracts have no layout.
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/7_final.odb $(LAYOUT_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeregfile_.*' $(KLAYOUT) -zz \
+	    -rd design_name=dmap \
+	    -rd in_def=$(LAYOUT_DIR)/final.def \
+	    -rd 'in_files=$(LAYOUT_GDS)' \
+	    -rd seal_file= \
+	    -rd layer_map= \
+	    -rd tech_file=$(LAYOUT_DIR)/klayout.lyt \
+	    -rd out_file=$@ \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(LAYOUT_LOGS)/final_gds.log
+
+# ==================================================================
+# Pictures
+# ==================================================================
+
+$(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.odb flow/picture.tcl
+	PICTURE_DEF=$(LAYOUT_DIR)/$*.def PICTURE_PNG=$(LAYOUT_DIR)/$*_large.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_splash flow/picture.tcl > $(LAYOUT_LOGS)/$*_picture.log
+	convert $(LAYOUT_DIR)/$*_large.png -resize 500x -colors 128 $@
+	rm $(LAYOUT_DIR)/$*_large.png
+
+# ==================================================================
+# Checks
+# ==================================================================
+
+check-floorplan: $(LAYOUT_DIR)/4_place.odb
+	$(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+
+# ==================================================================
+# Targets
+# ==================================================================
+
+KLAYOUT ?= klayout
+
+layout-floorplan: $(LAYOUT_DIR)/2_pdn.odb
+layout-place:     $(LAYOUT_DIR)/4_place.odb $(LAYOUT_DIR)/4_place.png
+layout-cts:       $(LAYOUT_DIR)/5_cts.odb
+layout-route:     $(LAYOUT_DIR)/6_route.odb
+layout:           $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/4_place.png $(LAYOUT_DIR)/7_final.png
+layout-eco:       $(LAYOUT_DIR)/8_eco.odb
+
+.PHONY: layout-floorplan layout-place layout-cts layout-route layout layout-eco check-floorplan
+.PRECIOUS: $(LAYOUT_DIR)/%.odb
