@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-open_stage 6_route 1
+open_stage 7_eco 1
 
 # ==================================================================
 # Views
@@ -12,7 +12,7 @@ open_stage 6_route 1
 
 # The database and DEF go out before extraction, which drops the
 # router's patches.
-save_stage 7_final
+save_stage 8_final
 write_db  [file join $results_dir final.odb]
 write_def [file join $results_dir final.def]
 
@@ -39,4 +39,4 @@ foreach {corner tag} $corners {
 }
 report_clock_skew
 
-report_stage 7_final
+report_stage 8_final

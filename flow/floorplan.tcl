@@ -122,6 +122,23 @@ foreach {role pattern column edge} $macro_plan {
 
     set x [expr {$margin_x + round(($macro_first_column + $column * $macro_column_pitch) * $dbu)}]
     set x [expr {$site_width * round(double($x) / $site_width)}]
+
+    # The pins lie in a strip of pin_strip at the east edge. An M5 track
+    # through that strip invites a via on every pin at the minimum pitch,
+    # which left 470 spacing faults at one column, so the column moves
+    # east by sites until the nearest M5 track lies clear of the strip.
+    set m5       [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+    set m5_start [lindex [$m5 getGridPatternX 0] 0]
+    set m5_pitch [lindex [$m5 getGridPatternX 0] 2]
+    set strip    [expr {round($macro_pin_strip * $dbu)}]
+    while {1} {
+        set edge_x [expr {$x + [$master getWidth]}]
+        set offset [expr {($edge_x - $m5_start) % $m5_pitch}]
+        if {$offset > $strip} {
+            break
+        }
+        incr x $site_width
+    }
     if {$edge eq "north"} {
         set y [expr {$margin_y + $core_height - [$master getHeight]}]
     } else {
@@ -147,6 +164,31 @@ tapcell \
     -endcap_master  $tap_cell \
     -halo_width_x   $macro_halo \
     -halo_width_y   $macro_halo
+
+# ==================================================================
+# Pin-side keep-out
+# ==================================================================
+
+# Each SRAM has 203 pins at the minimum M4 pitch on its east edge. The
+# router staggers their vias to M5 over the first microns east of the
+# macro, so cells are kept out of a wider strip there than the halo.
+# It starts behind the end caps that the halo leaves at the row ends.
+foreach inst $macros {
+    set box [$inst getBBox]
+    set x0  [$box xMax]
+    set x1  [expr {[$box xMax] + round($macro_pin_keepout * $dbu)}]
+    set y0  [expr {[$box yMin] - round($macro_halo * $dbu)}]
+    set y1  [expr {[$box yMax] + round($macro_halo * $dbu)}]
+    foreach cap [$block getInsts] {
+        set cap_box [$cap getBBox]
+        if {[$cap isFixed] && $cap ne $inst &&
+            [$cap_box xMin] < $x1 && [$cap_box xMax] > $x0 &&
+            [$cap_box yMin] < $y1 && [$cap_box yMax] > $y0} {
+            set x0 [expr {max($x0, [$cap_box xMax])}]
+        }
+    }
+    odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+}
 
 # ==================================================================
 # Pins

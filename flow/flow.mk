@@ -22,21 +22,27 @@ LAYOUT_SETUP := flow/setup.tcl $(wildcard $(LAYOUT_HOOKS))
 # Stages
 # ==================================================================
 
-# Each stage starts from the database of the one before.
-$(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl $(NETLIST) $(SDC)
-$(LAYOUT_DIR)/2_pdn.odb:       flow/pdn.tcl   $(LAYOUT_DIR)/1_floorplan.odb
-$(LAYOUT_DIR)/3_scan.odb:      flow/scan.tcl  $(LAYOUT_DIR)/2_pdn.odb
-$(LAYOUT_DIR)/4_place.odb:     flow/place.tcl $(LAYOUT_DIR)/3_scan.odb
-$(LAYOUT_DIR)/5_cts.odb:       flow/cts.tcl   $(LAYOUT_DIR)/4_place.odb $(SDC)
-$(LAYOUT_DIR)/6_route.odb:     flow/route.tcl $(LAYOUT_DIR)/5_cts.odb
-$(LAYOUT_DIR)/7_final.odb:     flow/final.tcl $(LAYOUT_DIR)/6_route.odb
-$(LAYOUT_DIR)/8_eco.odb:       flow/eco.tcl   $(LAYOUT_DIR)/7_final.odb $(wildcard eco/*.tcl)
+# Each stage starts from the database of the one before, and is redone
+# only when the content of its script, the settings or its input changes.
+# $(call layout_stage,NAME,SCRIPT,INPUTS)
+define layout_stage
+$(call stage_stamp,layout_$(1),$(2) $(LAYOUT_SETUP) $(3),$(THREADS) $(PNR_VERSION))
 
-stage_script = $(firstword $(filter-out $(LAYOUT_SETUP),$(filter flow/%.tcl,$^)))
+$(STAMPS)/layout_$(1).stamp: $(filter %.odb,$(3))
 
-$(LAYOUT_DIR)/%.odb: $(LAYOUT_SETUP)
+$(LAYOUT_DIR)/$(1).odb: $(STAMPS)/layout_$(1).stamp
 	@mkdir -p $(LAYOUT_LOGS)
-	$(PNR) -exit -no_splash -threads $(THREADS) -log $(LAYOUT_LOGS)/$*.log $(stage_script)
+	$(PNR) -exit -no_splash -threads $(THREADS) -log $(LAYOUT_LOGS)/$(1).log $(2)
+endef
+
+$(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,$(NETLIST) $(SDC)))
+$(eval $(call layout_stage,2_pdn,flow/pdn.tcl,$(LAYOUT_DIR)/1_floorplan.odb))
+$(eval $(call layout_stage,3_scan,flow/scan.tcl,$(LAYOUT_DIR)/2_pdn.odb))
+$(eval $(call layout_stage,4_place,flow/place.tcl,$(LAYOUT_DIR)/3_scan.odb))
+$(eval $(call layout_stage,5_cts,flow/cts.tcl,$(LAYOUT_DIR)/4_place.odb $(SDC)))
+$(eval $(call layout_stage,6_route,flow/route.tcl,$(LAYOUT_DIR)/5_cts.odb))
+$(eval $(call layout_stage,7_eco,flow/eco.tcl,$(LAYOUT_DIR)/6_route.odb $(wildcard eco/*.tcl)))
+$(eval $(call layout_stage,8_final,flow/final.tcl,$(LAYOUT_DIR)/7_eco.odb))
 
 # ==================================================================
 # Stream
@@ -60,7 +66,7 @@ $(LAYOUT_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	sed 's#<lef-files>.*</lef-files>#$(foreach lef,$(LAYOUT_LEFS),<lef-files>$(lef)</lef-files>)#' $< > $@
 
 # The SRAM abstracts have no layout.
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/7_final.odb $(LAYOUT_DIR)/klayout.lyt
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/8_final.odb $(LAYOUT_DIR)/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeregfile_.*' $(KLAYOUT) -zz \
 	    -rd design_name=dmap \
 	    -rd in_def=$(LAYOUT_DIR)/final.def \
@@ -98,8 +104,8 @@ layout-floorplan: $(LAYOUT_DIR)/2_pdn.odb
 layout-place:     $(LAYOUT_DIR)/4_place.odb $(LAYOUT_DIR)/4_place.png
 layout-cts:       $(LAYOUT_DIR)/5_cts.odb
 layout-route:     $(LAYOUT_DIR)/6_route.odb
-layout:           $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/4_place.png $(LAYOUT_DIR)/7_final.png
-layout-eco:       $(LAYOUT_DIR)/8_eco.odb
+layout-eco:       $(LAYOUT_DIR)/7_eco.odb
+layout:           $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/4_place.png $(LAYOUT_DIR)/8_final.png
 
 .PHONY: layout-floorplan layout-place layout-cts layout-route layout layout-eco check-floorplan
 .PRECIOUS: $(LAYOUT_DIR)/%.odb

@@ -64,5 +64,6 @@ detailed_route \
     {*}[run_hook detailed_route_args]
 
 check_antennas
+require_clean_route 6_route [file join $reports 6_route_drc.rpt]
 
 save_stage 6_route

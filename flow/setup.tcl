@@ -77,6 +77,8 @@ set core_height_step    2.16
 set core_width_step     0.108
 
 set macro_halo          2.0
+set macro_pin_keepout   4.0
+set macro_pin_strip     0.024
 set macro_first_column  10.0
 set macro_column_pitch  20.0
 
@@ -163,6 +165,8 @@ set small_tree_buffer   BUFx4f_ASAP7_75t_R
 set sram_clock_buffer   BUFx12f_ASAP7_75t_R
 set setup_margin        10
 set hold_margin         10
+set eco_setup_margin    5
+set eco_hold_margin     5
 
 # ==================================================================
 # Routing
@@ -264,3 +268,21 @@ proc report_stage {name} {
     report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded >> $report
     report_checks -path_delay min -scenes ff -group_path_count 3 >> $report
 }
+
+# A routed stage with router violations left is kept aside for reading and
+# stops the flow.
+proc require_clean_route {name report} {
+    set count 0
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr count
+        }
+    }
+    close $file
+    if {$count > 0} {
+        write_db [file join $::results_dir ${name}_failed.odb]
+        error "$name: the router left $count violations, listed in $report"
+    }
+}
+
