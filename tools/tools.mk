@@ -16,6 +16,7 @@ OPENROAD := openroad
 
 SYNTH_VERSION := $(shell $(SYNTH) --version)
 EQUIV_VERSION := $(shell $(EQUIV) --version)
+PNR_VERSION   := $(shell $(PNR) -version 2>/dev/null | head -n 1)
 
 # ==================================================================
 # Synthesis
