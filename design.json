@@ -40,7 +40,8 @@
       "+test=creset",
       "+test=both",
       "+test=handshake",
-      "+test=xreset"
+      "+test=xreset",
+      "+test=lookup"
     ]
   },
   "spec": "doc/plan.rst",

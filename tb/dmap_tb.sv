@@ -828,6 +828,188 @@ module dmap_tb;
   endtask
 
   // ========================================================================
+  // Directed run: first lookup after a main reset
+  // ========================================================================
+
+  localparam int          TRIAL_MIN_EDGES = 1500;
+  localparam int          TRIAL_ORIGIN    = 8;
+  localparam int          TRIAL_RESET     = 20;
+  localparam int          TRIAL_BIN_EDGE  = 160;
+  localparam int          TRIAL_READBACK  = 600;
+  localparam int          TRIAL_EARLY_GAP = 200;
+  localparam int          TRIAL_PAIRS     = 384;
+  localparam int          TRIAL_OFFSETS   = 48;
+  localparam int          LOOKUP_STAGE    = 133;
+  localparam logic [31:0] TRIAL_BIN       = 32'h00060081;
+  localparam logic [6:0]  TRIAL_RB_BIN    = 7'd5;
+
+  int trial_count  = 0;
+  int trial_edges  = 0;
+  bit stream_busy  = 1'b0;
+
+  // Trials start where both clocks return to the same phase (every 4000
+  // edges at 941 ps), so an access started at the same edge of a trial is
+  // performed at the same clk edge in every trial.
+  function automatic int phase_period();
+    longint a;
+    longint b;
+    longint rest;
+    int     edges;
+
+    a = clk_period_ps;
+    b = CFG_PERIOD_PS;
+    while (b != 0) begin
+      rest = a % b;
+      a    = b;
+      b    = rest;
+    end
+    edges = int'(CFG_PERIOD_PS / a);
+    return edges * ((TRIAL_MIN_EDGES + edges - 1) / edges);
+  endfunction
+
+  // With shift 6 and offset 129, both windows climb one bin per pair from
+  // bin 0 to 127 and then alternate between 126 and 127, so both lanes read
+  // the table at every edge for 383 pairs. Slot energies are 48 for the
+  // first pair, 32 up to pair 255, then 128 and 0 on lane 0 alone.
+  function automatic logic [63:0] climbing_pair(input int index);
+    logic [31:0] lane0;
+    logic [31:0] lane1;
+
+    if (index == 0) begin
+      lane0 = {8'd0, 8'd4, 8'd4, 8'd4};
+      lane1 = lane0;
+    end else if (index < 256) begin
+      lane0 = {8'd0, 8'd0, 8'hFC, 8'd4};
+      lane1 = {8'd0, 8'd0, 8'd4, 8'hFC};
+    end else begin
+      lane0 = (index % 2 == 1) ? {8'd0, 8'd0, 8'hF8, 8'd8} : 32'd0;
+      lane1 = 32'd0;
+    end
+    return {lane1, lane0};
+  endfunction
+
+  // Energy 8192 in each slot puts both lanes in bin 127
+  localparam logic [63:0] EARLY_PAIR = {8'd0, 8'd0, 8'h40, 8'hC0, 8'd0, 8'd0, 8'hC0, 8'h40};
+
+  task automatic trial_stream(input longint first_edge, input bit early_pair);
+    stream_busy = 1'b1;
+    if (early_pair) begin
+      wait (edge_index >= first_edge - TRIAL_EARLY_GAP - 1);
+      @(negedge clk);
+      sym_valid = 1'b1;
+      sym_data  = EARLY_PAIR;
+      @(negedge clk);
+      sym_valid = 1'b0;
+    end
+
+    wait (edge_index >= first_edge - 1);
+    @(negedge clk);
+    for (int index = 0; index < TRIAL_PAIRS; index++) begin
+      sym_valid = 1'b1;
+      sym_data  = climbing_pair(index);
+      @(negedge clk);
+    end
+    sym_valid   = 1'b0;
+    stream_busy = 1'b0;
+  endtask
+
+  // One trial: both resets, the bin setting, a readback that starts at a
+  // fixed edge, and the climbing stream from `offset` edges after the point
+  // where its first lookup would meet the start of the readback.
+  task automatic lookup_trial(input bit early_pair, input int offset, output bit served);
+    longint      base;
+    longint      first_edge;
+    logic [31:0] status_word;
+    logic [31:0] low_word;
+    int          cycles;
+
+    base = TRIAL_ORIGIN + longint'(trial_count) * trial_edges;
+    trial_count++;
+    wait (edge_index >= base);
+    @(negedge clk);
+
+    // reset
+    rst_n     = 1'b0;
+    cfg_rst_n = 1'b0;
+    repeat (TRIAL_RESET) @(negedge clk);
+    rst_n     = 1'b1;
+    cfg_rst_n = 1'b1;
+
+    // bin setting, then the stream and the readback
+    wait (edge_index >= base + TRIAL_BIN_EDGE);
+    @(negedge cfg_clk);
+    write_register(ADDR_BIN, TRIAL_BIN);
+
+    first_edge  = base + TRIAL_READBACK - LOOKUP_STAGE + 1 + offset;
+    stream_busy = 1'b1;
+    fork
+      trial_stream(first_edge, early_pair);
+    join_none
+
+    wait (edge_index >= base + TRIAL_READBACK);
+    @(negedge cfg_clk);
+    write_register(ADDR_TABLE_CMD, {23'd0, 1'b1, 1'b0, TRIAL_RB_BIN});
+    read_register(ADDR_STATUS, status_word, cycles);
+    read_register(ADDR_RB_LO, low_word, cycles);
+    served = status_word[0];
+
+    // A served readback finds the initialized bin, and a timed-out one
+    // leaves RB_LO at its reset value.
+    if (low_word !== (served ? DEFAULT_SCALES : 32'h0))
+      fail($sformatf("lookup trial (early pair %0d, offset %0d): served %0d, RB_LO 0x%08h",
+                     early_pair, offset, served, low_word));
+    wait (!stream_busy);
+  endtask
+
+  // The readback times out exactly when both lanes read at each of the 256
+  // edges after it starts. With an early pair, the first pair of the stream
+  // reads because its bin differs from the held one. Without it, the first
+  // pair reads because no bin is held since the reset, so both trials at
+  // one offset must agree.
+  task automatic run_lookup();
+    int lower = 0;
+    int upper = TRIAL_OFFSETS;
+    bit served;
+
+    trial_edges = phase_period();
+
+    // ends of the offset range
+    lookup_trial(1'b1, lower, served);
+    if (served)
+      fail($sformatf("lookup: offset %0d, readback served although both lanes read from its start",
+                     lower));
+    lookup_trial(1'b1, upper, served);
+    if (!served)
+      fail($sformatf("lookup: offset %0d, readback timed out although the lanes read late",
+                     upper));
+
+    // boundary between time-out and service
+    while (upper - lower > 1) begin
+      int middle;
+      middle = (lower + upper) / 2;
+      lookup_trial(1'b1, middle, served);
+      if (served)
+        upper = middle;
+      else
+        lower = middle;
+    end
+    $display("NOTE lookup: the readback times out up to offset %0d and is served from %0d",
+             lower, upper);
+
+    // the same two trials without a held bin
+    lookup_trial(1'b0, lower, served);
+    if (served)
+      fail($sformatf("lookup: offset %0d, the first pair after the reset skipped its table read",
+                     lower));
+    lookup_trial(1'b0, upper, served);
+    if (!served)
+      fail($sformatf("lookup: offset %0d, readback timed out without a held bin", upper));
+
+    if (output_count == 0)
+      fail("no output during the lookup trials");
+  endtask
+
+  // ========================================================================
   // Main
   // ========================================================================
 
@@ -842,7 +1024,9 @@ module dmap_tb;
     start_clocks();
 
     watchdog_ps = 40_000_000;
-    if (test_name != "handshake" && test_name != "xreset") begin
+    if (test_name == "lookup") begin
+      watchdog_ps = longint'(phase_period()) * 14 * clk_period_ps;
+    end else if (test_name != "handshake" && test_name != "xreset") begin
       load_case(test_name);
       watchdog_ps = (case_cycles + 1000) * clk_period_ps;
     end
@@ -857,6 +1041,7 @@ module dmap_tb;
     case (test_name)
       "handshake": run_handshake();
       "xreset":    run_xreset();
+      "lookup":    run_lookup();
       default:     run_case();
     endcase
 

@@ -78,9 +78,9 @@ module dmap_xcheck_tb;
 
   function automatic string kind_name(input reset_kind_t kind);
     case (kind)
-      MAIN_ALONE:    return "main";
-      CONTROL_ALONE: return "control";
-      default:       return "both";
+      MAIN_ALONE:    return "main reset";
+      CONTROL_ALONE: return "control reset";
+      default:       return "both resets";
     endcase
   endfunction
 
@@ -119,17 +119,17 @@ module dmap_xcheck_tb;
           $isunknown(scan_out)) begin
         unknown++;
         if (unknown <= 3)
-          $display("XCHECK %s reset, cycle %0d after release: llr_valid %b cfg_ack %b cfg_rdata %h scan_out %h",
+          $display("XCHECK %s, cycle %0d after release: llr_valid %b cfg_ack %b cfg_rdata %h scan_out %b",
                    kind_name(kind), cycle, llr_valid, cfg_ack, cfg_rdata, scan_out);
       end
     end
 
     checked++;
-    $display("XCHECK %s reset: %s checked in %0d clk cycles, %0d with an unknown",
+    $display("XCHECK %s: %s checked in %0d clk cycles, %0d with an unknown",
              kind_name(kind), names, CHECK_CYCLES, unknown);
     if (unknown > 0) begin
       failures++;
-      $error("XCHECK %s reset left an output unknown", kind_name(kind));
+      $error("XCHECK %s left an output unknown", kind_name(kind));
     end
   endtask
 
@@ -167,9 +167,9 @@ module dmap_xcheck_tb;
     end
 
     if (failures == 0)
-      $display("XCHECK PASS %s: %0d resets of %0d ns, outputs known", which, checked, RESET_MIN_PS / 1000);
+      $display("XCHECK PASS %s: outputs known after each reset pulse of %0d ns, %0d checked", which, RESET_MIN_PS / 1000, checked);
     else
-      $display("XCHECK FAIL %s: %0d of %0d resets left an output unknown", which, failures, checked);
+      $display("XCHECK FAIL %s: an output unknown after %0d of %0d reset pulses", which, failures, checked);
     $finish;
   end
 

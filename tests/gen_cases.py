@@ -103,6 +103,11 @@ def steady_gain(shift, sigma):
     return math.sqrt((target - 4 * sigma * sigma) / 21504)
 
 
+def sweep_symbol(index):
+    """Pair index walks every dimension of both lanes through all 256 values of r."""
+    return pack([((index + 37 * position) % 256) - 128 for position in range(2 * model.DIMENSIONS)])
+
+
 def extreme_symbol(rng):
     choices = (-128, 127, -128, 127, 0, -1, 1)
     values = []
@@ -388,9 +393,11 @@ def case_table():
                    ("w", BIN, (SAWTOOTH_SHIFT << 16) | SAWTOOTH_OFFSET), ("w", CTRL, 0x10))
 
     # Bins change on both lanes every cycle: the readback times out, and the
-    # preload meets a run of adaptation writes at rate 1.
+    # preload meets a run of adaptation writes at rate 1. The timed-out
+    # readback names bin 5, which keeps the default scales, so a late
+    # readback would replace the bin 3 word in RB_LO and RB_HI.
     start = case.now
-    case.write(TABLE_CMD, 0x100 | 3, at=start + 270, spacing=READBACK_SPACING)
+    case.write(TABLE_CMD, 0x100 | 5, at=start + 270, spacing=READBACK_SPACING)
     case.stream(780, lambda index: sawtooth_symbol(rng, index))
     run_start = [edge for edge in write_runs(case, SAWTOOTH_PERIOD) if edge > case.next_access][0]
     case.write(TABLE_CMD, 120, at=run_start, spacing=PRELOAD_SPACING)
@@ -490,6 +497,15 @@ def case_gaps():
     case.configure(("w", PRE_LO, (65535 << 16) | 65535), ("w", PRE_HI, (2 << 16) | 0),
                    ("w", TABLE_CMD, 0), ("w", PRIOR13, low), ("w", PRIOR57, high))
     case.bursts(extreme, (1, 1, 2, 4, 128, 129, 255))
+
+    # Small scales keep the LLRs clear of saturation, so their rounding shows
+    # the low bits of the minima, while every dimension sweeps all of r.
+    for low, high, priors in (((11 << 16) | 3, (250 << 16) | 97, (0, 0, 0, 0)),
+                              ((7 << 16) | 40, (180 << 16) | 2, (5, -3, 8, -6))):
+        prior_low, prior_high = prior_words(priors)
+        case.configure(("w", PRE_LO, low), ("w", PRE_HI, high), ("w", TABLE_CMD, 0),
+                       ("w", PRIOR13, prior_low), ("w", PRIOR57, prior_high))
+        case.stream(256, sweep_symbol)
 
     # adaptation at rate 1 across gaps
     def mixed(index):
