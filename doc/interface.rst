@@ -182,10 +182,10 @@ release and initialization. This holds also where the read data was captured
 but ``cfg_ack`` had not yet risen: the access is then performed again, so a
 write ends with its new value and a read returns the value after reset.
 
-``cfg_rdata`` is reset by neither reset. It is unknown after power-up until
-the first read, and is valid only while ``cfg_ack`` is high.
+``cfg_rdata`` is cleared by a control reset and kept by a main reset. It is
+valid only while ``cfg_ack`` is high.
 
-A control reset clears the cfg_clk handshake and ``cfg_ack``. An access that
+A control reset clears the cfg_clk handshake, ``cfg_ack`` and ``cfg_rdata``. An access that
 the clk side has not yet performed is abandoned. After release, no request is
 registered until the internal acknowledge has returned low.
 

@@ -409,12 +409,15 @@ fixed stage. The table gives the pairs that see the new value. Pairs near
 ================ ================ =======================================
 Field            Used at edge     New value used by
 ================ ================ =======================================
-shift, offset    t + 132          pairs ``t`` with ``t + 131 >= w``
+shift, offset    t + 132          pairs ``t`` with ``t + 130 >= w``
 priors           t + 135          pairs ``t`` with ``t + 134 >= w``
 rate             u + 140          lane-0 pairs ``u`` with ``u + 139 >= w``
 freeze (accumulate) u + 139       lane-0 pairs ``u`` with ``u + 138 >= w``
 freeze (table)   u + 150          table writes at edges after ``w``
 ================ ================ =======================================
+
+The bin settings pass through one register beside the quantizers before
+they are used, which is why they take effect a cycle ahead of their stage.
 
 The edge ``w`` is not known at the port beyond the bounds of Section 9.3 of
 the interface description, so symbols in flight during an access may see
@@ -465,9 +468,9 @@ reset stays high and is performed after release and initialization.
 10.2 Control reset
 ------------------
 
-A control reset alone clears the handshake, the internal request and
-``cfg_ack``. The address, write flag and data registers and the read data
-register are not reset. The main side sees the request fall, abandons an
+A control reset alone clears the handshake, the internal request,
+``cfg_ack`` and ``cfg_rdata``. The address, write flag and data registers are
+not reset, and a main reset leaves ``cfg_rdata`` as it was. The main side sees the request fall, abandons an
 access it has not performed, and drops its acknowledge. After release, the
 cfg_clk side accepts no request until the synchronized acknowledge is low.
 

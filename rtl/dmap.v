@@ -147,7 +147,7 @@ module dmap #(
     wire [6:0]            rb_addr;
     wire [64*LANES-1:0]   rb_word;
 
-    wire [64*LANES-1:0]   lane_scale;
+    wire [128*LANES-1:0]  lane_scale;
     wire [LANES-1:0]      lane_llr_valid;
     wire [12*LANES-1:0]   lane_dec_label;
     wire [LANES-1:0]      lane_dec_valid;
@@ -177,7 +177,7 @@ module dmap #(
                 .rb_en       (rb_en[lane]),
                 .rb_addr     (rb_addr),
                 .lookup_rd   (lookup_rd[lane]),
-                .scale       (lane_scale[64*lane +: 64]),
+                .scale       (lane_scale[128*lane +: 128]),
                 .rb_word     (rb_word[64*lane +: 64])
             );
 
@@ -193,7 +193,7 @@ module dmap #(
                 .scan_en       (scan_en),
                 .v_in          (sym_v),
                 .sym_in        (sym_word[32*lane +: 32]),
-                .scale_in      (lane_scale[64*lane +: 64]),
+                .scale_in      (lane_scale[128*lane +: 128]),
                 .prior_in      (prior[40*lane +: 40]),
                 .llr_out       (llr_data[72*lane +: 72]),
                 .llr_valid_out (lane_llr_valid[lane]),

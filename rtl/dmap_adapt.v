@@ -208,14 +208,23 @@ module dmap_adapt (
     // ------------------------------------------------------------------------
 
     // Accumulator word {count, sum_yq, sum_yi, sum_xq, sum_xi}, 8 + 4 x 14 bits
+    // The fire flag is kept once per byte of the word it clears, so that
+    // no copy drives more than 24 pins.
     reg [63:0] update_word;
-    reg        update_fire;
+    reg [7:0]  update_fire;
 
     reg [63:0] written_word;
     reg        written_fire;
 
     // Words as they stand in the macro after their writes
-    wire [63:0] update_stored  = update_fire  ? 64'd0 : update_word;
+    wire [63:0] update_stored;
+
+    generate
+        for (d = 0; d < 8; d = d + 1) begin : g_stored
+            assign update_stored[8*d +: 8] = update_fire[d] ? 8'd0 : update_word[8*d +: 8];
+        end
+    endgenerate
+
     wire [63:0] written_stored = written_fire ? 64'd0 : written_word;
 
     // Newest pending write first
@@ -253,7 +262,7 @@ module dmap_adapt (
 
     always @(posedge update_gclk) begin
         update_word <= {count_next, sums_next};
-        update_fire <= fire;
+        update_fire <= {8{fire}};
         update_bin  <= error_bin;
     end
 
@@ -295,7 +304,7 @@ module dmap_adapt (
 
     always @(posedge written_gclk) begin
         written_word     <= update_word;
-        written_fire     <= update_fire;
+        written_fire     <= update_fire[7];
         written_bin      <= update_bin;
         written_saturate <= saturate;
     end

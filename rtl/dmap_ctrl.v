@@ -164,19 +164,23 @@ module dmap_ctrl #(
     reg  [31:0] read_data;
     wire [31:0] read_word;
 
-    // Neither reset reaches the read data, so it stays as captured
+    // A control reset clears the read data, so the port is never unknown
+    // after it. A main reset leaves it as captured.
     wire read_gclk;
 
     dmap_clock_gate u_read_gate (
         .clk     (cfg_clk),
         .en      (port_capture),
-        .rst_n   (1'b1),
+        .rst_n   (cfg_rst_n),
         .scan_en (scan_en),
         .gclk    (read_gclk)
     );
 
     always @(posedge read_gclk) begin
-        read_data <= read_word;
+        if (!cfg_rst_n)
+            read_data <= 32'd0;
+        else
+            read_data <= read_word;
     end
 
     assign cfg_rdata = read_data;

@@ -157,14 +157,29 @@ module dmap_energy (
     // Bin quantizer, edge p+4 = t+132
     // ------------------------------------------------------------------------
 
+    // Each of the five slices of the shifted window takes its own copy of
+    // the shift, so that no copy drives more than 24 pins.
     function [6:0] quantize;
         input [25:0] window;
-        input [4:0]  shift_amount;
+        input [24:0] shift_copies;
         input [15:0] offset_value;
+        // Each shifter serves one slice, and synthesis drops its other bits
+        /* verilator lint_off UNUSEDSIGNAL */
+        reg   [25:0] shifted0;
+        reg   [25:0] shifted1;
+        reg   [25:0] shifted2;
+        reg   [25:0] shifted3;
+        reg   [25:0] shifted4;
+        /* verilator lint_on UNUSEDSIGNAL */
         reg   [25:0] scaled;
         reg   [26:0] level;
         begin
-            scaled = window >> shift_amount;
+            shifted0 = window >> shift_copies[4:0];
+            shifted1 = window >> shift_copies[9:5];
+            shifted2 = window >> shift_copies[14:10];
+            shifted3 = window >> shift_copies[19:15];
+            shifted4 = window >> shift_copies[24:20];
+            scaled   = {shifted4[25:20], shifted3[19:15], shifted2[14:10], shifted1[9:5], shifted0[4:0]};
             level  = {1'b0, scaled} - {11'd0, offset_value};
             if (level[26])
                 quantize = 7'd0;
@@ -175,12 +190,24 @@ module dmap_energy (
         end
     endfunction
 
+    // The settings are registered here on clk, five shift copies for each
+    // lane; the register file's own copy sits behind the control crossing.
+    reg [24:0] bin_shift0;
+    reg [24:0] bin_shift1;
+    reg [15:0] bin_offset;
+
+    always @(posedge clk) begin
+        bin_shift0 <= {5{shift}};
+        bin_shift1 <= {5{shift}};
+        bin_offset <= offset;
+    end
+
     reg [6:0] bin0;
     reg [6:0] bin1;
 
     always @(posedge clk) begin
-        bin0 <= quantize(window0, shift, offset);
-        bin1 <= quantize(accumulator, shift, offset);
+        bin0 <= quantize(window0, bin_shift0, bin_offset);
+        bin1 <= quantize(accumulator, bin_shift1, bin_offset);
     end
 
     // ------------------------------------------------------------------------

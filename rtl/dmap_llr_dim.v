@@ -8,6 +8,7 @@ module dmap_llr_dim (
     input         clk_minimum,
     input         clk_difference,
     input  [15:0] scale,
+    input  [15:0] scale_level,
     input  [7:0]  symbol,
     input  [39:0] prior,
     output [2:0]  negative,
@@ -31,10 +32,10 @@ module dmap_llr_dim (
 
     always @(posedge clk_product) begin
         product <= scale_wide * symbol_wide;
-        level1  <= {2'd0, scale}                                              - {{3{prior[9]}},  prior[9:0],   5'd0};
-        level3  <= {2'd0, scale, 3'd0} + {5'd0, scale}                        - {{6{prior[19]}}, prior[19:10], 5'd0};
-        level5  <= {2'd0, scale, 4'd0} + {3'd0, scale, 3'd0} + {6'd0, scale} - {{7{prior[29]}}, prior[29:20], 5'd0};
-        level7  <= {2'd0, scale, 5'd0} + {3'd0, scale, 4'd0} + {7'd0, scale} - {{8{prior[39]}}, prior[39:30], 5'd0};
+        level1  <= {2'd0, scale_level}                                                          - {{3{prior[9]}},  prior[9:0],   5'd0};
+        level3  <= {2'd0, scale_level, 3'd0} + {5'd0, scale_level}                              - {{6{prior[19]}}, prior[19:10], 5'd0};
+        level5  <= {2'd0, scale_level, 4'd0} + {3'd0, scale_level, 3'd0} + {6'd0, scale_level} - {{7{prior[29]}}, prior[29:20], 5'd0};
+        level7  <= {2'd0, scale_level, 5'd0} + {3'd0, scale_level, 4'd0} + {7'd0, scale_level} - {{8{prior[39]}}, prior[39:30], 5'd0};
     end
 
     // ------------------------------------------------------------------------

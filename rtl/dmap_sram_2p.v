@@ -31,18 +31,24 @@ module dmap_sram_2p #(
     generate
         if (FORWARD != 0) begin : g_forward
 
-            // Write-through on a read-write collision
-            reg        forward_select;
+            // Write-through on a read-write collision. The select is kept
+            // once per four bits, so that no copy drives more than 24 pins.
+            reg [15:0] forward_select;
             reg [63:0] forward_word;
 
             always @(posedge clk) begin
                 if (ren) begin
-                    forward_select <= wen && (waddr == raddr);
+                    forward_select <= {16{wen && (waddr == raddr)}};
                     forward_word   <= wdata;
                 end
             end
 
-            assign rdata = forward_select ? forward_word : macro_rdata;
+            genvar nibble;
+            for (nibble = 0; nibble < 16; nibble = nibble + 1) begin : g_nibble
+                assign rdata[4*nibble +: 4] = forward_select[nibble] ?
+                                                  forward_word[4*nibble +: 4] :
+                                                  macro_rdata[4*nibble +: 4];
+            end
 
         end else begin : g_direct
 

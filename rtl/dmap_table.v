@@ -17,7 +17,7 @@ module dmap_table #(
     input         rb_en,
     input  [6:0]  rb_addr,
     output        lookup_rd,
-    output [63:0] scale,
+    output [127:0] scale,
     output [63:0] rb_word
 );
 
@@ -114,13 +114,17 @@ module dmap_table #(
         .gclk    (scale_gclk)
     );
 
-    // Not reset: a cleared held flag forces a read before the word is used
+    // Not reset: a cleared held flag forces a read before the word is used.
+    // The word is held twice, one copy for the lane's products and one for
+    // its level terms, so that no copy drives more than 24 pins.
     reg [63:0] scale_word;
+    reg [63:0] scale_level;
 
     always @(posedge scale_gclk) begin
-        scale_word <= bypass ? bypass_word : read_word;
+        scale_word  <= bypass ? bypass_word : read_word;
+        scale_level <= bypass ? bypass_word : read_word;
     end
 
-    assign scale = scale_word;
+    assign scale = {scale_level, scale_word};
 
 endmodule
