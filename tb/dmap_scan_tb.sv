@@ -25,7 +25,7 @@ module dmap_scan_tb;
   logic [CHAINS-1:0]   scan_in = '0;
   wire  [CHAINS-1:0]   scan_out;
 
-  // Shift mode: test mode hands both resets to their ports, which stay high
+  // In test mode the resets follow their ports, which stay high
   dmap u_dut (
     .clk       (clk),
     .rst_n     (1'b1),
@@ -47,7 +47,7 @@ module dmap_scan_tb;
     .scan_out  (scan_out)
   );
 
-  // Both clocks shift at 100 MHz; cfg_clk trails by a quarter period
+  // Shift clocks at 100 MHz, cfg_clk a quarter period late
   always #(SHIFT_PERIOD_PS / 2) clk = ~clk;
 
   initial begin
@@ -64,19 +64,19 @@ module dmap_scan_tb;
   // Chains
   // ========================================================================
 
-  int length     [CHAINS];
-  int inversions [CHAINS];
-  int longest = 0;
+  int chain_length     [CHAINS];
+  int chain_inversions [CHAINS];
+  int longest          = 0;
 
   task automatic read_chains();
     for (int c = 0; c < CHAINS; c++) begin
-      if (!$value$plusargs($sformatf("length%0d=%%d", c), length[c]) ||
-          !$value$plusargs($sformatf("inversions%0d=%%d", c), inversions[c]))
+      if (!$value$plusargs($sformatf("length%0d=%%d", c), chain_length[c]) ||
+          !$value$plusargs($sformatf("inversions%0d=%%d", c), chain_inversions[c]))
         $fatal(1, "SCAN chain %0d: no +length%0d and +inversions%0d given", c, c, c);
-      if (length[c] < 1)
-        $fatal(1, "SCAN chain %0d: length %0d", c, length[c]);
-      if (length[c] > longest)
-        longest = length[c];
+      if (chain_length[c] < 1)
+        $fatal(1, "SCAN chain %0d: length %0d", c, chain_length[c]);
+      if (chain_length[c] > longest)
+        longest = chain_length[c];
     end
   endtask
 
@@ -123,10 +123,10 @@ module dmap_scan_tb;
       @(posedge clk);
       #(SAMPLE_PS);
       for (int c = 0; c < CHAINS; c++) begin
-        automatic int first = k - length[c] + 1;
+        automatic int first = k - chain_length[c] + 1;
         if (first >= 0 && first < CHECK_BITS) begin
           logic expected;
-          expected = pattern[first][c] ^ inversions[c][0];
+          expected = pattern[first][c] ^ chain_inversions[c][0];
           checked[c]++;
           if (scan_out[c] !== expected) begin
             wrong[c]++;
@@ -139,8 +139,8 @@ module dmap_scan_tb;
 
     for (int c = 0; c < CHAINS; c++) begin
       $display("SCAN chain %2d: length %4d, inversions %4d, %0d bits checked, %0d wrong",
-               c, length[c], inversions[c], checked[c], wrong[c]);
-      flops += length[c];
+               c, chain_length[c], chain_inversions[c], checked[c], wrong[c]);
+      flops += chain_length[c];
       if (wrong[c] > 0 || checked[c] != CHECK_BITS)
         broken++;
     end

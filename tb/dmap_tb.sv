@@ -297,18 +297,32 @@ module dmap_tb;
   end
 
   // The control side sees rst_n through a synchronizer that asserts at once,
-  // so the read word must hold for the whole of a main reset. The reset that
-  // arms the checks is left out, because it starts from an unknown state.
+  // so the read word must hold for the whole of a main reset. Only a control
+  // reset within that time may clear it, and then only to zero. The reset
+  // that arms the checks is left out, because it starts from an unknown state.
   bit           rdata_guard   = 1'b0;
+  bit           rdata_cleared = 1'b0;
   logic [31:0]  rdata_held    = '0;
 
+  // The control side's reset synchronizer holds the reset for up to three
+  // cfg_clk edges after cfg_rst_n rises, so a release that recent counts.
+  realtime      cfg_release_time = -1.0e9;
+
+  always @(posedge cfg_rst_n) cfg_release_time = $realtime;
+
   always @(negedge rst_n) begin
-    rdata_guard = cfg_armed;
-    rdata_held  = cfg_rdata;
+    rdata_guard   = cfg_armed;
+    rdata_cleared = (cfg_rst_n === 1'b0) || ($realtime - cfg_release_time < 12000.0);
+    rdata_held    = cfg_rdata;
+  end
+
+  always @(negedge cfg_rst_n) begin
+    if (rst_n === 1'b0)
+      rdata_cleared = 1'b1;
   end
 
   always @(cfg_rdata) begin
-    if (rdata_guard && rst_n === 1'b0)
+    if (rdata_guard && rst_n === 1'b0 && !(rdata_cleared && cfg_rdata === 32'd0))
       fail($sformatf("cfg_rdata changed from 0x%08h to 0x%08h during the main reset",
                      rdata_held, cfg_rdata));
   end
