@@ -1,0 +1,171 @@
+# ------------------------------------------------------------------
+# checks.mk   Project sign-off checks and their self-test
+# ------------------------------------------------------------------
+
+ifndef SIM
+include tools/tools.mk
+endif
+ifndef check_simulation
+include tools/checks_sim.mk
+endif
+
+PYTHON             ?= python3
+THREADS            ?= 4
+PLATFORM_DIR       ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+CHECKS_DIR         := build/checks
+CHECK_SELFTEST_DIR := $(CHECKS_DIR)/selftest
+CHECK_SCRIPT       := scripts/checks
+CHECK_CELL_LIST    := $(CHECKS_DIR)/cells/cells.f
+
+# ==================================================================
+# Inputs
+# ==================================================================
+
+# The checks read what the layout flow and sign-off have written. They
+# fail where a file is missing and never start those runs.
+CHECK_LAYOUT_DIR    ?= $(or $(LAYOUT_DIR),build/dmap)
+CHECK_DEF           ?= $(CHECK_LAYOUT_DIR)/final.def
+CHECK_NETLIST       ?= $(CHECK_LAYOUT_DIR)/final.v
+CHECK_START_DEF     ?= $(CHECK_LAYOUT_DIR)/4_place.def
+CHECK_CHAINS        ?= $(CHECK_LAYOUT_DIR)/scan_chains.txt
+CHECK_SDC           ?= constraints/dmap_func.sdc
+CHECK_RTL           ?= $(or $(RTL_FILES),$(sort $(wildcard rtl/*.v)))
+
+# Parasitics extracted by sign-off. A layout that is not routed yet is
+# timed with 'estimate' instead.
+CHECK_PARASITICS_SS ?= build/signoff/dmap/parasitics/SS.spef
+CHECK_PARASITICS_FF ?= build/signoff/dmap/parasitics/FF.spef
+
+# ==================================================================
+# Commands
+# ==================================================================
+
+CHECK_TIMEOUT  ?= 900
+export CHECK_TIMEOUT
+
+OPENROAD_CHECK  = timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit -no_splash -threads $(THREADS)
+
+run_xstate = env SIMULATE='$(call check_simulation,dmap_xcheck_tb)' \
+    $(CHECK_SCRIPT)/xstate.sh $(1) $(2) $(CHECK_CELL_LIST) $(3)
+
+run_scan = env SIMULATE='$(call check_simulation,dmap_scan_tb)' \
+    $(CHECK_SCRIPT)/scan.sh $(1) $(CHECK_CELL_LIST) $(2) $(3)
+
+run_fanout = env CHECK_NETLIST=$(1) \
+    $(OPENROAD_CHECK) $(CHECK_SCRIPT)/fanout.tcl
+
+run_vt = $(PYTHON) $(CHECK_SCRIPT)/vt.py $(1)
+
+run_balance = env CHECK_DEF=$(1) CHECK_PARASITICS=$(2) CHECK_SDC=$(3) \
+    $(OPENROAD_CHECK) $(CHECK_SCRIPT)/balance.tcl
+
+run_clocks = env CHECK_CORNER=$(1) CHECK_DEF=$(2) CHECK_PARASITICS=$(3) CHECK_SDC=$(4) \
+    $(OPENROAD_CHECK) $(CHECK_SCRIPT)/clocks.tcl
+
+run_utilization = env CHECK_START_DEF=$(1) CHECK_DEF=$(2) \
+    $(OPENROAD_CHECK) $(CHECK_SCRIPT)/utilization.tcl
+
+# $(call layout_check,NAME,COMMAND) keeps the whole log and shows the
+# check's own lines, without the tool's numbered messages.
+define layout_check
+	@mkdir -p $(CHECKS_DIR)
+	@$(2) > $(CHECKS_DIR)/$(1).log 2>&1; status=$$?; \
+	    grep -v '^\[' $(CHECKS_DIR)/$(1).log; \
+	    if [ $$status -eq 124 ]; then echo "$(1): FAIL timed out after $(CHECK_TIMEOUT) s"; fi; \
+	    exit $$status
+endef
+
+# ==================================================================
+# Checks
+# ==================================================================
+
+CHECK_TARGETS := check-xstate check-scan check-fanout check-vt \
+                 check-balance check-clocks check-utilization
+
+checks: $(CHECK_TARGETS)
+	@echo "checks: PASS all $(words $(CHECK_TARGETS)) project checks"
+
+$(CHECK_CELL_LIST): $(CHECK_SCRIPT)/cell_models.sh
+	$(CHECK_SCRIPT)/cell_models.sh $(dir $@)
+
+check-xstate: $(CHECK_CELL_LIST)
+	@status=0; \
+	    $(call run_xstate,rtl,$(CHECKS_DIR)/xstate,$(CHECK_RTL)) || status=1; \
+	    $(call run_xstate,netlist,$(CHECKS_DIR)/xstate,$(CHECK_NETLIST)) || status=1; \
+	    exit $$status
+
+check-scan: $(CHECK_CELL_LIST)
+	@$(call run_scan,$(CHECKS_DIR)/scan,$(CHECK_NETLIST),$(CHECK_CHAINS))
+
+check-fanout:
+	$(call layout_check,fanout,$(call run_fanout,$(CHECK_NETLIST)))
+
+check-vt:
+	@$(call run_vt,$(CHECK_DEF))
+
+check-balance:
+	$(call layout_check,balance,$(call run_balance,$(CHECK_DEF),$(CHECK_PARASITICS_SS),$(CHECK_SDC)))
+
+check-clocks: check-clocks-ss check-clocks-ff
+
+check-clocks-ss:
+	$(call layout_check,clocks_ss,$(call run_clocks,ss,$(CHECK_DEF),$(CHECK_PARASITICS_SS),$(CHECK_SDC)))
+
+check-clocks-ff:
+	$(call layout_check,clocks_ff,$(call run_clocks,ff,$(CHECK_DEF),$(CHECK_PARASITICS_FF),$(CHECK_SDC)))
+
+check-utilization:
+	$(call layout_check,utilization,$(call run_utilization,$(CHECK_START_DEF),$(CHECK_DEF)))
+
+# ==================================================================
+# Self-test
+# ==================================================================
+
+# Each check runs once on a copy of its input spoiled in build/, and
+# must fail there with the message that the spoil calls for.
+CHECK_SELFTEST_TARGETS := $(addsuffix -selftest,$(CHECK_TARGETS))
+
+CHECK_BAD_INPUT      := $(PYTHON) $(CHECK_SCRIPT)/bad_input.py
+CHECK_EXPECT_FAILURE := $(CHECK_SCRIPT)/expect_failure.sh
+
+checks-selftest: $(CHECK_SELFTEST_TARGETS)
+	@echo "checks-selftest: PASS every check failed on its bad input"
+
+check-xstate-selftest: $(CHECK_CELL_LIST)
+	@$(CHECK_BAD_INPUT) reset rtl $(CHECK_SELFTEST_DIR)/rtl
+	@$(CHECK_EXPECT_FAILURE) $(CHECK_SELFTEST_DIR)/rtl.expect $(CHECK_SELFTEST_DIR)/xstate.log \
+	    $(call run_xstate,selftest,$(CHECK_SELFTEST_DIR)/xstate,$(addprefix $(CHECK_SELFTEST_DIR)/rtl/,$(notdir $(CHECK_RTL))))
+
+check-scan-selftest: $(CHECK_CELL_LIST)
+	@$(CHECK_BAD_INPUT) chain $(CHECK_NETLIST) $(CHECK_SELFTEST_DIR)/chain.v
+	@$(CHECK_EXPECT_FAILURE) $(CHECK_SELFTEST_DIR)/chain.v.expect $(CHECK_SELFTEST_DIR)/scan.log \
+	    $(call run_scan,$(CHECK_SELFTEST_DIR)/scan,$(CHECK_SELFTEST_DIR)/chain.v,$(CHECK_CHAINS))
+
+check-fanout-selftest:
+	@$(CHECK_BAD_INPUT) fanout $(CHECK_NETLIST) $(CHECK_SELFTEST_DIR)/fanout.v
+	@$(CHECK_EXPECT_FAILURE) $(CHECK_SELFTEST_DIR)/fanout.v.expect $(CHECK_SELFTEST_DIR)/fanout.log \
+	    $(call run_fanout,$(CHECK_SELFTEST_DIR)/fanout.v)
+
+check-vt-selftest:
+	@$(CHECK_BAD_INPUT) slvt $(CHECK_DEF) $(CHECK_SELFTEST_DIR)/slvt.def
+	@$(CHECK_EXPECT_FAILURE) $(CHECK_SELFTEST_DIR)/slvt.def.expect $(CHECK_SELFTEST_DIR)/vt.log \
+	    $(call run_vt,$(CHECK_SELFTEST_DIR)/slvt.def)
+
+check-balance-selftest:
+	@$(CHECK_BAD_INPUT) stage $(CHECK_SDC) $(CHECK_SELFTEST_DIR)/stage.sdc
+	@$(CHECK_EXPECT_FAILURE) $(CHECK_SELFTEST_DIR)/stage.sdc.expect $(CHECK_SELFTEST_DIR)/balance.log \
+	    $(call run_balance,$(CHECK_DEF),$(CHECK_PARASITICS_SS),$(CHECK_SELFTEST_DIR)/stage.sdc)
+
+check-clocks-selftest:
+	@$(CHECK_BAD_INPUT) clock $(CHECK_DEF) $(CHECK_SELFTEST_DIR)/clock.def
+	@$(CHECK_EXPECT_FAILURE) $(CHECK_SELFTEST_DIR)/clock.def.expect $(CHECK_SELFTEST_DIR)/clocks.log \
+	    $(call run_clocks,ss,$(CHECK_SELFTEST_DIR)/clock.def,$(CHECK_PARASITICS_SS),$(CHECK_SDC))
+
+check-utilization-selftest:
+	@$(CHECK_BAD_INPUT) rows $(CHECK_START_DEF) $(CHECK_SELFTEST_DIR)/rows.def
+	@$(CHECK_EXPECT_FAILURE) $(CHECK_SELFTEST_DIR)/rows.def.expect $(CHECK_SELFTEST_DIR)/utilization.log \
+	    $(call run_utilization,$(CHECK_SELFTEST_DIR)/rows.def,$(CHECK_DEF))
+
+.PHONY: checks checks-selftest $(CHECK_TARGETS) $(CHECK_SELFTEST_TARGETS) check-clocks-ss check-clocks-ff
