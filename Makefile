@@ -80,6 +80,38 @@ bench:
 # ==================================================================
 
 include flow/flow.mk
--include model/model.mk
+include model/model.mk
+include scripts/checks/checks.mk
 
-.PHONY: all synth equiv bench FORCE
+# ==================================================================
+# Sign-off
+# ==================================================================
+
+SIGNOFF        := signoff
+SIGNOFF_CONFIG := signoff/dmap.toml
+SIGNOFF_JOBS   ?= 8
+
+# The whole run on the final layout, then the project's own checks of
+# the targets that the sign-off command does not measure.
+signoff: layout
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	$(MAKE) -k checks
+
+# ==================================================================
+# Continuous integration
+# ==================================================================
+
+# Function, the flow through placement, equivalence of the placed
+# netlist, the early sign-off and the floorplan targets.
+ci: model-test ci-function layout-place ci-early check-floorplan check-floorplan-selftest ci-equiv
+
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci
+
+ci-early: $(LAYOUT_DIR)/4_place.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/4_place.def -j 4 --out $(BUILD)/signoff/early
+
+ci-equiv: $(LAYOUT_DIR)/4_place.odb
+	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/4_place.v EQUIV_DIR=$(BUILD)/eq_place STAMPS=$(BUILD)/stamps/place
+
+.PHONY: all synth equiv bench signoff ci ci-function ci-early ci-equiv FORCE
