@@ -8,6 +8,7 @@ open_stage 6_route 1
 
 set block   [ord::get_db_block]
 set reports [file join $results_dir reports]
+file mkdir $reports
 
 # ==================================================================
 # Extracted timing
@@ -118,7 +119,118 @@ detailed_route \
     {*}[run_hook detailed_route_args]
 
 require_clean_route 7_eco [file join $reports 7_eco_drc.rpt]
-save_stage 7_eco
-
 read_extraction 7_eco_after
+
+# ==================================================================
+# Stage balance by threshold recovery
+# ==================================================================
+
+# The rounding stage of each lane ends well ahead of the other lane
+# stages. Its logic moves from LVT and SLVT to RVT, the cells with most
+# slack first, while the stage keeps at least balance_target over the
+# worst lane stage. The flavours share one footprint, so nothing moves
+# and no wire changes.
+proc stage_pins {pattern} {
+    set pins {}
+    foreach pin [all_registers -data_pins] {
+        set name [string map {\\ {}} [get_full_name $pin]]
+        if {[string match */D $name] && [regexp $pattern $name]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc worst_of {pins} {
+    set worst 1e9
+    foreach pin $pins {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc cone_of {pins} {
+    set cells   [dict create]
+    set pending {}
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend pending [$iterm getNet]
+        }
+    }
+    set seen [dict create]
+    while {[llength $pending] > 0} {
+        set net     [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {[regexp $::sequential_pattern [[$inst getMaster] getName]]} {
+            continue
+        }
+        dict set cells [$inst getName] $inst
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend pending [$iterm getNet]
+            }
+        }
+    }
+    return [dict values $cells]
+}
+
+set floor 1e9
+foreach pattern $balanced_stages {
+    set floor [expr {min($floor, [worst_of [stage_pins $pattern]])}]
+}
+set target [expr {$floor + $balance_target}]
+
+foreach pattern $recovered_stages {
+    set pins    [stage_pins $pattern]
+    set ranked  {}
+    foreach inst [cone_of $pins] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem]} {
+            continue
+        }
+        set slack 1e9
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+                if {[llength $pin] == 1} {
+                    set slack [expr {min($slack, [get_property $pin slack_max])}]
+                }
+            }
+        }
+        if {$slack < 1e9} {
+            lappend ranked [list $slack $inst $master ${stem}R]
+        }
+    }
+
+    set swapped 0
+    foreach entry [lsort -real -decreasing -index 0 $ranked] {
+        lassign $entry slack inst master slower
+        if {[get_lib_cells -quiet */$slower] eq ""} {
+            continue
+        }
+        replace_cell [$inst getName] $slower
+        if {[worst_of $pins] < $target} {
+            replace_cell [$inst getName] $master
+        } else {
+            incr swapped
+        }
+    }
+    puts [format "Balance: %d of %d cells behind %s to RVT, worst %.1f ps, target %.1f ps" \
+        $swapped [llength $ranked] $pattern [worst_of $pins] $target]
+}
+
+save_stage 7_eco
 report_stage 7_eco

@@ -94,6 +94,21 @@ $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.odb flow/picture.tcl
 check-floorplan: $(LAYOUT_DIR)/4_place.odb
 	$(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
+# The check must fail on a placed DEF with one LLR pin moved to the west
+# edge, made here from the real one.
+FLOORPLAN_SPOIL := $(LAYOUT_DIR)/selftest/4_place_pin_west.def
+
+check-floorplan-selftest: $(LAYOUT_DIR)/4_place.odb
+	@mkdir -p $(dir $(FLOORPLAN_SPOIL))
+	sed '/^    - llr_data\[5\] /,/FIXED/s/FIXED ( [0-9]* /FIXED ( 100 /' \
+	    $(LAYOUT_DIR)/4_place.def > $(FLOORPLAN_SPOIL)
+	! cmp -s $(LAYOUT_DIR)/4_place.def $(FLOORPLAN_SPOIL)
+	if PLACED_DEF=$(FLOORPLAN_SPOIL) $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl \
+	        > $(LAYOUT_DIR)/selftest/check_floorplan.log 2>&1; then \
+	    echo "check_floorplan passed a placement with llr_data[5] on the west edge"; exit 1; \
+	fi
+	grep 'FAIL: pin llr_data\[5\] is on the west edge' $(LAYOUT_DIR)/selftest/check_floorplan.log
+
 # ==================================================================
 # Targets
 # ==================================================================
@@ -107,5 +122,5 @@ layout-route:     $(LAYOUT_DIR)/6_route.odb
 layout-eco:       $(LAYOUT_DIR)/7_eco.odb
 layout:           $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/4_place.png $(LAYOUT_DIR)/8_final.png
 
-.PHONY: layout-floorplan layout-place layout-cts layout-route layout layout-eco check-floorplan
+.PHONY: layout-floorplan layout-place layout-cts layout-route layout layout-eco check-floorplan check-floorplan-selftest
 .PRECIOUS: $(LAYOUT_DIR)/%.odb

@@ -41,9 +41,11 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing 
     -pitch $strap_pitch -offset $strap_offset -starts_with POWER -extend_to_boundary
 
 # The cut pitch spreads the V6 and V8 arrays of the stacks, whose
-# default spacing breaks the deck's via rules.
+# default spacing breaks the deck's via rules. Four columns keep each
+# stack's landing on M7 under its 640 nm width limit; a full-width
+# stack under a 1.6 um strap broke it at every rail.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $via_cut_pitch
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $via_cut_pitch -max_columns $via_stack_columns
 
 # ==================================================================
 # SRAM grid
@@ -51,7 +53,7 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $via_cut_pitch
 
 define_pdn_grid -name sram -macro -cells $macro_master -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch $via_cut_pitch
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch $via_cut_pitch -max_columns $via_stack_columns
 
 pdngen
 

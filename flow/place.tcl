@@ -14,6 +14,38 @@ global_placement -timing_driven -routability_driven -density $place_density \
     {*}[run_hook global_placement_args]
 
 # ==================================================================
+# Port buffers
+# ==================================================================
+
+# Every switching port gets a buffer of its own next to its pin. The
+# tool's port buffering leaves out ports under case analysis and those
+# that reach a synchronizer directly, so those get one by hand. The
+# clock ports take the root buffers of their trees instead.
+buffer_ports -inputs -outputs
+
+set block [ord::get_db_block]
+set index 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getName] in [list $main_clock_port $config_clock_port] || $net eq "NULL" ||
+        [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set direct 0
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set direct 1
+        }
+    }
+    if {$direct} {
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer \
+            -buffer_name port_buffer_$index -net_name port_net_$index
+        incr index
+    }
+}
+puts "Ports: $index buffered by hand"
+
+# ==================================================================
 # Electrical repair
 # ==================================================================
 
@@ -29,6 +61,18 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# ==================================================================
+# Supplies
+# ==================================================================
+
+# Every cell and macro supply pin must reach the grid before routing.
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
 estimate_parasitics -placement
 report_stage 4_place
 save_stage 4_place
+
+# Netlist for the equivalence check, without the tap cells
+write_verilog -remove_cells [list $tap_cell] [file join $results_dir 4_place.v]

@@ -218,6 +218,12 @@ proc output_net {inst} {
     return $net
 }
 
+# Each chain's end reaches its scan output through an AND with scan_en,
+# so the output stays low in operation instead of showing a register
+# that no reset has set.
+set gate_master     [[ord::get_db] findMaster $scan_out_gate]
+set scan_enable_net [[$block findBTerm $scan_enable_port] getNet]
+
 set report [open [file join $results_dir scan_chains.txt] w]
 puts $report [format "%-6s %-8s %7s %10s  %-40s %s" chain clock length inversions first last]
 
@@ -232,9 +238,15 @@ dict for {chain order} $chains {
         set previous [output_net $inst]
     }
 
+    set gate  [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable_net
+    [$gate findITerm Y] connect $gated
+
     set old_net [$out_bterm getNet]
     $out_bterm disconnect
-    $out_bterm connect $previous
+    $out_bterm connect $gated
     remove_dead_driver $old_net
 
     set clock [expr {$chain == $scan_chain_config ? $config_clock_port : $main_clock_port}]

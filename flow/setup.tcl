@@ -133,6 +133,7 @@ set strap_spacing       1.0
 set strap_pitch         20.0
 
 set via_cut_pitch       0.114
+set via_stack_columns   4
 set supply_pin_layers   {M9}
 
 # ==================================================================
@@ -144,6 +145,7 @@ set scan_chain_config   15
 set main_clock_port     clk
 set config_clock_port   cfg_clk
 set scan_enable_port    scan_en
+set scan_out_gate       AND2x2_ASAP7_75t_L
 set reset_sync_pattern  {(^|\.)u_reset_sync\w*\.}
 set sync_first_pattern  {(^|\.)u_\w*sync\w*\.stage1\M}
 
@@ -153,6 +155,7 @@ set sync_first_pattern  {(^|\.)u_\w*sync\w*\.stage1\M}
 
 set place_density       0.70
 set place_seed          7
+set port_buffer         BUFx2_ASAP7_75t_L
 
 # ==================================================================
 # Clock tree
@@ -167,6 +170,20 @@ set setup_margin        10
 set hold_margin         10
 set eco_setup_margin    5
 set eco_hold_margin     5
+
+# Lane stages by their registers, and the stages whose logic may move to
+# a slower threshold until they end within balance_target of the others
+set balanced_stages {
+    {u_lane\.u_dim_gen\[\d\]\.u_dim\.(product|level\d)\[}
+    {u_lane\.u_dim_gen\[\d\]\.u_dim\.metric\d\[}
+    {u_lane\.u_dim_gen\[\d\]\.u_dim\.min_(one|zero)\d\[}
+    {u_lane\.u_dim_gen\[\d\]\.u_dim\.delta\d\[}
+}
+set recovered_stages {
+    {u_lane_gen\[\d\]\.u_lane\.(llr_data\[|valid_output)}
+}
+set balance_target      30
+set sequential_pattern  {^(SDF|DFF|ICG|fakeregfile)}
 
 # ==================================================================
 # Routing
