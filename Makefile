@@ -70,7 +70,8 @@ $(EQUIV_DIR)/dmap.eq.pass: $(STAMPS)/equiv.stamp
 BENCH_DIR   := $(BUILD)/bench
 BENCH_RUNS  := $(shell sed -n 's/.*"+test=\([a-z_]*\)".*/\1/p' design.json)
 BENCH_FILES := $(shell sed -n '/"files"/,/]/p' design.json | grep -o 'rtl/[a-z_0-9]*\.v') \
-               models/fakeregfile_128x64.v models/ICGx1_ASAP7_75t_R.v tb/dmap_tb.sv
+               models/fakeregfile_128x64.v models/ICGx1_ASAP7_75t_R.v \
+               models/INVx1_ASAP7_75t_L.v models/AO22x1_ASAP7_75t_L.v tb/dmap_tb.sv
 
 bench:
 	$(run_bench_four_state)

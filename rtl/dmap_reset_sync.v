@@ -22,7 +22,23 @@ module dmap_reset_sync (
         end
     end
 
-    // Test mode hands the port straight through, so scan controls the reset
-    assign rst_n_out = test_mode ? rst_n_in : stage2;
+    // Test mode hands the port straight through, so scan controls the reset.
+    // The select is built from library cells, so that synthesis cannot
+    // merge it into a form whose consensus term lets the raw port reach the
+    // logic in operation.
+    wire test_mode_n;
+
+    INVx1_ASAP7_75t_L u_bypass_invert (
+        .A (test_mode),
+        .Y (test_mode_n)
+    );
+
+    AO22x1_ASAP7_75t_L u_bypass_select (
+        .A1 (test_mode),
+        .A2 (rst_n_in),
+        .B1 (test_mode_n),
+        .B2 (stage2),
+        .Y  (rst_n_out)
+    );
 
 endmodule
