@@ -46,16 +46,19 @@ set_register_policy -unreset keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Registers read by more than 24 pins, counted through buffers and
-# inverters, are copied until each copy serves 24 or fewer. -unreset lets
+# Registers read by more than 16 pins, counted through buffers and
+# inverters, are copied until each copy serves 16 or fewer. The limit is
+# 24; the margin covers cells that take one net on two pins, which this
+# count takes once, and the buffers that placement adds. -unreset lets
 # registers without a reset take copies too.
-set_register_copies -max_fanout 24
+set_register_copies -max_fanout 16
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Instantiated clock gates stay, and one whose enable turns out constant
 # would be removed unless it is held
 set_dont_touch [get_cells *.u_icg]
+set_dont_touch [get_cells {*.u_bypass_invert *.u_bypass_select}]
 
 # ==================================================================
 # Synthesis
