@@ -174,7 +174,7 @@ proc cone_of {pins} {
             continue
         }
         set inst [$driver getInst]
-        if {[regexp $::sequential_pattern [[$inst getMaster] getName]]} {
+        if {[regexp $::sequential_pattern [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
             continue
         }
         dict set cells [$inst getName] $inst

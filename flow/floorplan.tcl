@@ -84,6 +84,18 @@ puts [format "Floorplan: cells %.1f um2 (flops as %s), macros %.1f um2, utilizat
     [expr {100.0 * ($cell_area + $macro_area) / (double($core_width) * $core_height)}]]
 
 # ==================================================================
+# Reset bypass
+# ==================================================================
+
+# The test-mode selects of the reset synchronizers stay as written, so
+# that repair never folds the raw reset ports into the functional resets.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match *u_bypass_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
+# ==================================================================
 # Tie cells
 # ==================================================================
 

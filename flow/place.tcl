@@ -18,16 +18,18 @@ global_placement -timing_driven -routability_driven -density $place_density \
 # ==================================================================
 
 # Every switching port gets a buffer of its own next to its pin. The
-# tool's port buffering leaves out ports under case analysis and those
-# that reach a synchronizer directly, so those get one by hand. The
-# clock ports take the root buffers of their trees instead.
+# tool's port buffering leaves out ports that reach a synchronizer
+# directly, so those get one by hand. The clock ports take the root
+# buffers of their trees, and scan_en its buffer tree. test_mode is held
+# in every mode and keeps its case analysis visible at the reset muxes,
+# which the crossing check of the reset relies on, so it stays direct.
 buffer_ports -inputs -outputs
 
 set block [ord::get_db_block]
 set index 0
 foreach port [$block getBTerms] {
     set net [$port getNet]
-    if {[$port getName] in [list $main_clock_port $config_clock_port] || $net eq "NULL" ||
+    if {[$port getName] in $unbuffered_ports || $net eq "NULL" ||
         [$net getSigType] in {POWER GROUND}} {
         continue
     }

@@ -156,6 +156,7 @@ set sync_first_pattern  {(^|\.)u_\w*sync\w*\.stage1\M}
 set place_density       0.70
 set place_seed          7
 set port_buffer         BUFx2_ASAP7_75t_L
+set unbuffered_ports    {clk cfg_clk scan_en test_mode}
 
 # ==================================================================
 # Clock tree
