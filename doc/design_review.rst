@@ -124,3 +124,18 @@ that covers it. Bench runs are named as ``+test=NAME``.
      - Adaptation takes the write port before preload, and the preload waits;
        with the rate at least 1 the wait is at most 128 edges.
      - ``table`` (preload meeting an adaptation write).
+   * - DR-16
+     - medium
+     - The grid generator cannot build M8 straps joined to M9 only: the rails
+       under each M8 strap lose their stacks to M9 and the generator stops on
+       an unrepaired M2 channel, so the planned M8 supply pins cannot exist.
+     - The grid keeps M9 straps in pairs every 20 um with stacks from the
+       rails; the supply pins are on M9. The drop stays under its limit.
+     - Grid and IR drop in sign-off (2.3% against 3%); floorplan check.
+   * - DR-17
+     - medium
+     - A full-width via stack from the rails to a 1.6 um M9 strap leaves a
+       1.6 um landing on M7, over the layer's 640 nm width limit, at every
+       rail (694 markers).
+     - Stacks keep four cut columns.
+     - DRC in sign-off.

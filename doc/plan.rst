@@ -539,32 +539,59 @@ first placement, before the clock tree), so two lanes come nearest it
 --------------
 
 The outline is a 1.2:1 rectangle, long side east-west, at a starting
-utilization of 56% (scan-inserted cell area plus 1,404 um2 of macros, over
-the core area). The five macros stand upright, flush with the north or south
-core edge, mirrored so that their pins face east. The look-ahead and history
-stand near x = 12 um, the table copies near x = 32 um and the accumulator
-near x = 52 um beside lane 0. Macros keep a 2 um halo and channels of at
-least 10 um. Symbol pins are on the west edge, LLR pins on the east edge,
-ordered by lane and dimension with lane 0 north, and the control, scan,
-reset and clock pins on the south edge.
+utilization of 56% (every flop counted at the scan flop's area, plus
+1,404 um2 of macros, over the core area). With the first netlist this gave
+a die of 134.784 x 112.320 um and a core of 132.300 x 108.000 um. The core
+height steps by 2.16 um, so that a macro flush with the north edge stays on
+the M4 track grid of its pins.
+
+The five macros stand upright, flush with the north or south core edge,
+mirrored so that their pins face east. The look-ahead (north) and history
+(south) stand at x = 10 um from the core edge, the table copies at 30 um
+(copy 0 north with lane 0, copy 1 south), and the accumulator at 50 um,
+north beside lane 0. The west edges then leave channels of 11.6 um between
+columns. Each macro keeps a 2 um halo, and cells are kept 4 um off its pin
+edge, where the router staggers the vias of 203 pins at the minimum M4
+pitch. A column also moves east by placement sites until no M5 track runs
+through the 24 nm strip of its pins, since such a track drew a via onto
+every pin and left spacing faults (run record 03).
+
+Symbol pins are on the west edge, LLR pins on the east edge, ordered by lane
+and dimension with lane 0 north, both on M4 and M6. The control, scan,
+reset and clock pins are on the south edge on M5 and M7, with ``clk`` at the
+centre. Every switching port has a buffer next to its pin. ``scan_en`` gets
+a buffer tree, and ``test_mode`` stays direct because it is held in every
+mode.
 
 12.3 Power grid
 ---------------
 
-M1 and M2 carry the followpin rails. Vertical M9 straps at a pitch of 30 um
-or less join the rails through via stacks. Horizontal M8 straps join M9 only.
-The M8 and M9 straps are the supply pins. Over each SRAM a macro grid drops
-from M9 to the macro's M4 supply stripes. The static drop limit is 3% per
-rail, with 1.2 mW for each SRAM.
+M1 and M2 carry the followpin rails. Vertical M9 straps, 1.6 um wide, stand
+in pairs every 20 um, centred on the macro columns, and join the rails
+through via stacks of four cut columns. A full-width stack left a 1.6 um
+landing on M7, over that layer's 640 nm width limit. Over each SRAM a macro
+grid drops from M9 to the macro's M4 supply stripes. The M9 straps are the
+supply pins.
+
+The plan also asked for horizontal M8 straps joined to M9 only. The grid
+generator could not build them: every form tried stopped with an unrepaired
+channel on M2 (PDN-0179), because the rails under an M8 strap lose their
+stacks to M9. The grid therefore has no M8. The static drop limit is 3% per
+rail with 1.2 mW for each SRAM, and sign-off measures 2.3%, fed from the M9
+pins.
 
 12.4 Clock tree
 ---------------
 
-The clk pin is at the south centre. A trunk takes the clock to the core
-centre, and the tree is built from there with clock wires rated on M5. The
-SRAM clock pins hang on the register tree. Port registers stay within 30 ps
-of the mean arrival. cfg_clk has a small tree of its own in the control
-region.
+The clk pin is at the south centre. The tree is built from the pin, so the
+builder's top levels run from the pin to the sink centroid near the core
+centre, with clock wires rated on M5 and a skew bound of 30 ps. A hand-built
+trunk to the core centre was tried first, and the builder then drove all
+1,083 ungated sinks from one buffer (run record 02). The SRAM clock pins are
+taken off the tree while it is built, and each SRAM then gets its own
+buffer, fed from the input of the nearest leaf buffer, so that it is clocked
+at leaf depth. Port registers stay within 30 ps of the mean arrival.
+cfg_clk has a small tree of its own from its pin.
 
 13 Timing
 =========
