@@ -68,6 +68,10 @@ synthesize -stages $out_dir/stages
 
 write_netlist $out_dir/dmap.synth.v
 
+# The equivalence proof goes through the netlist before register copies,
+# which the hints hold with the pairing of every copy
+write_hints $out_dir/hints
+
 # ==================================================================
 # Reports
 # ==================================================================

@@ -53,7 +53,7 @@ endef
 
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 
-EQUIV_SCRIPTS := tools/dmap.eq.yaml.in
+EQUIV_SCRIPTS := tools/dmap.eq.yaml.in tools/dmap.copies.eq.yaml.in
 
 empty :=
 space := $(empty) $(empty)
@@ -62,25 +62,34 @@ comma := ,
 EQUIV_LIBS := [$(subst $(space),$(comma) ,$(strip $(patsubst %,'%',$(SYNTH_LIBS))))]
 
 # eqcheck refuses inputs in its own folder and paths through a link, so
-# the job runs in the real folder with its inputs one level below. The
-# scan outputs leave both designs, since the chains are stitched only in
-# the layout.
+# each job runs in a real folder with its inputs one level below. The scan
+# outputs leave every design, since the chains are stitched only in the
+# layout. Two jobs make the proof: the RTL against the netlist that
+# synthesis wrote before copying registers, and the netlist under test
+# against that one, with the hints that pair each copy with its source.
+EQUIV_SCAN_OUT := -e '/^module dmap(/,/);/s/,[[:space:]]*scan_out\([,)]\)/\1/' \
+                  -e 's/^\( *\)output \(\[15:0\] \)\{0,1\}scan_out;/\1wire \2scan_out;/'
+
 define run_equivalence
-	rm -rf $(EQUIV_DIR)/in
-	mkdir -p $(EQUIV_DIR)/in
+	rm -rf $(EQUIV_DIR)/rtl $(EQUIV_DIR)/copies
+	mkdir -p $(EQUIV_DIR)/rtl/in $(EQUIV_DIR)/copies/in
 	$(SYNTH) ref --top dmap $(addprefix --lib ,$(SYNTH_LIBS)) \
-	    --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.findings \
-	    -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
+	    --remove-port scan_out --findings $(EQUIV_DIR)/rtl/in/ref.findings \
+	    -o $(EQUIV_DIR)/rtl/in/ref.v $(RTL_FILES) \
 	    > $(EQUIV_DIR)/ref.log 2>&1 \
 	    || { tail -n 30 $(EQUIV_DIR)/ref.log; exit 1; }
-	sed -e '/^module dmap(/,/);/s/,[[:space:]]*scan_out\([,)]\)/\1/' \
-	    -e 's/^\( *\)output \(\[15:0\] \)\{0,1\}scan_out;/\1wire \2scan_out;/' \
-	    $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/dmap.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	sed -e "s|@LIBERTY@|$(EQUIV_LIBS)|" \
-	    -e 's|@THREADS@|$(THREADS)|' \
-	    tools/dmap.eq.yaml.in > $(EQUIV_DIR)/dmap.eq.yaml
-	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config dmap.eq.yaml
+	sed $(EQUIV_SCAN_OUT) $(SYNTH_DIR)/hints/copies/single.v > $(EQUIV_DIR)/rtl/in/dmap.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/rtl/in/stages
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBS)|" -e 's|@THREADS@|$(THREADS)|' \
+	    tools/dmap.eq.yaml.in > $(EQUIV_DIR)/rtl/dmap.eq.yaml
+	cd $$(realpath $(EQUIV_DIR)/rtl) && $(EQUIV) --config dmap.eq.yaml
+	sed $(EQUIV_SCAN_OUT) $(EQUIV_NETLIST) > $(EQUIV_DIR)/copies/in/dmap.v
+	cp $(EQUIV_DIR)/rtl/in/dmap.v $(EQUIV_DIR)/copies/in/single.v
+	cp $(EQUIV_DIR)/rtl/in/ref.v.boxes $(EQUIV_DIR)/copies/in/ref.v.boxes
+	cp -r $(SYNTH_DIR)/hints/copies/alike $(EQUIV_DIR)/copies/in/alike
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBS)|" -e 's|@THREADS@|$(THREADS)|' \
+	    tools/dmap.copies.eq.yaml.in > $(EQUIV_DIR)/copies/dmap.eq.yaml
+	cd $$(realpath $(EQUIV_DIR)/copies) && $(EQUIV) --config dmap.eq.yaml
 endef
 
 # ==================================================================
