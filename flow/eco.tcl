@@ -52,6 +52,14 @@ foreach patch [lsort [glob -nocomplain [file join $project_dir eco *.tcl]]] {
     source $patch
 }
 
+# Buffers that timing repair added after the tree can leave a slew or
+# load over its limit, as on the scan enable tree. The timer takes the
+# nets that case analysis holds as ideal, so the test ports are released
+# while the repair runs, and held again after it.
+unset_case_analysis [get_ports $held_test_ports]
+repair_design {*}[run_hook repair_design_args]
+set_case_analysis 0 [get_ports $held_test_ports]
+
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold  -hold_margin  $eco_hold_margin
 

@@ -171,6 +171,7 @@ set setup_margin        10
 set hold_margin         10
 set eco_setup_margin    5
 set eco_hold_margin     5
+set held_test_ports     {scan_en test_mode}
 
 # Lane stages by their registers, and the stages whose logic may move to
 # a slower threshold until they end within balance_target of the others
