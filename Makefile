@@ -112,7 +112,23 @@ ci-function:
 ci-early: $(LAYOUT_DIR)/4_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/4_place.def -j 4 --out $(BUILD)/signoff/early
 
-ci-equiv: $(LAYOUT_DIR)/4_place.odb
-	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/4_place.v EQUIV_DIR=$(BUILD)/eq_place STAMPS=$(BUILD)/stamps/place
+# The placed netlist, with scan flops, buffers and repaired logic, is
+# proved against the RTL by the same two jobs as the synthesized one.
+PLACED_NETLIST := $(LAYOUT_DIR)/4_place.v
+
+$(eval $(call stage_stamp,equiv_place, \
+    $(PLACED_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_SCRIPTS), \
+    $(SYNTH_VERSION) $(EQUIV_VERSION) $(SYNTH_LIBS)))
+
+$(STAMPS)/equiv_place.stamp: $(LAYOUT_DIR)/4_place.odb $(SYNTH_NETLIST)
+
+ci-equiv: $(BUILD)/eq_place/dmap.eq.pass
+
+$(BUILD)/eq_place/dmap.eq.pass: EQUIV_DIR := $(BUILD)/eq_place
+$(BUILD)/eq_place/dmap.eq.pass: EQUIV_NETLIST := $(PLACED_NETLIST)
+$(BUILD)/eq_place/dmap.eq.pass: $(STAMPS)/equiv_place.stamp
+	rm -f $@
+	$(run_equivalence)
+	touch $@
 
 .PHONY: all synth equiv bench signoff ci ci-function ci-early ci-equiv FORCE

@@ -28,7 +28,7 @@ LAYOUT_SETUP := flow/setup.tcl $(wildcard $(LAYOUT_HOOKS))
 define layout_stage
 $(call stage_stamp,layout_$(1),$(2) $(LAYOUT_SETUP) $(3),$(THREADS) $(PNR_VERSION))
 
-$(STAMPS)/layout_$(1).stamp: $(filter %.odb,$(3))
+$(STAMPS)/layout_$(1).stamp: $(3)
 
 $(LAYOUT_DIR)/$(1).odb: $(STAMPS)/layout_$(1).stamp
 	@mkdir -p $(LAYOUT_LOGS)
