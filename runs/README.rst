@@ -1,0 +1,47 @@
+=========
+DMAP runs
+=========
+
+1 Run table
+===========
+
+Each row is one run of the flow or of sign-off, newest last. Slack is the
+worst setup slack at SS and the worst hold slack at FF, from the flow's
+own timing unless the row is a sign-off run. Overflow is that of global
+routing, DRC the router's markers (or the sign-off deck's where stated),
+and area the standard-cell area.
+
+===== ======= ================ ========= ======= ========= ======== ======== ============ ==========================
+Run   Commit  Stage reached    WNS (ps)  TNS     Hold (ps) Overflow DRC      Area (um2)   Note
+===== ======= ================ ========= ======= ========= ======== ======== ============ ==========================
+01a   9283a6c synthesis        not timed \-      \-        \-       \-       7,419        RVT free, 42,620 cells
+01b   9283a6c synthesis        +32.3     0       \-        \-       \-       7,203        LVT and SLVT, 40,803 cells
+02a   0c5bf62 clock tree       -447      \-      -577      \-       \-       \-           hand trunk, one buffer
+02b   0c5bf62 routed           +9.3      0       +8.9      0        0        8,584        tree from the pin
+03a   402ced4 routed           \-        \-      \-        0        471      \-           accumulator pin strip
+03b   402ced4 final            +8.5      0       +8.6      0        0        8,582        column moved by sites
+S1    1718731 sign-off         +20.0     0       +8.5      \-       694 deck 7,096        FAIL: drc, electrical
+S2    d434097 sign-off         +23.1     0       +12.3     \-       0 deck   7,323        FAIL: crossings
+S3    d434097 sign-off         \-        \-      \-        \-       \-       \-           test_mode direct: crossings still FAIL; stopped
+S4    0303d23 sign-off         +27.9     0       +9.8      \-       0 deck   7,521        FAIL: electrical (slew)
+05    344c0d0 final            +19.2     0       +12.3     0        0        7,521        scan enable slew repaired
+S5    344c0d0 sign-off         +27.9     0       +9.7      \-       0 deck   7,521        SIGNOFF PASS
+===== ======= ================ ========= ======= ========= ======== ======== ============ ==========================
+
+The sign-off figures of the newest recorded run are in ``signoff.csv``,
+which sign-off compares against within 2%.
+
+2 Records
+=========
+
+The records below describe the runs that decided something.
+
+======================== ==================================================
+Record                   Subject
+======================== ==================================================
+01_first_synthesis.rst   size, lane count, register copies
+02_first_layout.rst      clock tree structure, routing capacity
+03_accumulator_pins.rst  SRAM pin access
+04_first_signoff.rst     grid stacks, port buffers, reset select, slew
+05_signoff.rst           the run on the final layout
+======================== ==================================================
