@@ -29,7 +29,11 @@ set_case_analysis 0 [get_ports test_mode]
 # Drive, load and derates
 # ==================================================================
 
-set_driving_cell -lib_cell BUFx4f_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views leave the outside driver out, since a model
+# would count it into every arc
+if {![info exists ::block_views] || !$::block_views} {
+    set_driving_cell -lib_cell BUFx4f_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 set_timing_derate -early -cell_delay -net_delay 0.95

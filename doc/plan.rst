@@ -540,10 +540,16 @@ first placement, before the clock tree), so two lanes come nearest it
 
 The outline is a 1.2:1 rectangle, long side east-west, at a starting
 utilization of 56% (every flop counted at the scan flop's area, plus
-1,404 um2 of macros, over the core area). With the first netlist this gave
-a die of 134.784 x 112.320 um and a core of 132.300 x 108.000 um. The core
-height steps by 2.16 um, so that a macro flush with the north edge stays on
-the M4 track grid of its pins.
+1,404 um2 of macros, over the core area). The core height steps by 2.16 um,
+so that a macro flush with the north edge stays on the M4 track grid of its
+pins. The netlist proposed for RTL freeze gives the outline below.
+
+========== ===================== ============
+Outline    Width x height (um)   Area (um2)
+========== ===================== ============
+die        137.376 x 114.480     15,727
+core       130.356 x 110.160     14,360
+========== ===================== ============
 
 The five macros stand upright, flush with the north or south core edge,
 mirrored so that their pins face east. The look-ahead (north) and history

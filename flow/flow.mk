@@ -78,6 +78,25 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/8_final.odb $(LAYOUT_DIR)/klayout.lyt
 	    -r $(FLOW_HOME)/util/def2stream.py > $(LAYOUT_LOGS)/final_gds.log
 
 # ==================================================================
+# Hand-off views
+# ==================================================================
+
+# The LEF abstract, one Liberty model per corner and the constraints as
+# read; the GDS, netlist and SPEF are the final layout's own.
+VIEWS_DIR := $(LAYOUT_DIR)/views
+
+$(VIEWS_DIR)/dmap_ss.lib: $(LAYOUT_DIR)/8_final.odb flow/views.tcl $(SDC)
+	@mkdir -p $(VIEWS_DIR) $(LAYOUT_LOGS)
+	VIEW_CORNER=ss $(PNR) -exit -no_splash -threads $(THREADS) -log $(LAYOUT_LOGS)/views_ss.log flow/views.tcl
+
+$(VIEWS_DIR)/dmap_ff.lib: $(LAYOUT_DIR)/8_final.odb flow/views.tcl $(SDC)
+	@mkdir -p $(VIEWS_DIR) $(LAYOUT_LOGS)
+	VIEW_CORNER=ff $(PNR) -exit -no_splash -threads $(THREADS) -log $(LAYOUT_LOGS)/views_ff.log flow/views.tcl
+
+views: $(VIEWS_DIR)/dmap_ss.lib $(VIEWS_DIR)/dmap_ff.lib $(LAYOUT_DIR)/final.gds
+	@ls -l $(VIEWS_DIR) $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef
+
+# ==================================================================
 # Pictures
 # ==================================================================
 
@@ -120,7 +139,7 @@ layout-place:     $(LAYOUT_DIR)/4_place.odb $(LAYOUT_DIR)/4_place.png
 layout-cts:       $(LAYOUT_DIR)/5_cts.odb
 layout-route:     $(LAYOUT_DIR)/6_route.odb
 layout-eco:       $(LAYOUT_DIR)/7_eco.odb
-layout:           $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/4_place.png $(LAYOUT_DIR)/8_final.png
+layout:           $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/4_place.png $(LAYOUT_DIR)/8_final.png views
 
-.PHONY: layout-floorplan layout-place layout-cts layout-route layout layout-eco check-floorplan check-floorplan-selftest
+.PHONY: views layout-floorplan layout-place layout-cts layout-route layout layout-eco check-floorplan check-floorplan-selftest
 .PRECIOUS: $(LAYOUT_DIR)/%.odb
