@@ -67,7 +67,8 @@ EQUIV_LIBS := [$(subst $(space),$(comma) ,$(strip $(patsubst %,'%',$(SYNTH_LIBS)
 # layout. Two jobs make the proof: the RTL against the netlist that
 # synthesis wrote before copying registers, and the netlist under test
 # against that one, with the hints that pair each copy with its source.
-EQUIV_SCAN_OUT := -e '/^module dmap(/,/);/s/,[[:space:]]*scan_out\([,)]\)/\1/' \
+EQUIV_SCAN_OUT := -e '/^module dmap *(/,/);/s/,[[:space:]]*scan_out\([,)]\)/\1/' \
+                  -e '/^module dmap *(/,/);/{/^[[:space:]]*scan_out,[[:space:]]*$$/d}' \
                   -e 's/^\( *\)output \(\[15:0\] \)\{0,1\}scan_out;/\1wire \2scan_out;/'
 
 define run_equivalence
