@@ -78,7 +78,14 @@ output_ns = [0.0, 2.0]
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "cfg_rst_n"]
+modes  = ["func"]
 reason = "asynchronous resets, asserted at once and released through two flops in each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "cfg_rst_n"]
+modes  = ["shift"]
+reason = "test_mode hands both resets past their synchronizers, so that the tester drives them directly; the chains shift with the resets released"
 
 [[crossing]]
 scheme = "synchroniser"
