@@ -40,3 +40,30 @@ of 24. Synthesis now copies every register read by more than 24 pins
 the netlist to 41,038 cells and 7,250 um2. The copies power up unlike their
 sources, so the equivalence job compares both designs after both resets are
 held for 20 cycles; without that, the proof ended undecided after 1,634 s.
+
+Paths by class
+==============
+
+The worst setup slack of each path class that the plan budgets, from
+OpenSTA on the first LVT and SLVT netlist with the functional SDC and ideal
+clocks, is listed below.
+
+=================================== ==========
+Path class                          Slack (ps)
+=================================== ==========
+sym_* to the input register         +455.7
+output register to llr_*            +445.9
+SRAM read to the scale register     +568.6
+window loop                         +109.2
+lane product stage (t+135)          +74
+lane metric stage (t+136)           +68
+lane minimum stage (t+137)          +32.3
+lane difference stage (t+138)       +114
+lane rounding stage (t+139)         +208
+cfg_* inputs and outputs            +1,821 and +1,882
+cfg to clk held data                +562.6
+=================================== ==========
+
+Each scale bit of the held word reached 14 to 23 pins in the lane, and each
+prior bit, cloned once per lane, about 8. The sign bit of each symbol
+dimension reached 33 pins, which led to the register copies below.
