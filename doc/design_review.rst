@@ -38,8 +38,8 @@ that covers it. Bench runs are named as ``+test=NAME``.
        256 cycles with a status bit; the rate is at least 1 (DR-15).
      - ``table`` (readback under unbroken traffic at rate 1, time-out under
        changing bins); ``lookup`` (readback against the first lookup after
-       a reset). A control reset during a waiting readback has no bench
-       run yet and is listed open.
+       a reset, control reset during a waiting readback and a waiting
+       preload).
    * - DR-3
      - high
      - A main reset during the acknowledge crossing clears the read word,

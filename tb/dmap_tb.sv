@@ -927,6 +927,20 @@ module dmap_tb;
     stream_busy = 1'b0;
   endtask
 
+  // Both resets from the first edge of the next trial
+  task automatic start_trial(output longint base);
+    base = TRIAL_ORIGIN + longint'(trial_count) * trial_edges;
+    trial_count++;
+    wait (edge_index >= base);
+    @(negedge clk);
+
+    rst_n     = 1'b0;
+    cfg_rst_n = 1'b0;
+    repeat (TRIAL_RESET) @(negedge clk);
+    rst_n     = 1'b1;
+    cfg_rst_n = 1'b1;
+  endtask
+
   // One trial: both resets, the bin setting, a readback that starts at a
   // fixed edge, and the climbing stream from `offset` edges after the point
   // where its first lookup would meet the start of the readback.
@@ -937,17 +951,7 @@ module dmap_tb;
     logic [31:0] low_word;
     int          cycles;
 
-    base = TRIAL_ORIGIN + longint'(trial_count) * trial_edges;
-    trial_count++;
-    wait (edge_index >= base);
-    @(negedge clk);
-
-    // reset
-    rst_n     = 1'b0;
-    cfg_rst_n = 1'b0;
-    repeat (TRIAL_RESET) @(negedge clk);
-    rst_n     = 1'b1;
-    cfg_rst_n = 1'b1;
+    start_trial(base);
 
     // bin setting, then the stream and the readback
     wait (edge_index >= base + TRIAL_BIN_EDGE);
@@ -1019,8 +1023,242 @@ module dmap_tb;
     if (!served)
       fail($sformatf("lookup: offset %0d, readback timed out without a held bin", upper));
 
+    run_abandon();
+
     if (output_count == 0)
       fail("no output during the lookup trials");
+  endtask
+
+  // ========================================================================
+  // Directed run: control reset during a waiting table access
+  // ========================================================================
+
+  localparam int          PRELOAD_STREAM = 400;
+  localparam int          PRELOAD_START  = 290;
+  localparam int          ADAPT_PAIRS    = 320;
+  localparam int          ADAPT_RUN_LAST = 254;
+  localparam int          WRITE_STAGE    = 150;
+  localparam logic [31:0] RATE_ONE       = 32'h00000010;
+  localparam logic [6:0]  MARK_BIN       = 7'd9;
+  localparam logic [6:0]  PRELOAD_BIN    = 7'd120;
+  localparam logic [6:0]  NEIGHBOUR_BIN  = 7'd119;
+  localparam logic [63:0] MARK_WORD      = 64'h2468ACE0_13579BDF;
+
+  // An undisturbed access is acknowledged in six cycles, and the release
+  // through the control reset synchronizer can add two.
+  localparam int          RESTART_LIMIT  = 8;
+
+  // A reset up to these delays reaches the clk side before the readback can
+  // time out or the adaptation run ends, so the access must be abandoned.
+  // The later delays may also find it performed.
+  localparam int          READBACK_CLEAR = 224;
+  localparam int          PRELOAD_CLEAR  = 96;
+
+  int readback_delays [9] = '{16, 80, 144, 208, 248, 256, 264, 272, 280};
+  int preload_delays  [5] = '{8, 48, 88, 112, 120};
+
+  // From a control reset during a waiting table access until the next
+  // request is raised, cfg_ack must not rise.
+  bit     abandon_armed = 1'b0;
+  bit     abandon_watch = 1'b0;
+  longint ack_edge      = -1;
+
+  always @(negedge cfg_rst_n) abandon_watch = abandon_armed;
+
+  always @(posedge cfg_ack) begin
+    ack_edge = edge_index;
+    if (abandon_watch)
+      fail("cfg_ack rose for a table access abandoned by the control reset");
+  end
+
+  // Lane-0 bins climb from 0 to 127 over pairs 0 to 127, then fall back to 0
+  // by pair 254 as the zero pairs enter the window. At rate 1 every pair from
+  // 128 to 254 fires its bin, so their table writes fill 127 edges in a row.
+  task automatic adaptation_stream(input longint first_edge);
+    wait (edge_index >= first_edge - 1);
+    @(negedge clk);
+    for (int index = 0; index < ADAPT_PAIRS; index++) begin
+      sym_valid = 1'b1;
+      sym_data  = (index < 256) ? climbing_pair(index) : 64'd0;
+      @(negedge clk);
+    end
+    sym_valid   = 1'b0;
+    stream_busy = 1'b0;
+  endtask
+
+  task automatic read_bin(input logic [6:0] bin, output logic [63:0] word);
+    logic [31:0] low_word;
+    logic [31:0] high_word;
+    int          cycles;
+
+    write_register(ADDR_TABLE_CMD, {23'd0, 1'b1, 1'b0, bin});
+    expect_register(ADDR_STATUS, RESET_STATUS | 32'h1);
+    read_register(ADDR_RB_LO, low_word, cycles);
+    read_register(ADDR_RB_HI, high_word, cycles);
+    word = {high_word, low_word};
+  endtask
+
+  // A table command raised now, with a control reset `delay` clk cycles
+  // later. ID and then STATUS are read from the first cycle after release.
+  task automatic reset_during_table_access(input  logic [31:0]    command,
+                                           input  int             delay,
+                                           output access_status_t status,
+                                           output logic [31:0]    status_word);
+    logic [31:0] word;
+    int          cycles;
+
+    abandon_armed = 1'b1;
+    pulse_control_reset(reset_moment(longint'($realtime) + delay * clk_period_ps));
+    cfg_access(1'b1, ADDR_TABLE_CMD, command, word, status, cycles);
+    wait (!control_pulse_busy);
+    @(negedge cfg_clk);
+    abandon_armed = 1'b0;
+    abandon_watch = 1'b0;
+
+    read_register(ADDR_ID, word, cycles);
+    if (word !== RESET_ID || cycles > RESTART_LIMIT)
+      fail($sformatf("reset %0d cycles into a table command: ID reads 0x%08h after %0d cycles",
+                     delay, word, cycles));
+
+    read_register(ADDR_STATUS, status_word, cycles);
+    if ((status_word & ~32'h1) !== RESET_STATUS || cycles > RESTART_LIMIT)
+      fail($sformatf("reset %0d cycles into a table command: STATUS reads 0x%08h after %0d cycles",
+                     delay, status_word, cycles));
+  endtask
+
+  // RB_LO, RB_HI and STATUS[0] first hold a served readback of a preloaded
+  // bin. Then a readback of another bin starts under the stream of the
+  // time-out trials, and the control reset comes `delay` cycles later.
+  task automatic readback_reset_trial(input int delay, output bit timed_out);
+    longint         base;
+    access_status_t status;
+    logic [31:0]    status_word;
+    logic [63:0]    word;
+
+    start_trial(base);
+    stream_busy = 1'b1;
+    fork
+      trial_stream(base + TRIAL_READBACK - LOOKUP_STAGE + 1, 1'b1);
+    join_none
+
+    // marked readback result
+    wait (edge_index >= base + TRIAL_BIN_EDGE);
+    @(negedge cfg_clk);
+    write_register(ADDR_BIN,       TRIAL_BIN);
+    write_register(ADDR_PRE_LO,    MARK_WORD[31:0]);
+    write_register(ADDR_PRE_HI,    MARK_WORD[63:32]);
+    write_register(ADDR_TABLE_CMD, {23'd0, 1'b0, 1'b0, MARK_BIN});
+    read_bin(MARK_BIN, word);
+    if (word !== MARK_WORD)
+      fail($sformatf("readback of preloaded bin %0d gives 0x%016h", MARK_BIN, word));
+
+    // waiting readback and the reset
+    wait (edge_index >= base + TRIAL_READBACK);
+    @(negedge cfg_clk);
+    reset_during_table_access({23'd0, 1'b1, 1'b0, TRIAL_RB_BIN}, delay, status, status_word);
+    timed_out = !status_word[0];
+
+    // No port is free until the stream ends, so the readback is never served.
+    // It is abandoned, or it times out where the reset comes too late.
+    expect_register(ADDR_RB_LO, MARK_WORD[31:0]);
+    expect_register(ADDR_RB_HI, MARK_WORD[63:32]);
+    if (status == ACCESS_DONE && !timed_out)
+      fail($sformatf("readback with a reset after %0d cycles completed without a time-out",
+                     delay));
+    if (delay <= READBACK_CLEAR && (status != ACCESS_ABANDONED || timed_out))
+      fail($sformatf("readback with a reset after %0d cycles was not abandoned", delay));
+    wait (!stream_busy);
+  endtask
+
+  // The preload of bin 120 is raised after that bin's adaptation write and
+  // waits behind the rest of the run. Bins 119 and 120 accumulate the same
+  // two symbols, so without the preload they end with equal words.
+  task automatic preload_reset_trial(input bit with_reset, input int delay, output bit performed);
+    longint         base;
+    longint         first_edge;
+    longint         run_end;
+    longint         raised;
+    access_status_t status;
+    logic [31:0]    status_word;
+    logic [31:0]    command;
+    logic [63:0]    preload_word;
+    logic [63:0]    neighbour_word;
+    int             cycles;
+
+    start_trial(base);
+
+    wait (edge_index >= base + TRIAL_BIN_EDGE);
+    @(negedge cfg_clk);
+    write_register(ADDR_CTRL,   RATE_ONE);
+    write_register(ADDR_BIN,    TRIAL_BIN);
+    write_register(ADDR_PRE_LO, MARK_WORD[31:0]);
+    write_register(ADDR_PRE_HI, MARK_WORD[63:32]);
+
+    // preload behind the adaptation run
+    first_edge  = base + PRELOAD_STREAM;
+    run_end     = first_edge + ADAPT_RUN_LAST + WRITE_STAGE;
+    stream_busy = 1'b1;
+    fork
+      adaptation_stream(first_edge);
+    join_none
+    wait (edge_index >= first_edge + PRELOAD_START);
+    @(negedge cfg_clk);
+    command = {23'd0, 1'b0, 1'b0, PRELOAD_BIN};
+    raised  = edge_index;
+    if (with_reset) begin
+      reset_during_table_access(command, delay, status, status_word);
+    end else begin
+      cfg_access(1'b1, ADDR_TABLE_CMD, command, status_word, status, cycles);
+      if (status != ACCESS_DONE || ack_edge <= run_end)
+        fail($sformatf("preload acknowledged after edge %0d, inside the adaptation run to edge %0d",
+                       ack_edge - first_edge, run_end - first_edge));
+      $display("NOTE lookup: preload raised %0d edges before the adaptation run ends, acknowledged %0d after",
+               run_end - raised, ack_edge - run_end);
+    end
+
+    // table after the last adaptation write
+    wait (!stream_busy);
+    wait (edge_index >= first_edge + ADAPT_PAIRS + WRITE_STAGE);
+    @(negedge cfg_clk);
+    read_bin(PRELOAD_BIN,   preload_word);
+    read_bin(NEIGHBOUR_BIN, neighbour_word);
+    performed = (preload_word === MARK_WORD);
+
+    if (neighbour_word === {DEFAULT_SCALES, DEFAULT_SCALES} || neighbour_word === MARK_WORD)
+      fail($sformatf("bin %0d holds 0x%016h after the adaptation run",
+                     NEIGHBOUR_BIN, neighbour_word));
+    if (!performed && preload_word !== neighbour_word)
+      fail($sformatf("bin %0d holds 0x%016h, neither the preload nor the adaptation word 0x%016h",
+                     PRELOAD_BIN, preload_word, neighbour_word));
+    if (!with_reset && !performed)
+      fail("preload without a reset was not performed");
+    if (with_reset && status == ACCESS_DONE && !performed)
+      fail($sformatf("preload with a reset after %0d cycles was acknowledged but not performed",
+                     delay));
+    if (with_reset && delay <= PRELOAD_CLEAR && (status != ACCESS_ABANDONED || performed))
+      fail($sformatf("preload with a reset after %0d cycles was not abandoned", delay));
+  endtask
+
+  task automatic run_abandon();
+    int timed_out_count = 0;
+    int performed_count = 0;
+    bit timed_out;
+    bit performed;
+
+    foreach (readback_delays[index]) begin
+      readback_reset_trial(readback_delays[index], timed_out);
+      timed_out_count += timed_out;
+    end
+    $display("NOTE lookup: control reset during a waiting readback, %0d delays, %0d timed out first",
+             $size(readback_delays), timed_out_count);
+
+    preload_reset_trial(1'b0, 0, performed);
+    foreach (preload_delays[index]) begin
+      preload_reset_trial(1'b1, preload_delays[index], performed);
+      performed_count += performed;
+    end
+    $display("NOTE lookup: control reset during a waiting preload, %0d delays, %0d performed first",
+             $size(preload_delays), performed_count);
   endtask
 
   // ========================================================================
@@ -1039,7 +1277,8 @@ module dmap_tb;
 
     watchdog_ps = 40_000_000;
     if (test_name == "lookup") begin
-      watchdog_ps = longint'(phase_period()) * 14 * clk_period_ps;
+      watchdog_ps = longint'(phase_period()) * (15 + $size(readback_delays) + $size(preload_delays))
+                    * clk_period_ps;
     end else if (test_name != "handshake" && test_name != "xreset") begin
       load_case(test_name);
       watchdog_ps = (case_cycles + 1000) * clk_period_ps;

@@ -51,8 +51,6 @@ Open items, each also in `signoff/pending`:
 - The plan's horizontal M8 straps could not be built by the grid generator
   (design review DR-16); the grid ends on M9, and its supply pins are M9
   straps.
-- No bench run yet applies a control reset while a table readback waits for
-  a port (design review DR-2).
 - Register clones come from the RTL and from synthesis, not from placed
   timing; the fanout limit is met on the final netlist.
 - The SRAM timing and power rest on the kit's typical-only view, so those
