@@ -69,3 +69,10 @@ view, so those figures are estimates. The kit has no antenna rules. The DRC
 deck ran on 36 of 168 windows, as sign-off samples a die of this size, and
 15,775 markers of 14 rules that stock blocks also break were not judged.
 Flat timing across a hierarchy does not apply to a single level.
+
+The run was repeated as run 7 on commit 41e782f, after the bench gained the
+control-reset trials of the lookup run and the views target was added. The
+layout rebuilt bit for bit (same DEF digest), and run 7 gave the same
+figures and ``SIGNOFF PASS``. A run 6 between them was stopped, because the
+bench file changed under it and its mutant run read the partial edit.
+

@@ -26,6 +26,8 @@ S3    d434097 sign-off         \-        \-      \-        \-       \-       \- 
 S4    0303d23 sign-off         +27.9     0       +9.8      \-       0 deck   7,521        FAIL: electrical (slew)
 05    344c0d0 final            +19.2     0       +12.3     0        0        7,521        scan enable slew repaired
 S5    344c0d0 sign-off         +27.9     0       +9.7      \-       0 deck   7,521        SIGNOFF PASS
+S6    41e782f sign-off         \-        \-      \-        \-       \-       \-           stopped: bench edited during run
+S7    41e782f sign-off         +27.9     0       +9.7      \-       0 deck   7,521        SIGNOFF PASS, same layout
 ===== ======= ================ ========= ======= ========= ======== ======== ============ ==========================
 
 The sign-off figures of the newest recorded run are in ``signoff.csv``,

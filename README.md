@@ -13,20 +13,21 @@ decision-directed error. The block is hardened flat in ASAP7 with about
 ## Targets and results
 
 The table gives each target of the specification against the newest
-measurement. Figures marked (S5) come from sign-off run 5 on commit
-344c0d0; figures marked (C5) come from the project's own checks on the
-same layout (`make checks`). Run records are in `runs/`.
+measurement. Figures marked S7 come from sign-off run 7 on commit 41e782f,
+whose layout is bit for bit that of commit 344c0d0; figures marked C5 come
+from the project's own checks on the same layout (`make checks`). Run
+records are in `runs/`.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Setup at SS, 941 ps, 5% OCV, 28 ps uncertainty | slack >= 0 | +27.9 ps (func), +7.7 ns (shift) | S5 | met |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +9.7 ps (FF), +36.7 ps (SS) | S5 | met |
-| Port budgets: sym 420 ps, llr 380 ps, cfg 2 ns | sdc check | pass | S5 | met |
-| Lane throughput | >= 1,062.5 MBd | 1,062.7 MBd | S5 | met |
-| Latency, fixed | <= 148 cycles | 139, constant in every run | S5, bench | met |
-| Static IR drop per rail, 1.2 mW per SRAM | <= 3% | 2.76% (19.3 mV) | S5 | met |
-| Signals on M1 to M7, grid on M8 and M9 | routing check | pass; grid on M9 only | S5 | met (see DR-16) |
-| Size | about 50,000 cells | 52,404 placed, 41,944 synthesized | S5 | met |
+| Setup at SS, 941 ps, 5% OCV, 28 ps uncertainty | slack >= 0 | +27.9 ps (func), +7.7 ns (shift) | S7 | met |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +9.7 ps (FF), +36.7 ps (SS) | S7 | met |
+| Port budgets: sym 420 ps, llr 380 ps, cfg 2 ns | sdc check | pass | S7 | met |
+| Lane throughput | >= 1,062.5 MBd | 1,062.7 MBd | S7 | met |
+| Latency, fixed | <= 148 cycles | 139, constant in every run | S7, bench | met |
+| Static IR drop per rail, 1.2 mW per SRAM | <= 3% | 2.76% (19.3 mV) | S7 | met |
+| Signals on M1 to M7, grid on M8 and M9 | routing check | pass; grid on M9 only | S7 | met (see DR-16) |
+| Size | about 50,000 cells | 52,404 placed, 41,944 synthesized | S7 | met |
 | Outline 1.2:1, 56% at the start | 56% | 57.3% placed start (56.0% at floorplan), die 137.376 x 114.480 um | C5 | met |
 | SLVT share | <= 28% of cells | 20.96% | C5 | met |
 | Register fanout after cloning | <= 24 sinks | worst 23 | C5 | met |
@@ -34,17 +35,19 @@ same layout (`make checks`). Run records are in `runs/`.
 | Port registers against mean clock arrival | within 30 ps | 10.6 ps (SS), 10.4 ps (FF) | C5 | met |
 | Scan: 16 chains shift | flush of every chain | 16 chains, 8,401 flops, as recorded | C5 | met |
 | No control output unknown after a reset | four-state run | pass on RTL and final netlist | C5 | met |
-| DRC and LVS | no marker beyond stock | 0 (36 of 168 windows) | S5 | met |
+| DRC and LVS | no marker beyond stock | 0 (36 of 168 windows) | S7 | met |
 | Equivalence, netlist against RTL | proved | EQUIVALENT (synthesized and placed) | make equiv, make ci | met |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 100.0% and 99.4%; 30/30 and 16/20 | S5 | met |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 100.0% and 99.4%; 30/30 and 16/20 | S7 | met |
 
 ## Status
 
-DMAP is signed off: the whole sign-off run S5 on commit 344c0d0 ended in
-`SIGNOFF PASS`, and every own check passed on the same layout (C5). The
-layout picture is of that run. The commit proposed for RTL freeze is
-344c0d0, with the outline above (die 137.376 x 114.480 um, 15,727 um2; core
-130.356 x 110.160 um, 14,360 um2).
+DMAP is signed off: the whole sign-off run S7 on commit 41e782f ended in
+`SIGNOFF PASS` (28 checks passed; frozen, antenna, rebuilt, levels, faults
+and record not applicable), and every own check passed on the same layout
+(C5). The layout picture is of that layout. The commit proposed for RTL
+freeze is 41e782f, with the outline above (die 137.376 x 114.480 um,
+15,727 um2; core 130.356 x 110.160 um, 14,360 um2). CI (`make ci`) passed
+on the same commit from a clean clone with an empty HOME.
 
 Open items, each also in `signoff/pending`:
 
