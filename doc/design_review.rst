@@ -133,7 +133,7 @@ that covers it. Bench runs are named as ``+test=NAME``.
        an unrepaired M2 channel, so the planned M8 supply pins cannot exist.
      - The grid keeps M9 straps in pairs every 20 um with stacks from the
        rails; the supply pins are on M9. The drop stays under its limit.
-     - Grid and IR drop in sign-off (2.3% against 3%); floorplan check.
+     - Grid and IR drop in sign-off (2.76% against 3%); floorplan check.
    * - DR-17
      - medium
      - A full-width via stack from the rails to a 1.6 um M9 strap leaves a

@@ -583,7 +583,7 @@ The plan also asked for horizontal M8 straps joined to M9 only. The grid
 generator could not build them: every form tried stopped with an unrepaired
 channel on M2 (PDN-0179), because the rails under an M8 strap lose their
 stacks to M9. The grid therefore has no M8. The static drop limit is 3% per
-rail with 1.2 mW for each SRAM, and sign-off measures 2.3%, fed from the M9
+rail with 1.2 mW for each SRAM, and sign-off measures 2.76%, fed from the M9
 pins.
 
 12.4 Clock tree
