@@ -14,17 +14,6 @@ file mkdir $reports
 # Extracted timing
 # ==================================================================
 
-# The timer sees the extraction only once the SPEF is read back, once
-# for each corner.
-proc read_extraction {name} {
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    set spef [file join $::results_dir $name.spef]
-    write_spef $spef
-    foreach {corner tag} $::corners {
-        read_spef -corner $corner $spef
-    }
-}
-
 read_extraction 7_eco_before
 report_worst_slack -max
 report_worst_slack -min

@@ -29,14 +29,7 @@ write_verilog -remove_cells [lsort -unique $physical_only] [file join $results_d
 # Parasitics and timing
 # ==================================================================
 
-# The timer sees the extraction only once the SPEF is read back, once
-# for each corner.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef_file [file join $results_dir final.spef]
-write_spef $spef_file
-foreach {corner tag} $corners {
-    read_spef -corner $corner $spef_file
-}
+read_extraction final
 report_clock_skew
 
 report_stage 8_final

@@ -85,13 +85,9 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/8_final.odb $(LAYOUT_DIR)/klayout.lyt
 # read; the GDS, netlist and SPEF are the final layout's own.
 VIEWS_DIR := $(LAYOUT_DIR)/views
 
-$(VIEWS_DIR)/dmap_ss.lib: $(LAYOUT_DIR)/8_final.odb flow/views.tcl $(SDC)
+$(VIEWS_DIR)/dmap_%.lib: $(LAYOUT_DIR)/8_final.odb flow/views.tcl $(SDC)
 	@mkdir -p $(VIEWS_DIR) $(LAYOUT_LOGS)
-	VIEW_CORNER=ss $(PNR) -exit -no_splash -threads $(THREADS) -log $(LAYOUT_LOGS)/views_ss.log flow/views.tcl
-
-$(VIEWS_DIR)/dmap_ff.lib: $(LAYOUT_DIR)/8_final.odb flow/views.tcl $(SDC)
-	@mkdir -p $(VIEWS_DIR) $(LAYOUT_LOGS)
-	VIEW_CORNER=ff $(PNR) -exit -no_splash -threads $(THREADS) -log $(LAYOUT_LOGS)/views_ff.log flow/views.tcl
+	VIEW_CORNER=$* $(PNR) -exit -no_splash -threads $(THREADS) -log $(LAYOUT_LOGS)/views_$*.log flow/views.tcl
 
 views: $(VIEWS_DIR)/dmap_ss.lib $(VIEWS_DIR)/dmap_ff.lib $(LAYOUT_DIR)/final.gds
 	@ls -l $(VIEWS_DIR) $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef

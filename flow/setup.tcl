@@ -288,6 +288,17 @@ proc report_stage {name} {
     report_checks -path_delay min -scenes ff -group_path_count 3 >> $report
 }
 
+# The timer sees an extraction only once its SPEF is read back, once for
+# each corner.
+proc read_extraction {name} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    set spef [file join $::results_dir $name.spef]
+    write_spef $spef
+    foreach {corner tag} $::corners {
+        read_spef -corner $corner $spef
+    }
+}
+
 # A routed stage with router violations left is kept aside for reading and
 # stops the flow.
 proc require_clean_route {name report} {
