@@ -76,3 +76,7 @@ layout rebuilt bit for bit (same DEF digest), and run 7 gave the same
 figures and ``SIGNOFF PASS``. A run 6 between them was stopped, because the
 bench file changed under it and its mutant run read the partial edit.
 
+Commit 12b3528 only moved the extraction read-back into a shared procedure
+and folded the two view rules into one. The layout was rebuilt from
+scratch on it and gave the same final DEF digest (a9a50d91...), so run 7
+stands for it; CI passed on it from a clean clone.
