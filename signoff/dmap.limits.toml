@@ -74,3 +74,7 @@ min    = 1062.5
 [[goal]]
 figure = "bench_latency_cycles"    # input port to LLR port
 max    = 148
+
+[[goal]]
+figure = "die_area_um2"            # frozen outline, 137.376 x 114.480 um: 1.2:1 at 56% start
+max    = 15727
