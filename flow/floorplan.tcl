@@ -41,8 +41,8 @@ foreach inst [$block getInsts] {
 }
 set needed_area [expr {double($cell_area + $macro_area) / $target_utilization}]
 
-# The die keeps the 1.2:1 outline exactly; the core width takes up the
-# rounding of the height, so utilization starts on target.
+# The derived outline keeps 1.2:1 exactly; the core width takes up the
+# rounding of the height.
 set height_step [expr {round($core_height_step * $dbu)}]
 set width_step  [expr {round($core_width_step * $dbu)}]
 set margin_y    [expr {round($core_margin_y * $dbu)}]
@@ -50,34 +50,38 @@ set margin_min  [expr {round($core_margin_x_min * $dbu)}]
 
 set steps [expr {int(sqrt($needed_area / $die_aspect_ratio) / $height_step)}]
 while 1 {
-    set core_height [expr {$steps * $height_step}]
-    set die_height  [expr {$core_height + 2 * $margin_y}]
-    set die_width   [expr {round($die_aspect_ratio * $die_height)}]
-    set core_width  [expr {$width_step * round($needed_area / $core_height / $width_step)}]
-    set margin_x    [expr {($die_width - $core_width) / 2}]
-    if {$margin_x >= $margin_min} {
+    set derived_height [expr {$steps * $height_step}]
+    set derived_width  [expr {$width_step * round($needed_area / $derived_height / $width_step)}]
+    set derived_die    [expr {round($die_aspect_ratio * ($derived_height + 2 * $margin_y))}]
+    if {($derived_die - $derived_width) / 2 >= $margin_min} {
         break
     }
     incr steps
 }
 
-set core_x0 [expr {double($margin_x) / $dbu}]
-set core_y0 [expr {double($margin_y) / $dbu}]
-set core_x1 [expr {double($margin_x + $core_width) / $dbu}]
-set core_y1 [expr {double($margin_y + $core_height) / $dbu}]
-set die_x1  [expr {double($die_width) / $dbu}]
-set die_y1  [expr {double($die_height) / $dbu}]
+# Frozen outline
+lassign $die_area  die_x0 die_y0 die_x1 die_y1
+lassign $core_area core_x0 core_y0 core_x1 core_y1
+set die_width   [expr {round(($die_x1 - $die_x0) * $dbu)}]
+set die_height  [expr {round(($die_y1 - $die_y0) * $dbu)}]
+set margin_x    [expr {round($core_x0 * $dbu)}]
+set margin_y    [expr {round($core_y0 * $dbu)}]
+set core_width  [expr {round(($core_x1 - $core_x0) * $dbu)}]
+set core_height [expr {round(($core_y1 - $core_y0) * $dbu)}]
 
 initialize_floorplan \
-    -die_area  [list 0 0 $die_x1 $die_y1] \
-    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] \
+    -die_area  $die_area \
+    -core_area $core_area \
     -site      $site_name
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 run_hook after_tracks
 
-puts [format "Floorplan: die %.3f x %.3f um, core %.3f x %.3f um" \
+puts [format "Floorplan: die %.3f x %.3f um, core %.3f x %.3f um (frozen)" \
     $die_x1 $die_y1 [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
+puts [format "Floorplan: cell area at %.0f %% would give a core of %.3f x %.3f um" \
+    [expr {100 * $target_utilization}] \
+    [expr {double($derived_width) / $dbu}] [expr {double($derived_height) / $dbu}]]
 puts [format "Floorplan: cells %.1f um2 (flops as %s), macros %.1f um2, utilization %.2f %%" \
     [expr {double($cell_area) / $dbu / $dbu}] $scan_cell \
     [expr {double($macro_area) / $dbu / $dbu}] \

@@ -65,7 +65,11 @@ set macro_master   fakeregfile_128x64
 # Floorplan
 # ==================================================================
 
-# Utilization counts every flop at the scan flop's area, and the SRAMs.
+# The outline is frozen with the RTL. The utilization target derives the
+# outline again from cell area, counting every flop at the scan flop's
+# area and the SRAMs, and is only reported against the frozen core.
+set die_area            {0 0 137.376 114.480}
+set core_area           {3.510 2.160 133.866 112.320}
 set target_utilization  0.56
 set die_aspect_ratio    1.2
 set core_margin_y       2.16
