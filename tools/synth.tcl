@@ -46,13 +46,6 @@ set_register_policy -unreset keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Registers read by more than 16 pins, counted through buffers and
-# inverters, are copied until each copy serves 16 or fewer. The limit is
-# 24; the margin covers cells that take one net on two pins, which this
-# count takes once, and the buffers that placement adds. -unreset lets
-# registers without a reset take copies too.
-set_register_copies -max_fanout 16
-
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Instantiated clock gates stay, and one whose enable turns out constant
@@ -67,10 +60,6 @@ set_dont_touch [get_cells {*.u_bypass_invert *.u_bypass_select}]
 synthesize -stages $out_dir/stages
 
 write_netlist $out_dir/dmap.synth.v
-
-# The equivalence proof goes through the netlist before register copies,
-# which the hints hold with the pairing of every copy
-write_hints $out_dir/hints
 
 # ==================================================================
 # Reports

@@ -53,7 +53,7 @@ endef
 
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 
-EQUIV_SCRIPTS := tools/dmap.eq.yaml.in tools/dmap.copies.eq.yaml.in
+EQUIV_SCRIPTS := tools/dmap.eq.yaml.in tools/dmap.clones.eq.yaml.in
 
 empty :=
 space := $(empty) $(empty)
@@ -64,33 +64,46 @@ EQUIV_LIBS := [$(subst $(space),$(comma) ,$(strip $(patsubst %,'%',$(SYNTH_LIBS)
 # eqcheck refuses inputs in its own folder and paths through a link, so
 # each job runs in a real folder with its inputs one level below. The scan
 # outputs leave every design, since the chains are stitched only in the
-# layout. Two jobs make the proof: the RTL against the netlist that
-# synthesis wrote before copying registers, and the netlist under test
-# against that one, with the hints that pair each copy with its source.
+# layout. The first job proves the synthesized netlist against the RTL.
+# A layout netlist takes a second job against the synthesized one, with
+# hints that pair every register clone of the layout with its source.
 EQUIV_SCAN_OUT := -e '/^module dmap *(/,/);/s/,[[:space:]]*scan_out\([,)]\)/\1/' \
                   -e '/^module dmap *(/,/);/{/^[[:space:]]*scan_out,[[:space:]]*$$/d}' \
                   -e 's/^\( *\)output \(\[15:0\] \)\{0,1\}scan_out;/\1wire \2scan_out;/'
 
-define run_equivalence
-	rm -rf $(EQUIV_DIR)/rtl $(EQUIV_DIR)/copies
-	mkdir -p $(EQUIV_DIR)/rtl/in $(EQUIV_DIR)/copies/in
+# One hint per register of the clone list: each clone in the layout
+# netlist (A) and its source there match the source in the synthesized
+# netlist (B).
+EQUIV_CLONE_HINTS := awk 'NR == 1 { print "\# generated from the layout clone list by tools/tools.mk" } \
+    function hint(a, b) { print "word c" n " = A:@q:" a; print "word o" n " = B:@q:" b; print "map c" n " = o" n; n++ } \
+    NR > 1 { hint($$1, $$2); if (!($$2 in seen)) { seen[$$2] = 1; hint($$2, $$2) } }'
+
+define run_equivalence_rtl
+	rm -rf $(EQUIV_DIR)/rtl
+	mkdir -p $(EQUIV_DIR)/rtl/in
 	$(SYNTH) ref --top dmap $(addprefix --lib ,$(SYNTH_LIBS)) \
 	    --remove-port scan_out --findings $(EQUIV_DIR)/rtl/in/ref.findings \
 	    -o $(EQUIV_DIR)/rtl/in/ref.v $(RTL_FILES) \
 	    > $(EQUIV_DIR)/ref.log 2>&1 \
 	    || { tail -n 30 $(EQUIV_DIR)/ref.log; exit 1; }
-	sed $(EQUIV_SCAN_OUT) $(SYNTH_DIR)/hints/copies/single.v > $(EQUIV_DIR)/rtl/in/dmap.v
+	sed $(EQUIV_SCAN_OUT) $(SYNTH_NETLIST) > $(EQUIV_DIR)/rtl/in/dmap.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/rtl/in/stages
 	sed -e "s|@LIBERTY@|$(EQUIV_LIBS)|" -e 's|@THREADS@|$(THREADS)|' \
 	    tools/dmap.eq.yaml.in > $(EQUIV_DIR)/rtl/dmap.eq.yaml
 	cd $$(realpath $(EQUIV_DIR)/rtl) && $(EQUIV) --config dmap.eq.yaml
-	sed $(EQUIV_SCAN_OUT) $(EQUIV_NETLIST) > $(EQUIV_DIR)/copies/in/dmap.v
-	cp $(EQUIV_DIR)/rtl/in/dmap.v $(EQUIV_DIR)/copies/in/single.v
-	cp $(EQUIV_DIR)/rtl/in/ref.v.boxes $(EQUIV_DIR)/copies/in/ref.v.boxes
-	cp -r $(SYNTH_DIR)/hints/copies/alike $(EQUIV_DIR)/copies/in/alike
+endef
+
+define run_equivalence_layout
+	$(run_equivalence_rtl)
+	rm -rf $(EQUIV_DIR)/clones
+	mkdir -p $(EQUIV_DIR)/clones/in/alike
+	sed $(EQUIV_SCAN_OUT) $(EQUIV_NETLIST) > $(EQUIV_DIR)/clones/in/dmap.v
+	cp $(EQUIV_DIR)/rtl/in/dmap.v $(EQUIV_DIR)/clones/in/single.v
+	cp $(EQUIV_DIR)/rtl/in/ref.v.boxes $(EQUIV_DIR)/clones/in/ref.v.boxes
+	$(EQUIV_CLONE_HINTS) $(EQUIV_CLONES) > $(EQUIV_DIR)/clones/in/alike/hints.lec
 	sed -e "s|@LIBERTY@|$(EQUIV_LIBS)|" -e 's|@THREADS@|$(THREADS)|' \
-	    tools/dmap.copies.eq.yaml.in > $(EQUIV_DIR)/copies/dmap.eq.yaml
-	cd $$(realpath $(EQUIV_DIR)/copies) && $(EQUIV) --config dmap.eq.yaml
+	    tools/dmap.clones.eq.yaml.in > $(EQUIV_DIR)/clones/dmap.eq.yaml
+	cd $$(realpath $(EQUIV_DIR)/clones) && $(EQUIV) --config dmap.eq.yaml
 endef
 
 # ==================================================================
