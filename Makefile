@@ -51,16 +51,16 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.stamp
 # ==================================================================
 
 $(eval $(call stage_stamp,equiv, \
-    $(EQUIV_NETLIST) $(RTL_FILES) $(EQUIV_SCRIPTS), \
+    $(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_SCRIPTS), \
     $(SYNTH_VERSION) $(EQUIV_VERSION) $(SYNTH_LIBS)))
 
-$(STAMPS)/equiv.stamp: $(EQUIV_NETLIST)
+$(STAMPS)/equiv.stamp: $(SYNTH_NETLIST)
 
 equiv: $(EQUIV_DIR)/dmap.eq.pass
 
 $(EQUIV_DIR)/dmap.eq.pass: $(STAMPS)/equiv.stamp
 	rm -f $@
-	$(run_equivalence)
+	$(run_equivalence_rtl)
 	touch $@
 
 # ==================================================================
@@ -112,12 +112,14 @@ ci-function:
 ci-early: $(LAYOUT_DIR)/4_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/4_place.def -j 4 --out $(BUILD)/signoff/early
 
-# The placed netlist, with scan flops, buffers and repaired logic, is
-# proved against the RTL by the same two jobs as the synthesized one.
+# The placed netlist, with scan flops, register clones, buffers and
+# repaired logic, is proved against the synthesized one, and that one
+# against the RTL.
 PLACED_NETLIST := $(LAYOUT_DIR)/4_place.v
+PLACED_CLONES  := $(LAYOUT_DIR)/clones.txt
 
 $(eval $(call stage_stamp,equiv_place, \
-    $(PLACED_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_SCRIPTS), \
+    $(PLACED_NETLIST) $(PLACED_CLONES) $(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_SCRIPTS), \
     $(SYNTH_VERSION) $(EQUIV_VERSION) $(SYNTH_LIBS)))
 
 $(STAMPS)/equiv_place.stamp: $(LAYOUT_DIR)/4_place.odb $(SYNTH_NETLIST)
@@ -126,9 +128,10 @@ ci-equiv: $(BUILD)/eq_place/dmap.eq.pass
 
 $(BUILD)/eq_place/dmap.eq.pass: EQUIV_DIR := $(BUILD)/eq_place
 $(BUILD)/eq_place/dmap.eq.pass: EQUIV_NETLIST := $(PLACED_NETLIST)
+$(BUILD)/eq_place/dmap.eq.pass: EQUIV_CLONES := $(PLACED_CLONES)
 $(BUILD)/eq_place/dmap.eq.pass: $(STAMPS)/equiv_place.stamp
 	rm -f $@
-	$(run_equivalence)
+	$(run_equivalence_layout)
 	touch $@
 
 .PHONY: all synth equiv bench signoff ci ci-function ci-early ci-equiv FORCE

@@ -37,8 +37,10 @@ endef
 
 $(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,$(NETLIST) $(SDC)))
 $(eval $(call layout_stage,2_pdn,flow/pdn.tcl,$(LAYOUT_DIR)/1_floorplan.odb))
-$(eval $(call layout_stage,3_scan,flow/scan.tcl,$(LAYOUT_DIR)/2_pdn.odb))
-$(eval $(call layout_stage,4_place,flow/place.tcl,$(LAYOUT_DIR)/3_scan.odb))
+$(eval $(call layout_stage,3_scan,flow/scan.tcl,flow/chains.tcl $(LAYOUT_DIR)/2_pdn.odb))
+$(eval $(call layout_stage,4_global,flow/global_place.tcl,$(LAYOUT_DIR)/3_scan.odb))
+$(eval $(call layout_stage,4_clone,flow/clone.tcl,flow/chains.tcl $(LAYOUT_DIR)/4_global.odb))
+$(eval $(call layout_stage,4_place,flow/place.tcl,$(LAYOUT_DIR)/4_clone.odb))
 $(eval $(call layout_stage,5_cts,flow/cts.tcl,$(LAYOUT_DIR)/4_place.odb $(SDC)))
 $(eval $(call layout_stage,6_route,flow/route.tcl,$(LAYOUT_DIR)/5_cts.odb))
 $(eval $(call layout_stage,7_eco,flow/eco.tcl,$(LAYOUT_DIR)/6_route.odb $(wildcard eco/*.tcl)))

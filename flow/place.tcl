@@ -1,17 +1,10 @@
 # ------------------------------------------------------------------
-# place.tcl   DMAP global and detailed placement
+# place.tcl   DMAP port buffers, repair and legalization
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
 
-open_stage 3_scan 0
-
-# ==================================================================
-# Global placement
-# ==================================================================
-
-global_placement -timing_driven -routability_driven -density $place_density \
-    {*}[run_hook global_placement_args]
+open_stage 4_clone 0
 
 # ==================================================================
 # Port buffers

@@ -160,6 +160,16 @@ set sync_first_pattern  {(^|\.)u_\w*sync\w*\.stage1\M}
 set place_density       0.70
 set place_seed          7
 set port_buffer         BUFx2_ASAP7_75t_L
+
+# Register cloning after global placement. A register whose sinks,
+# counted through buffers and inverters, pass the limit, or that starts
+# a failing path with enough sinks to share, is split by sink location.
+set clone_sink_limit    24
+set clone_group_size    16
+set clone_failing_sinks 8
+set clone_slack_margin  0
+set repeater_pattern    {^(BUF|INV)x}
+set inverter_pattern    {^INVx}
 set unbuffered_ports    {clk cfg_clk scan_en test_mode}
 
 # ==================================================================
