@@ -73,6 +73,10 @@ BENCH_FILES := $(shell sed -n '/"files"/,/]/p' design.json | grep -o 'rtl/[a-z_0
                models/fakeregfile_128x64.v models/ICGx1_ASAP7_75t_R.v \
                models/INVx1_ASAP7_75t_L.v models/AO22x1_ASAP7_75t_L.v tb/dmap_tb.sv
 
+# Clock gating bench, with the runs of its sign-off entry
+GATING_RUNS  := traffic reset
+GATING_FILES := $(filter-out tb/dmap_tb.sv,$(BENCH_FILES)) tb/dmap_gating_tb.sv
+
 bench:
 	$(run_bench_four_state)
 

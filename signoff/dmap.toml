@@ -46,6 +46,16 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow after the floorplan"
 
 # ------------------------------------------------------------------
+# Clock gating bench
+# ------------------------------------------------------------------
+
+# Reads the clock gates inside the design, so it is not the design's bench
+[[extra_bench]]
+top      = "dmap_gating_tb"
+files    = ["tb/dmap_gating_tb.sv"]
+plusargs = ["+test=traffic", "+test=reset"]
+
+# ------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------
 
