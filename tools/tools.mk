@@ -97,16 +97,21 @@ endef
 # Simulation
 # ==================================================================
 
-# Four-state runs of the bench, one process per run
+# $(call four_state_runs,TOP,FILES,RUNS,LOG PREFIX) runs one bench in four
+# states, one process per run, and sets failed when a run does not pass.
+four_state_runs = for run in $(3); do \
+	    $(SIM) sim $(2) --top $(1) --timescale 1ps/100fs \
+	        +test=$$run +period_ns=0.941 > $(BENCH_DIR)/$(4)$$run.log 2>&1; \
+	    status=$$?; \
+	    last=$$(tail -n 1 $(BENCH_DIR)/$(4)$$run.log); \
+	    printf '%-16s %s\n' $(4)$$run "$$last"; \
+	    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed=1; fi; \
+	done
+
+# Four-state runs of the main bench and the clock gating bench
 define run_bench_four_state
 	mkdir -p $(BENCH_DIR)
-	for run in $(BENCH_RUNS); do \
-	    $(SIM) sim $(BENCH_FILES) --top dmap_tb --timescale 1ps/100fs \
-	        +test=$$run +period_ns=0.941 > $(BENCH_DIR)/$$run.log 2>&1; \
-	    status=$$?; \
-	    last=$$(tail -n 1 $(BENCH_DIR)/$$run.log); \
-	    printf '%-10s %s\n' $$run "$$last"; \
-	    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed=1; fi; \
-	done; \
+	$(call four_state_runs,dmap_tb,$(BENCH_FILES),$(BENCH_RUNS),); \
+	$(call four_state_runs,dmap_gating_tb,$(GATING_FILES),$(GATING_RUNS),gating_); \
 	test -z "$$failed"
 endef
