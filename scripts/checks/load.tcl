@@ -135,7 +135,7 @@ proc read_spef_file {check spef} {
 # Drivers without parasitics pass only where their net loads nothing,
 # as with the unused carry outputs of full adders.
 proc check_annotation {check} {
-    with_output_to_variable report report_parasitic_annotation -report_unannotated
+    with_output_to_variable report {report_parasitic_annotation -report_unannotated}
     if {![regexp {Found (\d+) unannotated drivers} $report -> listed]} {
         check_fail $check "parasitic annotation report not understood"
     }
