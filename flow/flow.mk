@@ -81,16 +81,83 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/8_final.odb $(LAYOUT_DIR)/klayout.lyt
 # Hand-off views
 # ==================================================================
 
-# The LEF abstract, one Liberty model per corner and the constraints as
-# read; the GDS, netlist and SPEF are the final layout's own.
-VIEWS_DIR := $(LAYOUT_DIR)/views
+# The abstract, a timing model a corner, the netlist and the constraints
+# of each mode, all made from the final files of LAYOUT_DIR.
+VIEWS_DIR   := $(LAYOUT_DIR)/views
+VIEW_MODES  := func shift
+VIEW_FILES  := dmap.lef dmap_ss.lib dmap_ff.lib dmap.v $(VIEW_MODES:%=dmap_%.sdc)
+VIEW_INPUTS := flow/views.tcl $(LAYOUT_SETUP)
 
-$(VIEWS_DIR)/dmap_%.lib: $(LAYOUT_DIR)/8_final.odb flow/views.tcl $(SDC)
-	@mkdir -p $(VIEWS_DIR) $(LAYOUT_LOGS)
-	VIEW_CORNER=$* $(PNR) -exit -no_splash -threads $(THREADS) -log $(LAYOUT_LOGS)/views_$*.log flow/views.tcl
+# A folder that holds the final files alone is taken as it stands.
+# Anywhere else the final stage is brought up to date first.
+VIEWS_AFTER := $(if $(wildcard $(LAYOUT_DIR)/8_final.odb)$(if $(wildcard $(LAYOUT_DIR)/final.odb),,none),$(LAYOUT_DIR)/8_final.odb)
 
-views: $(VIEWS_DIR)/dmap_ss.lib $(VIEWS_DIR)/dmap_ff.lib $(LAYOUT_DIR)/final.gds
-	@ls -l $(VIEWS_DIR) $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef
+$(eval $(call stage_stamp,views_model, \
+    $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(VIEW_INPUTS) $(SDC),$(PNR_VERSION)))
+$(foreach mode,$(VIEW_MODES),$(eval $(call stage_stamp,views_$(mode), \
+    $(LAYOUT_DIR)/final.odb $(VIEW_INPUTS) constraints/dmap_$(mode).sdc,$(PNR_VERSION))))
+$(eval $(call stage_stamp,views_netlist,$(LAYOUT_DIR)/final.v,))
+
+$(STAMPS)/views_model.stamp $(STAMPS)/views_netlist.stamp $(VIEW_MODES:%=$(STAMPS)/views_%.stamp): $(VIEWS_AFTER)
+
+# $(call run_views,SETTINGS,PROGRAM,LOG)
+run_views = mkdir -p $(VIEWS_DIR) $(LAYOUT_LOGS) && \
+    $(1) $(2) -exit -no_splash -threads $(THREADS) -log $(LAYOUT_LOGS)/$(3).log flow/views.tcl
+
+# The slow session writes the abstract as well
+$(VIEWS_DIR)/dmap_ss.lib $(VIEWS_DIR)/dmap.lef &: $(STAMPS)/views_model.stamp
+	$(call run_views,VIEW_CORNER=ss,$(PNR),views_ss)
+
+$(VIEWS_DIR)/dmap_ff.lib: $(STAMPS)/views_model.stamp
+	$(call run_views,VIEW_CORNER=ff,$(PNR),views_ff)
+
+$(VIEWS_DIR)/dmap.v: $(STAMPS)/views_netlist.stamp
+	@mkdir -p $(VIEWS_DIR)
+	{ echo '// DMAP netlist of the final layout, copied from final.v by make views'; \
+	  cat $(LAYOUT_DIR)/final.v; } > $@
+
+# The constraints of a mode are kept only if they read back without a
+# warning in a session of the open tool that has nothing but the views.
+$(VIEWS_DIR)/dmap_%.sdc: $(STAMPS)/views_%.stamp $(VIEWS_DIR)/dmap.lef $(VIEWS_DIR)/dmap_ss.lib
+	$(call run_views,VIEW_MODE=$* VIEW_SDC=constraints/dmap_$*.sdc,$(PNR),views_$*)
+	@$(call run_views,VIEW_READBACK=$*,$(OPENROAD),views_$*_readback) > /dev/null || \
+	    { rm -f $@; echo "views: $@ failed to read back, see $(LAYOUT_LOGS)/views_$*_readback.log"; exit 1; }
+	@if sed -n '/^readback: reading/,$$p' $(LAYOUT_LOGS)/views_$*_readback.log \
+	        | grep -E '^\[(WARNING|ERROR)|^(Warning|Error)'; then \
+	    rm -f $@; echo "views: $@ does not read back cleanly"; exit 1; \
+	fi
+	@grep '^readback: [0-9]' $(LAYOUT_LOGS)/views_$*_readback.log
+
+views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
+	@ls -l $^
+
+# The committed views. The GDS and the SPEF go in compressed where they
+# stay under 10 MB, and SHA256SUMS records both uncompressed.
+VIEWS_COMMITTED  ?= views
+VIEWS_SIZE_LIMIT := 10000000
+
+views-commit: views $(if $(VIEWS_AFTER),$(LAYOUT_DIR)/final.gds)
+	@mkdir -p $(VIEWS_COMMITTED)
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) $(VIEWS_COMMITTED)/
+	@for kind in gds spef; do \
+	    gzip -n -c $(LAYOUT_DIR)/final.$$kind > $(VIEWS_DIR)/dmap.$$kind.gz || exit 1; \
+	    size=$$(stat -c %s $(VIEWS_DIR)/dmap.$$kind.gz); \
+	    if [ $$size -lt $(VIEWS_SIZE_LIMIT) ]; then \
+	        cp $(VIEWS_DIR)/dmap.$$kind.gz $(VIEWS_COMMITTED)/; \
+	        echo "views: dmap.$$kind.gz is committed ($$size bytes)"; \
+	    else \
+	        rm -f $(VIEWS_COMMITTED)/dmap.$$kind.gz; \
+	        echo "views: dmap.$$kind.gz is left out ($$size bytes)"; \
+	    fi; \
+	done
+	@echo '# SHA-256 of the final GDS and SPEF, uncompressed, written by make views-commit' \
+	    > $(VIEWS_DIR)/SHA256SUMS
+	@for kind in gds spef; do \
+	    sum=$$(sha256sum < $(LAYOUT_DIR)/final.$$kind) || exit 1; \
+	    echo "$${sum%% *}  dmap.$$kind" >> $(VIEWS_DIR)/SHA256SUMS; \
+	done
+	cp $(VIEWS_DIR)/SHA256SUMS $(VIEWS_COMMITTED)/SHA256SUMS
+	@cat $(VIEWS_COMMITTED)/SHA256SUMS
 
 # ==================================================================
 # Pictures
@@ -137,5 +204,5 @@ layout-route:     $(LAYOUT_DIR)/6_route.odb
 layout-eco:       $(LAYOUT_DIR)/7_eco.odb
 layout:           $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/4_place.png $(LAYOUT_DIR)/8_final.png views
 
-.PHONY: views layout-floorplan layout-place layout-cts layout-route layout layout-eco check-floorplan check-floorplan-selftest
+.PHONY: views views-commit layout-floorplan layout-place layout-cts layout-route layout layout-eco check-floorplan check-floorplan-selftest
 .PRECIOUS: $(LAYOUT_DIR)/%.odb

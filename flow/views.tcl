@@ -4,36 +4,193 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-# One corner a session: with both loaded, the fast model would take the
-# slow clock-to-output and hide hold at the top level.
-set corner    $::env(VIEW_CORNER)
 set views_dir [file join $results_dir views]
 file mkdir $views_dir
 
-define_corners $corner
-foreach file [dict get $liberty_files $corner] {
-    read_liberty $file
+# Each session writes one kind of view: VIEW_CORNER the timing model of
+# a corner, VIEW_MODE the constraints of a mode, VIEW_READBACK reads
+# the constraints of a mode back with nothing but the views.
+proc view_setting {name} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return ""
 }
-read_db [file join $results_dir final.odb]
 
-set ::block_views 1
-set ::clock_tree_built 1
-read_sdc $sdc_file
-source $platform_dir/setRC.tcl
-read_spef [file join $results_dir final.spef]
+set corner   [view_setting VIEW_CORNER]
+set mode     [view_setting VIEW_MODE]
+set readback [view_setting VIEW_READBACK]
 
 # ==================================================================
-# Timing model
+# Timing model and abstract
 # ==================================================================
 
-write_timing_model -library_name dmap_$corner -cell_name dmap \
-    [file join $views_dir dmap_$corner.lib]
+# One corner a session: with both loaded, the fast model would take the
+# slow clock-to-output and hide hold at the top level.
+if {$corner ne ""} {
+    define_corners $corner
+    foreach file [dict get $liberty_files $corner] {
+        read_liberty $file
+    }
+    read_db [file join $results_dir final.odb]
+
+    set ::block_views 1
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    source $platform_dir/setRC.tcl
+    read_spef [file join $results_dir final.spef]
+
+    write_timing_model -library_name dmap_$corner -cell_name dmap \
+        [file join $views_dir dmap_$corner.lib]
+
+    if {$corner eq [lindex $corners 0]} {
+        write_abstract_lef -bloat_occupied_layers [file join $views_dir dmap.lef]
+    }
+}
 
 # ==================================================================
-# Abstract and constraints, once
+# Constraints
 # ==================================================================
 
-if {$corner eq [lindex $corners 0]} {
-    write_abstract_lef -bloat_occupied_layers [file join $views_dir dmap.lef]
-    write_sdc -no_timestamp [file join $views_dir dmap.sdc]
+# The constraints are read as before the tree, so that every port budget
+# is written as a number against its clock rather than against a
+# register inside the block. The outside driver is left out, as for the
+# timing model.
+if {$mode ne ""} {
+    set mode_sdc [view_setting VIEW_SDC]
+    if {$mode_sdc eq ""} {
+        error "views: no constraints given for mode $mode in VIEW_SDC"
+    }
+
+    foreach file [dict get $liberty_files [lindex $corners 0]] {
+        read_liberty $file
+    }
+    read_db [file join $results_dir final.odb]
+
+    set ::block_views 1
+    set ::clock_tree_built 0
+    read_sdc $mode_sdc
+
+    set written [file join $results_dir logs views_${mode}_written.sdc]
+    file mkdir [file dirname $written]
+    write_sdc -no_timestamp $written
+
+    # Split into whole commands, continuation lines included
+    set channel [open $written r]
+    set text [read $channel]
+    close $channel
+    set commands {}
+    set pending  ""
+    foreach line [split $text \n] {
+        set trimmed [string trim $line]
+        if {$pending eq "" && ($trimmed eq "" || [string index $trimmed 0] eq "#")} {
+            continue
+        }
+        append pending $line \n
+        if {[string index $trimmed end] ne "\\" && [info complete $pending]} {
+            lappend commands [string trimright $pending]
+            set pending ""
+        }
+    }
+    if {$pending ne ""} {
+        error "views: $written ends inside a command"
+    }
+
+    # Commands that name cells, pins or nets inside the block stay with
+    # the flat sign-off: the model holds their effect, and an integrator
+    # could not read them. So does the driving cell, which the model
+    # would count into every arc.
+    set kept    {}
+    set dropped [dict create]
+    foreach command $commands {
+        set name [lindex [split $command] 0]
+        if {$name in {current_design set_driving_cell}
+                || [regexp {\mget_(cells|pins|lib_cells|nets)\M} $command]} {
+            dict incr dropped $name
+            continue
+        }
+        if {$name eq "source" || [regexp {\$|-reference_pin} $command]} {
+            error "views: mode $mode keeps a command that cannot stand alone: [lindex [split $command \n] 0]"
+        }
+        lappend kept $command
+    }
+    dict for {name count} $dropped {
+        puts "views: mode $mode leaves out $count $name"
+    }
+    if {[llength $kept] == 0} {
+        error "views: no constraint of mode $mode can stand alone"
+    }
+
+    set source_name [string map [list $project_dir/ ""] [file normalize $mode_sdc]]
+    set handoff [file join $views_dir dmap_$mode.sdc]
+    set channel [open $handoff w]
+    puts $channel "# ------------------------------------------------------------------"
+    puts $channel "# dmap_$mode.sdc   DMAP hand-off constraints, mode $mode"
+    puts $channel "# ------------------------------------------------------------------"
+    puts $channel ""
+    puts $channel "# Generated by flow/views.tcl with write_sdc from $source_name."
+    puts $channel "# Port budgets count from the mean clock arrival at the block's"
+    puts $channel "# registers. Constraints on cells inside the block are held by the"
+    puts $channel "# timing model, and the outside driver is left out."
+    puts $channel ""
+    puts $channel [join $kept \n]
+    close $channel
+    puts "views: [llength $kept] commands of mode $mode in $handoff"
+}
+
+# ==================================================================
+# Read-back
+# ==================================================================
+
+# A fresh session with the technology LEF, the abstract and the slow
+# model, as an integrator has them. The block sits in a top level of the
+# same ports, and make fails on any warning after the marker line.
+if {$readback ne ""} {
+    read_lef $tech_lef
+    read_lef [file join $views_dir dmap.lef]
+    read_liberty [file join $views_dir dmap_[lindex $corners 0].lib]
+
+    set master [[ord::get_db] findMaster dmap]
+    if {$master eq "NULL"} {
+        error "views: the abstract holds no dmap macro"
+    }
+    set buses   [dict create]
+    set ports   {}
+    set declare {}
+    set connect {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set direction [string tolower [$mterm getIoType]]
+        if {[regexp {^(\w+)\[(\d+)\]$} [$mterm getName] -> base bit]} {
+            dict lappend buses $base $bit
+            dict set directions $base $direction
+            continue
+        }
+        lappend ports   [$mterm getName]
+        lappend declare "  $direction [$mterm getName];"
+        lappend connect ".[$mterm getName]([$mterm getName])"
+    }
+    dict for {base bits} $buses {
+        lappend ports   $base
+        lappend declare "  [dict get $directions $base] \[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] $base;"
+        lappend connect ".$base\($base\)"
+    }
+
+    set wrapper [file join $results_dir logs views_wrapper.v]
+    file mkdir [file dirname $wrapper]
+    set channel [open $wrapper w]
+    puts $channel "module dmap_wrapper ([join $ports {, }]);"
+    puts $channel [join $declare \n]
+    puts $channel "  dmap u_dmap ([join $connect {, }]);"
+    puts $channel "endmodule"
+    close $channel
+    read_verilog $wrapper
+    link_design dmap_wrapper
+
+    set handoff [file join $views_dir dmap_$readback.sdc]
+    puts "readback: reading $handoff"
+    read_sdc $handoff
+    puts "readback: [llength [all_clocks]] clocks, [llength [all_inputs]] inputs, [llength [all_outputs]] outputs"
 }

@@ -82,6 +82,34 @@ input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
 # ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/dmap.lef"
+built     = "build/$layout/views/dmap.lef"
+
+[[rebuilt]]
+committed = "views/dmap_ss.lib"
+built     = "build/$layout/views/dmap_ss.lib"
+
+[[rebuilt]]
+committed = "views/dmap_ff.lib"
+built     = "build/$layout/views/dmap_ff.lib"
+
+[[rebuilt]]
+committed = "views/dmap.v"
+built     = "build/$layout/views/dmap.v"
+
+[[rebuilt]]
+committed = "views/dmap_func.sdc"
+built     = "build/$layout/views/dmap_func.sdc"
+
+[[rebuilt]]
+committed = "views/dmap_shift.sdc"
+built     = "build/$layout/views/dmap_shift.sdc"
+
+# ------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------
 

@@ -143,6 +143,34 @@ def port_register_off_tree(source, target):
 
 
 # ==================================================================
+# Timing model
+# ==================================================================
+
+def slow_output_arc(source, target):
+    """The late clock-to-output arc of llr_valid takes half as long again."""
+    text = read(source)
+    pin = text.find('pin("llr_valid")')
+    if pin < 0:
+        fail(f"no pin llr_valid in {source}")
+    end = text.find("\n    pin(", pin + 1)
+    groups = [match for match in re.finditer(r"timing\(\) \{.*?\n      \}", text[pin:end], re.S)
+              if "rising_edge" in match.group(0) and "sdf_cond" not in match.group(0)]
+    if len(groups) != 1:
+        fail(f"{len(groups)} late clock-to-output arcs of llr_valid in {source}")
+
+    def slower(table):
+        values = re.sub(r"-?\d+(\.\d+)?", lambda number: f"{1.5 * float(number.group(0)):.2f}", table.group(2))
+        return table.group(1) + values
+
+    arc = groups[0]
+    spoiled, count = re.subn(r"(cell_(?:rise|fall)\([^)]*\) \{\s*values)(\([^)]*\);)", slower, arc.group(0))
+    if count != 2:
+        fail(f"{count} delay tables in the late arc of llr_valid in {source}")
+    Path(target).write_text(text[:pin + arc.start()] + spoiled + text[pin + arc.end():])
+    return "late llr_valid arc 1.5 times slower", [r"timing_model: FAIL .*SS llr setup differs by -"]
+
+
+# ==================================================================
 # Constraints
 # ==================================================================
 
@@ -171,6 +199,7 @@ KINDS = {
     "rows": widen_rows,
     "stage": slow_metric_stage,
     "clock": port_register_off_tree,
+    "arc": slow_output_arc,
 }
 
 

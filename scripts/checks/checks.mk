@@ -38,6 +38,10 @@ CHECK_RTL           ?= $(or $(RTL_FILES),$(sort $(wildcard rtl/*.v)))
 CHECK_PARASITICS_SS ?= build/signoff/dmap/parasitics/SS.spef
 CHECK_PARASITICS_FF ?= build/signoff/dmap/parasitics/FF.spef
 
+# Hand-off views made by 'make views'
+CHECK_VIEWS_DIR     ?= $(CHECK_LAYOUT_DIR)/views
+CHECK_VIEW_SDC      ?= $(CHECK_VIEWS_DIR)/dmap_func.sdc
+
 # ==================================================================
 # Commands
 # ==================================================================
@@ -67,6 +71,15 @@ run_clocks = env CHECK_CORNER=$(1) CHECK_DEF=$(2) CHECK_PARASITICS=$(3) CHECK_SD
 run_utilization = env CHECK_START_DEF=$(1) CHECK_DEF=$(2) \
     $(OPENROAD_CHECK) $(CHECK_SCRIPT)/utilization.tcl
 
+# Flat timing first, then the model in a top level of its own
+run_timing_model = sh -c 'mkdir -p $(4) && \
+    CHECK_STEP=flat CHECK_CORNER=$(1) CHECK_WORK=$(4) CHECK_NETLIST=$(CHECK_NETLIST) \
+    CHECK_PARASITICS=$(3) CHECK_SDC=$(CHECK_SDC) \
+    $(OPENROAD_CHECK) $(CHECK_SCRIPT)/timing_model.tcl && \
+    CHECK_STEP=model CHECK_CORNER=$(1) CHECK_WORK=$(4) CHECK_LEF=$(CHECK_VIEWS_DIR)/dmap.lef \
+    CHECK_MODEL=$(2) CHECK_VIEW_SDC=$(CHECK_VIEW_SDC) \
+    $(OPENROAD_CHECK) $(CHECK_SCRIPT)/timing_model.tcl'
+
 # $(call layout_check,NAME,COMMAND) keeps the whole log and shows the
 # check's own lines, without the tool's numbered messages.
 define layout_check
@@ -82,7 +95,7 @@ endef
 # ==================================================================
 
 CHECK_TARGETS := check-xstate check-scan check-fanout check-vt \
-                 check-balance check-clocks check-utilization
+                 check-balance check-clocks check-utilization check-timing-model
 
 checks: $(CHECK_TARGETS)
 	@echo "checks: PASS all $(words $(CHECK_TARGETS)) project checks"
@@ -118,6 +131,14 @@ check-clocks-ff:
 
 check-utilization:
 	$(call layout_check,utilization,$(call run_utilization,$(CHECK_START_DEF),$(CHECK_DEF)))
+
+check-timing-model: check-timing-model-ss check-timing-model-ff
+
+check-timing-model-ss:
+	$(call layout_check,timing_model_ss,$(call run_timing_model,ss,$(CHECK_VIEWS_DIR)/dmap_ss.lib,$(CHECK_PARASITICS_SS),$(CHECKS_DIR)/timing_model))
+
+check-timing-model-ff:
+	$(call layout_check,timing_model_ff,$(call run_timing_model,ff,$(CHECK_VIEWS_DIR)/dmap_ff.lib,$(CHECK_PARASITICS_FF),$(CHECKS_DIR)/timing_model))
 
 # ==================================================================
 # Self-test
@@ -168,4 +189,10 @@ check-utilization-selftest:
 	@$(CHECK_EXPECT_FAILURE) $(CHECK_SELFTEST_DIR)/rows.def.expect $(CHECK_SELFTEST_DIR)/utilization.log \
 	    $(call run_utilization,$(CHECK_SELFTEST_DIR)/rows.def,$(CHECK_DEF))
 
-.PHONY: checks checks-selftest $(CHECK_TARGETS) $(CHECK_SELFTEST_TARGETS) check-clocks-ss check-clocks-ff
+check-timing-model-selftest:
+	@$(CHECK_BAD_INPUT) arc $(CHECK_VIEWS_DIR)/dmap_ss.lib $(CHECK_SELFTEST_DIR)/slow_arc.lib
+	@$(CHECK_EXPECT_FAILURE) $(CHECK_SELFTEST_DIR)/slow_arc.lib.expect $(CHECK_SELFTEST_DIR)/timing_model.log \
+	    $(call run_timing_model,ss,$(CHECK_SELFTEST_DIR)/slow_arc.lib,$(CHECK_PARASITICS_SS),$(CHECK_SELFTEST_DIR)/timing_model)
+
+.PHONY: checks checks-selftest $(CHECK_TARGETS) $(CHECK_SELFTEST_TARGETS) check-clocks-ss check-clocks-ff \
+        check-timing-model-ss check-timing-model-ff

@@ -1,0 +1,245 @@
+# ------------------------------------------------------------------
+# timing_model.tcl   Liberty model port slack against flat timing
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+
+set check    timing_model
+
+# The model is extracted by the flow, and sign-off extracts again with
+# its own via resistances. The model adds its table interpolation over
+# slew and load and the late derate that the top puts on its delay
+# arcs as a whole.
+set bound_ps 8.0
+
+# group    direction  clock     ports
+set port_groups {
+    sym      input      clk       {sym_valid sym_data[*]}
+    cfg_in   input      cfg_clk   {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}
+    llr      output     clk       {llr_valid llr_data[*]}
+    cfg_out  output     cfg_clk   {cfg_ack cfg_rdata[*]}
+}
+
+foreach variable {CHECK_STEP CHECK_CORNER CHECK_WORK} {
+    if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+        check_fail $check "no value given in $variable"
+    }
+}
+set step   $::env(CHECK_STEP)
+set corner $::env(CHECK_CORNER)
+set label  [string toupper $corner]
+set work   $::env(CHECK_WORK)
+set flat_results [file join $work flat_$corner.txt]
+file mkdir $work
+
+# The worst setup and hold slack of each group, in ps
+proc worst_slacks {} {
+    set slacks [dict create]
+    foreach {group direction clock patterns} $::port_groups {
+        set ports [get_ports -quiet $patterns]
+        if {[llength $ports] == 0} {
+            check_fail $::check "no port matches $patterns"
+        }
+        foreach {kind delay} {setup max hold min} {
+            if {$direction eq "input"} {
+                set paths [find_timing_paths -from $ports -path_delay $delay -sort_by_slack]
+            } else {
+                set paths [find_timing_paths -to $ports -path_delay $delay -sort_by_slack]
+            }
+            if {[llength $paths] == 0} {
+                check_fail $::check "no $kind path for the $group ports"
+            }
+            dict set slacks $group $kind [get_property [lindex $paths 0] slack]
+        }
+    }
+    return $slacks
+}
+
+# ==================================================================
+# Flat timing
+# ==================================================================
+
+# The layout's netlist and sign-off parasitics under the project's SDC,
+# with the outside driver left out as the views leave it out.
+if {$step eq "flat"} {
+    set netlist [input_file $check CHECK_NETLIST "netlist"]
+    set spef    [input_file $check CHECK_PARASITICS "parasitics"]
+    set sdc     [input_file $check CHECK_SDC "constraints"]
+
+    if {![dict exists $liberty_files $corner]} {
+        check_fail $check "no libraries for corner $corner"
+    }
+    foreach file [dict get $liberty_files $corner] {
+        read_liberty $file
+    }
+    read_design $check $netlist
+    read_spef_file $check $spef
+    check_annotation $check
+
+    set ::block_views 1
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    puts "$check: flat timing of $netlist at $label, constraints $sdc"
+
+    # The budgets count from the clock arrival at one register near the
+    # mean. Its late arrival bounds setup and its early one hold.
+    if {[info commands at_mean_arrival] eq ""} {
+        check_fail $check "$sdc does not define at_mean_arrival"
+    }
+    set channel [open $flat_results w]
+    foreach clock {clk cfg_clk} {
+        set words [at_mean_arrival $clock]
+        if {[lsearch -exact $words -reference_pin] < 0} {
+            check_fail $check "no reference register for the budgets of $clock"
+        }
+        set pin   [lindex $words end]
+        set early [get_property $pin arrival_min_rise]
+        set late  [get_property $pin arrival_max_rise]
+        if {$early eq "" || $late eq "" || abs($late) > 1e6} {
+            check_fail $check "no clock arrival at [get_full_name $pin]"
+        }
+        puts $channel [list edge $clock $early $late]
+        puts [format "%s: %s budgets count from %s, %.1f ps early, %.1f ps late" \
+            $check $clock [get_full_name $pin] $early $late]
+    }
+    dict for {group slacks} [worst_slacks] {
+        dict for {kind slack} $slacks {
+            puts $channel [list slack $group $kind $slack]
+        }
+    }
+    close $channel
+    puts "$check: flat timing at $label written to $flat_results"
+    exit 0
+}
+
+if {$step ne "model"} {
+    check_fail $check "unknown step $step in CHECK_STEP"
+}
+
+# ==================================================================
+# Model in a top level
+# ==================================================================
+
+set lef     [input_file $check CHECK_LEF "abstract"]
+set model   [input_file $check CHECK_MODEL "timing model"]
+set handoff [input_file $check CHECK_VIEW_SDC "hand-off constraints"]
+if {![file isfile $flat_results]} {
+    check_fail $check "no flat timing at $label in $flat_results"
+}
+
+read_lef $tech_lef
+read_lef $lef
+read_liberty $model
+
+set master [[ord::get_db] findMaster dmap]
+if {$master eq "NULL"} {
+    check_fail $check "$lef holds no dmap macro"
+}
+
+# The top has exactly the block's ports, each wired straight to its pin
+set buses   [dict create]
+set ports   {}
+set declare {}
+set connect {}
+foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name      [$mterm getName]
+    set direction [string tolower [$mterm getIoType]]
+    if {[regexp {^(\w+)\[(\d+)\]$} $name -> base bit]} {
+        dict lappend buses $base $bit
+        dict set directions $base $direction
+        continue
+    }
+    lappend ports   $name
+    lappend declare "  $direction $name;"
+    lappend connect ".$name\($name\)"
+}
+dict for {base bits} $buses {
+    set high [tcl::mathfunc::max {*}$bits]
+    set low  [tcl::mathfunc::min {*}$bits]
+    lappend ports   $base
+    lappend declare "  [dict get $directions $base] \[$high:$low\] $base;"
+    lappend connect ".$base\($base\)"
+}
+
+set top [file join $work dmap_top_$corner.v]
+set channel [open $top w]
+puts $channel "module dmap_top ([join $ports {, }]);"
+puts $channel [join $declare \n]
+puts $channel "  dmap u_dmap ([join $connect {, }]);"
+puts $channel "endmodule"
+close $channel
+read_verilog $top
+link_design dmap_top
+if {[get_property [get_cells u_dmap] ref_name] ne "dmap" || [get_lib_cells -quiet */dmap] eq ""} {
+    check_fail $check "u_dmap is not linked to the model in $model"
+}
+
+# The block's tree lies inside the model's arcs, so the top's clocks are
+# propagated. Ideal clocks would take the model's clock tree path off
+# every arc.
+read_sdc $handoff
+set_propagated_clock [all_clocks]
+puts "$check: model $model at $label, constraints $handoff"
+
+# ==================================================================
+# Comparison
+# ==================================================================
+
+set edges [dict create]
+set flat  [dict create]
+set channel [open $flat_results r]
+foreach line [split [read $channel] \n] {
+    switch -- [lindex $line 0] {
+        edge  { dict set edges [lindex $line 1] [lrange $line 2 3] }
+        slack { dict set flat [lindex $line 1] [lindex $line 2] [lindex $line 3] }
+    }
+}
+close $channel
+
+# At the top the outside edge is the clock at the block's pin. Moving it
+# to the register that the budgets count from makes the two comparable:
+# later by its late arrival for setup, by its early one for hold.
+set rows     {}
+set failures {}
+set model_slacks [worst_slacks]
+foreach {group direction clock patterns} $port_groups {
+    if {![dict exists $edges $clock] || ![dict exists $flat $group]} {
+        check_fail $check "no flat figure for $group in $flat_results"
+    }
+    lassign [dict get $edges $clock] early late
+    foreach kind {setup hold} {
+        set at_top [dict get $model_slacks $group $kind]
+        switch -- $direction,$kind {
+            input,setup  { set edge [expr {-$late}] }
+            input,hold   { set edge $early }
+            output,setup { set edge $late }
+            output,hold  { set edge [expr {-$early}] }
+        }
+        set model      [expr {$at_top + $edge}]
+        set flat_slack [dict get $flat $group $kind]
+        set difference [expr {$model - $flat_slack}]
+        lappend rows [list $group $kind $flat_slack $at_top $edge $model $difference]
+        if {abs($difference) > $bound_ps} {
+            lappend failures [format "%s %s %s differs by %+.1f ps" $label $group $kind $difference]
+        }
+    }
+}
+
+puts ""
+puts [format "%-6s  %-8s  %-5s  %9s  %12s  %9s  %10s  %10s" \
+    corner group check "flat ps" "model top ps" "edge ps" "model ps" "diff ps"]
+foreach row $rows {
+    lassign $row group kind flat_slack at_top edge model difference
+    puts [format "%-6s  %-8s  %-5s  %9.1f  %12.1f  %+9.1f  %10.1f  %+10.1f" \
+        $label $group $kind $flat_slack $at_top $edge $model $difference]
+}
+puts ""
+
+if {[llength $failures] > 0} {
+    check_fail $check "[join $failures {; }], bound $bound_ps ps"
+}
+check_pass $check "$label model slack within $bound_ps ps of flat timing on every port group"
