@@ -196,3 +196,57 @@ check-timing-model-selftest:
 
 .PHONY: checks checks-selftest $(CHECK_TARGETS) $(CHECK_SELFTEST_TARGETS) check-clocks-ss check-clocks-ff \
         check-timing-model-ss check-timing-model-ff
+
+# ==================================================================
+# Worst paths by class
+# ==================================================================
+
+PATHS_DIR          ?= build/paths
+PATHS_SELFTEST_DIR := build/paths_selftest
+PATHS_SCRIPT       := scripts/report_paths.tcl
+
+run_paths = env PATHS_STEP=$(1) PATHS_DIR=$(2) CHECK_DEF=$(3) \
+    CHECK_PARASITICS_SS=$(4) CHECK_PARASITICS_FF=$(5) CHECK_SDC=$(6) \
+    $(OPENROAD_CHECK) $(PATHS_SCRIPT)
+
+# $(call paths_step,STEP,DIR) keeps the whole log in DIR and shows the
+# report's own lines.
+define paths_step
+	@mkdir -p $(2)
+	@$(call run_paths,$(1),$(2),$(CHECK_DEF),$(CHECK_PARASITICS_SS),$(CHECK_PARASITICS_FF),$(CHECK_SDC)) \
+	    > $(2)/$(1).log 2>&1; status=$$?; \
+	    grep -v '^\[' $(2)/$(1).log; \
+	    if [ $$status -eq 124 ]; then echo "paths: FAIL timed out after $(CHECK_TIMEOUT) s"; fi; \
+	    exit $$status
+endef
+
+paths: paths-setup paths-hold
+	$(call paths_step,summary,$(PATHS_DIR))
+
+paths-setup:
+	$(call paths_step,setup,$(PATHS_DIR))
+
+paths-hold:
+	$(call paths_step,hold,$(PATHS_DIR))
+
+# The report must fail on a layout where a class pattern names nothing
+# (window registers renamed), on constraints that leave a class with no
+# path (symbol ports cut), and on missing parasitics.
+paths-selftest:
+	@mkdir -p $(PATHS_SELFTEST_DIR)
+	@sed -e 's/u_energy\.accumulator/u_energy.sum/g' -e 's/u_energy\.window0/u_energy.sum_lane0/g' \
+	    $(CHECK_DEF) > $(PATHS_SELFTEST_DIR)/renamed.def
+	@echo 'paths: FAIL class window_loop: pattern .* matches no register' > $(PATHS_SELFTEST_DIR)/renamed.def.expect
+	@$(CHECK_EXPECT_FAILURE) $(PATHS_SELFTEST_DIR)/renamed.def.expect $(PATHS_SELFTEST_DIR)/renamed.log \
+	    $(call run_paths,setup,$(PATHS_SELFTEST_DIR)/renamed,$(PATHS_SELFTEST_DIR)/renamed.def,estimate,estimate,$(CHECK_SDC))
+	@{ cat $(CHECK_SDC); echo 'set_false_path -from [get_ports {sym_valid sym_data[*]}]'; } \
+	    > $(PATHS_SELFTEST_DIR)/cut.sdc
+	@echo 'paths: FAIL class sym_ports has no setup path' > $(PATHS_SELFTEST_DIR)/cut.sdc.expect
+	@$(CHECK_EXPECT_FAILURE) $(PATHS_SELFTEST_DIR)/cut.sdc.expect $(PATHS_SELFTEST_DIR)/cut.log \
+	    $(call run_paths,setup,$(PATHS_SELFTEST_DIR)/cut,$(CHECK_DEF),$(CHECK_PARASITICS_SS),$(CHECK_PARASITICS_FF),$(PATHS_SELFTEST_DIR)/cut.sdc)
+	@echo 'paths: FAIL ff parasitics .*missing.spef is missing or empty' > $(PATHS_SELFTEST_DIR)/missing.expect
+	@$(CHECK_EXPECT_FAILURE) $(PATHS_SELFTEST_DIR)/missing.expect $(PATHS_SELFTEST_DIR)/missing.log \
+	    $(call run_paths,hold,$(PATHS_SELFTEST_DIR)/missing,$(CHECK_DEF),$(CHECK_PARASITICS_SS),$(PATHS_SELFTEST_DIR)/missing.spef,$(CHECK_SDC))
+	@echo "paths-selftest: PASS the report failed on each bad input"
+
+.PHONY: paths paths-setup paths-hold paths-selftest
