@@ -128,12 +128,17 @@ that covers it. Bench runs are named as ``+test=NAME``.
      - ``table`` (preload meeting an adaptation write).
    * - DR-16
      - medium
-     - The grid generator cannot build M8 straps joined to M9 only: the rails
-       under each M8 strap lose their stacks to M9 and the generator stops on
-       an unrepaired M2 channel, so the planned M8 supply pins cannot exist.
-     - The grid keeps M9 straps in pairs every 20 um with stacks from the
-       rails; the supply pins are on M9. The drop stays under its limit.
-     - Grid and IR drop in sign-off (2.76% against 3%); floorplan check.
+     - M8 straps in the core grid cost the rails under them their stacks to
+       M9, because the grid generator takes any strap between the two joined
+       layers as an obstruction, its own net's too. It then stops on an
+       unrepaired M2 channel (PDN-0179), so the planned M8 supply pins cannot
+       exist.
+     - M8 straps, 0.4 um wide over rails of their own net, are built after
+       the core grid, with a keep-out over every M9 stack column. Every rail
+       keeps its stacks, and each strap piece joins M9 under a strap of its
+       own net and its rail in the middle. The supply pins stay on M9.
+     - Grid, routing, IR drop (2.995% against 3%) and DRC in sign-off (run
+       record 07); floorplan check.
    * - DR-17
      - medium
      - A full-width via stack from the rails to a 1.6 um M9 strap leaves a

@@ -4,6 +4,17 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
+# M8 straps, 0.4 um wide over rails of their own net. The VSS strap lies
+# seven rows above the VDD strap, and the straps stop 0.54 um either side
+# of each M9 strap centre and 1 um past the end of a short M9 strap, so
+# that every gap clears the deck's 1 um spacing for M8 edges of 1 um and
+# longer.
+set m8_strap_width      0.4
+set m8_strap_spacing    1.49
+set m8_strap_pitch      3.78
+set m8_keepout          0.5
+set m8_end_keepout      1.0
+
 open_stage 1_floorplan 0
 
 set block [ord::get_db_block]
@@ -56,5 +67,58 @@ define_pdn_grid -name sram -macro -cells $macro_master -voltage_domains CORE \
 add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch $via_cut_pitch -max_columns $via_stack_columns
 
 pdngen
+
+# ==================================================================
+# M8 straps
+# ==================================================================
+
+# A flipped first row carries a VDD rail on its lower edge.
+set first_row  [lindex [$block getRows] 0]
+set row_height [expr {[[$first_row getSite] getHeight] / double($dbu)}]
+set m8_strap_offset [expr {([lindex [$first_row getOrigin] 1] - [$core yMin]) / double($dbu)}]
+if {[$first_row getOrient] ne "MX"} {
+    set m8_strap_offset [expr {$m8_strap_offset + $row_height}]
+}
+
+# Each M9 strap has a column of stacks below it, and each stack a landing
+# on M8. A strap across the column would cut the stacks of its own rails
+# (PDN-0179) and come too close to those of the other net, so the straps
+# are built in a second pass with a keep-out over every column. Each
+# piece joins M9 where it runs under a strap of its own net, and its rail
+# in the middle.
+set m8_layer    [[ord::get_db_tech] findLayer M8]
+set keepout     [expr {round($m8_keepout * $dbu)}]
+set end_keepout [expr {round($m8_end_keepout * $dbu)}]
+set keepouts    {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+                continue
+            }
+            set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend keepouts [odb::dbObstruction_create $block $m8_layer \
+                [expr {$centre - $keepout}] [expr {[$box yMin] - $end_keepout}] \
+                [expr {$centre + $keepout}] [expr {[$box yMax] + $end_keepout}]]
+        }
+    }
+}
+
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name straps -voltage_domains CORE
+add_pdn_stripe -grid straps -layer M8 -width $m8_strap_width -spacing $m8_strap_spacing \
+    -pitch $m8_strap_pitch -offset $m8_strap_offset -starts_with POWER
+add_pdn_connect -grid straps -layers {M2 M8} -cut_pitch $via_cut_pitch -max_columns $via_stack_columns
+add_pdn_connect -grid straps -layers {M8 M9} -cut_pitch $via_cut_pitch
+
+pdngen -dont_add_pins
+
+# The keep-outs go before the stage is saved, so that no later stage
+# sees them.
+foreach obstruction $keepouts {
+    odb::dbObstruction_destroy $obstruction
+}
 
 save_stage 2_pdn
