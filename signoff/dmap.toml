@@ -46,6 +46,16 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow after the floorplan"
 
 # ------------------------------------------------------------------
+# Clock gating bench
+# ------------------------------------------------------------------
+
+# Reads the clock gates inside the design, so it is not the design's bench
+[[extra_bench]]
+top      = "dmap_gating_tb"
+files    = ["tb/dmap_gating_tb.sv"]
+plusargs = ["+test=traffic", "+test=reset"]
+
+# ------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------
 
@@ -70,6 +80,34 @@ name      = ["*"]
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/dmap.lef"
+built     = "build/$layout/views/dmap.lef"
+
+[[rebuilt]]
+committed = "views/dmap_ss.lib"
+built     = "build/$layout/views/dmap_ss.lib"
+
+[[rebuilt]]
+committed = "views/dmap_ff.lib"
+built     = "build/$layout/views/dmap_ff.lib"
+
+[[rebuilt]]
+committed = "views/dmap.v"
+built     = "build/$layout/views/dmap.v"
+
+[[rebuilt]]
+committed = "views/dmap_func.sdc"
+built     = "build/$layout/views/dmap_func.sdc"
+
+[[rebuilt]]
+committed = "views/dmap_shift.sdc"
+built     = "build/$layout/views/dmap_shift.sdc"
 
 # ------------------------------------------------------------------
 # Crossings

@@ -38,6 +38,10 @@ CHECK_RTL           ?= $(or $(RTL_FILES),$(sort $(wildcard rtl/*.v)))
 CHECK_PARASITICS_SS ?= build/signoff/dmap/parasitics/SS.spef
 CHECK_PARASITICS_FF ?= build/signoff/dmap/parasitics/FF.spef
 
+# Hand-off views made by 'make views'
+CHECK_VIEWS_DIR     ?= $(CHECK_LAYOUT_DIR)/views
+CHECK_VIEW_SDC      ?= $(CHECK_VIEWS_DIR)/dmap_func.sdc
+
 # ==================================================================
 # Commands
 # ==================================================================
@@ -67,6 +71,15 @@ run_clocks = env CHECK_CORNER=$(1) CHECK_DEF=$(2) CHECK_PARASITICS=$(3) CHECK_SD
 run_utilization = env CHECK_START_DEF=$(1) CHECK_DEF=$(2) \
     $(OPENROAD_CHECK) $(CHECK_SCRIPT)/utilization.tcl
 
+# Flat timing first, then the model in a top level of its own
+run_timing_model = sh -c 'mkdir -p $(4) && \
+    CHECK_STEP=flat CHECK_CORNER=$(1) CHECK_WORK=$(4) CHECK_NETLIST=$(CHECK_NETLIST) \
+    CHECK_PARASITICS=$(3) CHECK_SDC=$(CHECK_SDC) \
+    $(OPENROAD_CHECK) $(CHECK_SCRIPT)/timing_model.tcl && \
+    CHECK_STEP=model CHECK_CORNER=$(1) CHECK_WORK=$(4) CHECK_LEF=$(CHECK_VIEWS_DIR)/dmap.lef \
+    CHECK_MODEL=$(2) CHECK_VIEW_SDC=$(CHECK_VIEW_SDC) \
+    $(OPENROAD_CHECK) $(CHECK_SCRIPT)/timing_model.tcl'
+
 # $(call layout_check,NAME,COMMAND) keeps the whole log and shows the
 # check's own lines, without the tool's numbered messages.
 define layout_check
@@ -82,7 +95,7 @@ endef
 # ==================================================================
 
 CHECK_TARGETS := check-xstate check-scan check-fanout check-vt \
-                 check-balance check-clocks check-utilization
+                 check-balance check-clocks check-utilization check-timing-model
 
 checks: $(CHECK_TARGETS)
 	@echo "checks: PASS all $(words $(CHECK_TARGETS)) project checks"
@@ -118,6 +131,14 @@ check-clocks-ff:
 
 check-utilization:
 	$(call layout_check,utilization,$(call run_utilization,$(CHECK_START_DEF),$(CHECK_DEF)))
+
+check-timing-model: check-timing-model-ss check-timing-model-ff
+
+check-timing-model-ss:
+	$(call layout_check,timing_model_ss,$(call run_timing_model,ss,$(CHECK_VIEWS_DIR)/dmap_ss.lib,$(CHECK_PARASITICS_SS),$(CHECKS_DIR)/timing_model))
+
+check-timing-model-ff:
+	$(call layout_check,timing_model_ff,$(call run_timing_model,ff,$(CHECK_VIEWS_DIR)/dmap_ff.lib,$(CHECK_PARASITICS_FF),$(CHECKS_DIR)/timing_model))
 
 # ==================================================================
 # Self-test
@@ -168,4 +189,64 @@ check-utilization-selftest:
 	@$(CHECK_EXPECT_FAILURE) $(CHECK_SELFTEST_DIR)/rows.def.expect $(CHECK_SELFTEST_DIR)/utilization.log \
 	    $(call run_utilization,$(CHECK_SELFTEST_DIR)/rows.def,$(CHECK_DEF))
 
-.PHONY: checks checks-selftest $(CHECK_TARGETS) $(CHECK_SELFTEST_TARGETS) check-clocks-ss check-clocks-ff
+check-timing-model-selftest:
+	@$(CHECK_BAD_INPUT) arc $(CHECK_VIEWS_DIR)/dmap_ss.lib $(CHECK_SELFTEST_DIR)/slow_arc.lib
+	@$(CHECK_EXPECT_FAILURE) $(CHECK_SELFTEST_DIR)/slow_arc.lib.expect $(CHECK_SELFTEST_DIR)/timing_model.log \
+	    $(call run_timing_model,ss,$(CHECK_SELFTEST_DIR)/slow_arc.lib,$(CHECK_PARASITICS_SS),$(CHECK_SELFTEST_DIR)/timing_model)
+
+.PHONY: checks checks-selftest $(CHECK_TARGETS) $(CHECK_SELFTEST_TARGETS) check-clocks-ss check-clocks-ff \
+        check-timing-model-ss check-timing-model-ff
+
+# ==================================================================
+# Worst paths by class
+# ==================================================================
+
+PATHS_DIR          ?= build/paths
+PATHS_SELFTEST_DIR := build/paths_selftest
+PATHS_SCRIPT       := scripts/report_paths.tcl
+
+run_paths = env PATHS_STEP=$(1) PATHS_DIR=$(2) CHECK_DEF=$(3) \
+    CHECK_PARASITICS_SS=$(4) CHECK_PARASITICS_FF=$(5) CHECK_SDC=$(6) \
+    $(OPENROAD_CHECK) $(PATHS_SCRIPT)
+
+# $(call paths_step,STEP,DIR) keeps the whole log in DIR and shows the
+# report's own lines.
+define paths_step
+	@mkdir -p $(2)
+	@$(call run_paths,$(1),$(2),$(CHECK_DEF),$(CHECK_PARASITICS_SS),$(CHECK_PARASITICS_FF),$(CHECK_SDC)) \
+	    > $(2)/$(1).log 2>&1; status=$$?; \
+	    grep -v '^\[' $(2)/$(1).log; \
+	    if [ $$status -eq 124 ]; then echo "paths: FAIL timed out after $(CHECK_TIMEOUT) s"; fi; \
+	    exit $$status
+endef
+
+paths: paths-setup paths-hold
+	$(call paths_step,summary,$(PATHS_DIR))
+
+paths-setup:
+	$(call paths_step,setup,$(PATHS_DIR))
+
+paths-hold:
+	$(call paths_step,hold,$(PATHS_DIR))
+
+# The report must fail on a layout where a class pattern names nothing
+# (window registers renamed), on constraints that leave a class with no
+# path (symbol ports cut), and on missing parasitics.
+paths-selftest:
+	@mkdir -p $(PATHS_SELFTEST_DIR)
+	@sed -e 's/u_energy\.accumulator/u_energy.sum/g' -e 's/u_energy\.window0/u_energy.sum_lane0/g' \
+	    $(CHECK_DEF) > $(PATHS_SELFTEST_DIR)/renamed.def
+	@echo 'paths: FAIL class window_loop: pattern .* matches no register' > $(PATHS_SELFTEST_DIR)/renamed.def.expect
+	@$(CHECK_EXPECT_FAILURE) $(PATHS_SELFTEST_DIR)/renamed.def.expect $(PATHS_SELFTEST_DIR)/renamed.log \
+	    $(call run_paths,setup,$(PATHS_SELFTEST_DIR)/renamed,$(PATHS_SELFTEST_DIR)/renamed.def,estimate,estimate,$(CHECK_SDC))
+	@{ cat $(CHECK_SDC); echo 'set_false_path -from [get_ports {sym_valid sym_data[*]}]'; } \
+	    > $(PATHS_SELFTEST_DIR)/cut.sdc
+	@echo 'paths: FAIL class sym_ports has no setup path' > $(PATHS_SELFTEST_DIR)/cut.sdc.expect
+	@$(CHECK_EXPECT_FAILURE) $(PATHS_SELFTEST_DIR)/cut.sdc.expect $(PATHS_SELFTEST_DIR)/cut.log \
+	    $(call run_paths,setup,$(PATHS_SELFTEST_DIR)/cut,$(CHECK_DEF),$(CHECK_PARASITICS_SS),$(CHECK_PARASITICS_FF),$(PATHS_SELFTEST_DIR)/cut.sdc)
+	@echo 'paths: FAIL ff parasitics .*missing.spef is missing or empty' > $(PATHS_SELFTEST_DIR)/missing.expect
+	@$(CHECK_EXPECT_FAILURE) $(PATHS_SELFTEST_DIR)/missing.expect $(PATHS_SELFTEST_DIR)/missing.log \
+	    $(call run_paths,hold,$(PATHS_SELFTEST_DIR)/missing,$(CHECK_DEF),$(CHECK_PARASITICS_SS),$(PATHS_SELFTEST_DIR)/missing.spef,$(CHECK_SDC))
+	@echo "paths-selftest: PASS the report failed on each bad input"
+
+.PHONY: paths paths-setup paths-hold paths-selftest
