@@ -4,17 +4,6 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-# M8 straps, 0.4 um wide over rails of their own net. The VSS strap lies
-# seven rows above the VDD strap, and the straps stop 0.54 um either side
-# of each M9 strap centre and 1 um past the end of a short M9 strap, so
-# that every gap clears the deck's 1 um spacing for M8 edges of 1 um and
-# longer.
-set m8_strap_width      0.4
-set m8_strap_spacing    1.49
-set m8_strap_pitch      3.78
-set m8_keepout          0.5
-set m8_end_keepout      1.0
-
 open_stage 1_floorplan 0
 
 set block [ord::get_db_block]
@@ -50,6 +39,12 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
     -pitch $strap_pitch -offset $strap_offset -starts_with POWER -extend_to_boundary
+
+# The last pair stands 17.5 um short of the east core edge, where the VDD
+# rails dropped most, so one more VDD strap stands near that edge.
+set east_strap_offset [expr {[$core dx] / double($dbu) - $east_strap_inset - $strap_width}]
+add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch \
+    -offset $east_strap_offset -number_of_straps 1 -nets VDD -extend_to_boundary
 
 # The cut pitch spreads the V6 and V8 arrays of the stacks, whose
 # default spacing breaks the deck's via rules. Four columns keep each

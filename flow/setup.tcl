@@ -136,6 +136,19 @@ set strap_width         1.6
 set strap_spacing       1.0
 set strap_pitch         20.0
 
+set east_strap_inset    2.0
+
+# M8 straps, 0.4 um wide over rails of their own net. The VSS strap lies
+# seven rows above the VDD strap, and the straps stop 0.54 um either side
+# of each M9 strap centre and 1 um past the end of a short M9 strap, so
+# that every gap clears the deck's 1 um spacing for M8 edges of 1 um and
+# longer.
+set m8_strap_width      0.4
+set m8_strap_spacing    1.49
+set m8_strap_pitch      3.78
+set m8_keepout          0.5
+set m8_end_keepout      1.0
+
 set via_cut_pitch       0.114
 set via_stack_columns   4
 set supply_pin_layers   {M9}
