@@ -10,6 +10,10 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LAYOUT_DIR   ?= build/dmap
 LAYOUT_LOGS  := $(LAYOUT_DIR)/logs
 THREADS      ?= 4
+
+# The stages repeat exactly only at the thread count that they ran with,
+# so the layout keeps its own, fixed count.
+LAYOUT_THREADS ?= 8
 NETLIST      ?= build/synth/dmap.synth.v
 SDC          ?= constraints/dmap_func.sdc
 LAYOUT_HOOKS ?= tools/layout_hooks.tcl
@@ -26,13 +30,13 @@ LAYOUT_SETUP := flow/setup.tcl $(wildcard $(LAYOUT_HOOKS))
 # only when the content of its script, the settings or its input changes.
 # $(call layout_stage,NAME,SCRIPT,INPUTS)
 define layout_stage
-$(call stage_stamp,layout_$(1),$(2) $(LAYOUT_SETUP) $(3),$(THREADS) $(PNR_VERSION))
+$(call stage_stamp,layout_$(1),$(2) $(LAYOUT_SETUP) $(3),$(LAYOUT_THREADS) $(PNR_VERSION))
 
 $(STAMPS)/layout_$(1).stamp: $(3)
 
 $(LAYOUT_DIR)/$(1).odb: $(STAMPS)/layout_$(1).stamp
 	@mkdir -p $(LAYOUT_LOGS)
-	$(PNR) -exit -no_splash -threads $(THREADS) -log $(LAYOUT_LOGS)/$(1).log $(2)
+	THREADS=$(LAYOUT_THREADS) $(PNR) -exit -no_splash -threads $(LAYOUT_THREADS) -log $(LAYOUT_LOGS)/$(1).log $(2)
 endef
 
 $(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,$(NETLIST) $(SDC)))
