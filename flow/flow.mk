@@ -72,7 +72,7 @@ $(LAYOUT_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	sed 's#<lef-files>.*</lef-files>#$(foreach lef,$(LAYOUT_LEFS),<lef-files>$(lef)</lef-files>)#' $< > $@
 
 # The SRAM abstracts have no layout.
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/8_final.odb $(LAYOUT_DIR)/klayout.lyt
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/8_final.odb $(LAYOUT_DIR)/klayout.lyt flow/stable_gds.py
 	GDS_ALLOW_EMPTY='fakeregfile_.*' $(KLAYOUT) -zz \
 	    -rd design_name=dmap \
 	    -rd in_def=$(LAYOUT_DIR)/final.def \
@@ -80,8 +80,10 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/8_final.odb $(LAYOUT_DIR)/klayout.lyt
 	    -rd seal_file= \
 	    -rd layer_map= \
 	    -rd tech_file=$(LAYOUT_DIR)/klayout.lyt \
-	    -rd out_file=$@ \
+	    -rd out_file=$(LAYOUT_DIR)/final_stream.gds \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(LAYOUT_LOGS)/final_gds.log
+	$(PYTHON_EXE) flow/stable_gds.py $(LAYOUT_DIR)/final_stream.gds $@
+	rm $(LAYOUT_DIR)/final_stream.gds
 
 # ==================================================================
 # Hand-off views
@@ -202,6 +204,7 @@ check-floorplan-selftest: $(LAYOUT_DIR)/4_place.odb
 # ==================================================================
 
 KLAYOUT ?= klayout
+PYTHON_EXE ?= python3
 
 layout-floorplan: $(LAYOUT_DIR)/2_pdn.odb
 layout-place:     $(LAYOUT_DIR)/4_place.odb $(LAYOUT_DIR)/4_place.png
