@@ -84,7 +84,9 @@ that covers it. Bench runs are named as ``+test=NAME``.
      - high
      - M8 straps parallel to the rails can only join them through via bars
        that wall off the vertical signal layers.
-     - Rails are stacked to M9 where they cross; M8 joins M9 only.
+     - Rails are stacked to M9 under every M9 strap. Each M8 strap piece
+       joins its rail by one stack in its middle, about every 20 um, and
+       M9 under a strap of its own net (DR-16).
      - Grid and IR drop in sign-off; floorplan check.
    * - DR-10
      - medium
@@ -146,3 +148,52 @@ that covers it. Bench runs are named as ``+test=NAME``.
        rail (694 markers).
      - Stacks keep four cut columns.
      - DRC in sign-off.
+   * - DR-18
+     - medium
+     - The DRC deck of sign-off runs on 36 of the die's 168 windows of
+       10 um, so most of the layout had never been checked.
+     - Further draws of the deck (``--seed``) on the final layout until
+       every window has been checked at least once.
+     - Sign-off drc draws, run record 09; ``scripts/drc_windows.py``.
+   * - DR-19
+     - medium
+     - Register clones came from the RTL and from synthesis, so a clone's
+       sinks were grouped by name and not by place.
+     - Synthesis copies no register. A cloning stage after global placement
+       splits each register by the places of its sinks (Placement).
+     - Own fanout check; equivalence of the placed netlist; sign-off equiv
+       and rtl; run record 08.
+   * - DR-20
+     - medium
+     - Four control mutants remove clock gating or a gate's reset term, and
+       the outputs do not change, so the design's bench cannot see them.
+     - A white-box clock gating bench holds every gate's state to its
+       enable at every edge, in reset and out of it.
+     - Mutants 20 of 20 with both benches (16 of 20 with the design's
+       bench alone); ``dmap_gating_tb``.
+   * - DR-21
+     - low
+     - The read word gate of the control port has no reset term, against
+       the rule that every gate's enable includes its domain's reset.
+     - The specification now states that only gates in front of reset
+       banks take the reset; the read word is never reset.
+     - ``dmap_gating_tb`` (the gate is held closed outside register reads).
+   * - DR-22
+     - low
+     - No report gave the worst paths of the signed-off layout by class, so
+       the margin of each class was unknown.
+     - ``make paths`` reports the worst setup and hold path of each class.
+     - Run record 06.
+   * - DR-23
+     - medium
+     - With M8 straps the VDD drop rose to 2.995% against 3%, at the east
+       edge, where the last M9 pair ends 17.5 um short of the core edge.
+     - One more VDD strap 2 um inside the east core edge.
+     - IR drop in sign-off, run record 07.
+   * - DR-24
+     - low
+     - The own timing checks read the parasitic annotation report through a
+       capture that dropped the report's option, so drivers without
+       parasitics were never listed and passed unseen.
+     - The report command is passed whole.
+     - Own checks on the final layout.

@@ -490,8 +490,10 @@ run at 100 MHz and are timed apart, since no chain mixes them.
 
 Every register bank with an enable is clock-gated through
 ``dmap_clock_gate`` (ICGx1_ASAP7_75t_R), whose test enable is ``scan_en``.
-Each gate's enable includes its domain's synchronized reset, so that gated
-banks are cleared with no traffic. Gates cover the lane stages on the valid
+The enable of each gate in front of a reset bank includes its domain's
+synchronized reset, so that gated banks are cleared with no traffic. The
+read word of the control port is never reset, so its gate opens only on a
+register read. Gates cover the lane stages on the valid
 tag, the scale registers on lookup and write, the adaptation on its
 activity, and the register file on writes.
 
@@ -542,7 +544,9 @@ The outline is a 1.2:1 rectangle, long side east-west, at a starting
 utilization of 56% (every flop counted at the scan flop's area, plus
 1,404 um2 of macros, over the core area). The core height steps by 2.16 um,
 so that a macro flush with the north edge stays on the M4 track grid of its
-pins. The netlist proposed for RTL freeze gives the outline below.
+pins. The outline below is frozen with the RTL (commit 41e782f) and given to the
+floorplan as fixed numbers. The outline that the cell area would give at
+56% is still derived and printed, as a check of the start utilization.
 
 ========== ===================== ============
 Outline    Width x height (um)   Area (um2)
@@ -569,22 +573,36 @@ centre. Every switching port has a buffer next to its pin. ``scan_en`` gets
 a buffer tree, and ``test_mode`` stays direct because it is held in every
 mode.
 
+Registers are cloned from placed timing, not in synthesis. After the
+timing-driven global placement, each register whose sinks (counted through
+buffers and inverters, scan inputs left out) exceed 24, or that starts a
+failing path with more than 8 sinks, loses its repeater tree. Its sinks are
+split into groups of at most 16 by halving their bounding box, and each
+group gets a clone at its centre, with one inverter for the sinks that took
+the inverted value. The register keeps the group nearest to it. Placement
+then goes on from there, the chains are ordered and stitched again with the
+clones, and the cells are legalized. Registers behind clock gates and the
+control crossing keep the clones that the RTL writes out.
+
 12.3 Power grid
 ---------------
 
 M1 and M2 carry the followpin rails. Vertical M9 straps, 1.6 um wide, stand
 in pairs every 20 um, centred on the macro columns, and join the rails
 through via stacks of four cut columns. A full-width stack left a 1.6 um
-landing on M7, over that layer's 640 nm width limit. Over each SRAM a macro
-grid drops from M9 to the macro's M4 supply stripes. The M9 straps are the
-supply pins.
+landing on M7, over that layer's 640 nm width limit. One more VDD strap
+stands 2 um inside the east core edge, since the last pair ends 17.5 um
+short of it. Over each SRAM a macro grid drops from M9 to the macro's M4
+supply stripes. The M9 straps are the supply pins.
 
-The plan also asked for horizontal M8 straps joined to M9 only. The grid
-generator could not build them: every form tried stopped with an unrepaired
-channel on M2 (PDN-0179), because the rails under an M8 strap lose their
-stacks to M9. The grid therefore has no M8. The static drop limit is 3% per
-rail with 1.2 mW for each SRAM, and sign-off measures 2.76%, fed from the M9
-pins.
+Horizontal M8 straps, 0.4 um wide, lie over rails of their own net every
+3.78 um, VSS seven rows above VDD. They are built after the rest of the
+grid with a keep-out over every M9 stack column, because the grid generator
+takes any strap between two joined layers as an obstruction, its own net's
+too, and drops the stacks beneath it (PDN-0179). Each strap piece joins M9
+under a strap of its own net and its rail in the middle. The static drop
+limit is 3% per rail with 1.2 mW for each SRAM, measured in sign-off with
+the supplies on the M9 pins.
 
 12.4 Clock tree
 ---------------
