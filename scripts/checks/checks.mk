@@ -250,3 +250,29 @@ paths-selftest:
 	@echo "paths-selftest: PASS the report failed on each bad input"
 
 .PHONY: paths paths-setup paths-hold paths-selftest
+
+# ==================================================================
+# DRC windows covered
+# ==================================================================
+
+# The sign-off deck runs on a draw of the die's windows. The report maps
+# the window cuts of each drc folder given to the die's windows and fails
+# while any window has not been checked.
+DRC_FOLDERS          ?= build/signoff/dmap/drc
+DRC_WINDOWS_SELFTEST := build/drc_windows_selftest
+
+drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py $(CHECK_DEF) $(DRC_FOLDERS)
+
+# Must fail on a drc folder whose only cut holds no via
+drc-windows-selftest:
+	@mkdir -p $(DRC_WINDOWS_SELFTEST)/drc
+	@$(PYTHON_EXE) -c 'import klayout.db as db, sys; l = db.Layout(); l.create_cell("dmap"); l.write(sys.argv[1])' \
+	    $(DRC_WINDOWS_SELFTEST)/drc/window0.gds
+	@if $(PYTHON_EXE) scripts/drc_windows.py $(CHECK_DEF) $(DRC_WINDOWS_SELFTEST)/drc \
+	        > $(DRC_WINDOWS_SELFTEST)/report.log 2>&1; then \
+	    echo "drc-windows-selftest: FAIL an empty cut was taken"; exit 1; fi
+	@grep -q 'FAIL: .*window0.gds holds no via inside the die' $(DRC_WINDOWS_SELFTEST)/report.log
+	@echo "drc-windows-selftest: PASS the report failed on an empty cut"
+
+.PHONY: drc-windows drc-windows-selftest

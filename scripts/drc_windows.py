@@ -1,0 +1,94 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# drc_windows.py   DRC windows covered by sign-off draws
+# ------------------------------------------------------------------
+"""Usage: drc_windows.py DEF FOLDER [FOLDER ...]
+
+Each FOLDER is the drc folder of one sign-off run. The deck runs on
+windows cut from the GDS, one file each, with every shape that touches the
+window kept whole. A cut is taken for the window that holds most of its V0
+and V1 shapes, since straps, rails and the tap added for the latch-up rule
+reach past it.
+"""
+
+import math
+import pathlib
+import re
+import sys
+
+import klayout.db as db
+
+WINDOW_UM = 10.0
+VIA_LAYERS = (18, 21)
+
+
+def outline(def_path):
+    text = pathlib.Path(def_path).read_text()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    area = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+    if not units or not area:
+        sys.exit(f"FAIL: no UNITS or DIEAREA in {def_path}")
+    scale = int(units[1])
+    x0, y0, x1, y1 = (int(value) / scale for value in area.groups())
+    return x0, y0, x1, y1
+
+
+def window_of(gds, edges):
+    xs, ys = edges
+    layout = db.Layout()
+    layout.read(str(gds))
+    top = layout.top_cell()
+    counts = {}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.layer not in VIA_LAYERS or info.datatype != 0:
+            continue
+        shapes = top.begin_shapes_rec(index)
+        while not shapes.at_end():
+            box = shapes.shape().bbox().transformed(shapes.trans()).to_dtype(layout.dbu)
+            cx, cy = box.center().x, box.center().y
+            column = next((i for i in range(len(xs) - 1) if xs[i] <= cx < xs[i + 1]), None)
+            line = next((j for j in range(len(ys) - 1) if ys[j] <= cy < ys[j + 1]), None)
+            if column is not None and line is not None:
+                counts[column, line] = counts.get((column, line), 0) + 1
+            shapes.next()
+    if not counts:
+        sys.exit(f"FAIL: {gds} holds no via inside the die")
+    return max(counts, key=counts.get)
+
+
+def main(arguments):
+    if len(arguments) < 2:
+        sys.exit(__doc__)
+    x0, y0, x1, y1 = outline(arguments[0])
+    columns = math.ceil((x1 - x0) / WINDOW_UM)
+    lines = math.ceil((y1 - y0) / WINDOW_UM)
+    xs = [x0 + (x1 - x0) * i / columns for i in range(columns + 1)]
+    ys = [y0 + (y1 - y0) * j / lines for j in range(lines + 1)]
+    total = columns * lines
+
+    covered = set()
+    print(f"{'run folder':<40} {'windows':>7} {'new':>4} {'covered':>8}")
+    for folder in arguments[1:]:
+        files = sorted(pathlib.Path(folder).glob("window*.gds"))
+        if not files:
+            sys.exit(f"FAIL: {folder} holds no window cut")
+        found = {window_of(gds, (xs, ys)) for gds in files}
+        if len(found) != len(files):
+            sys.exit(f"FAIL: {folder}: {len(files)} cuts map to {len(found)} windows")
+        new = found - covered
+        covered |= found
+        print(f"{folder:<40} {len(found):>7} {len(new):>4} {len(covered):>4}/{total}")
+
+    missing = sorted(set((i, j) for i in range(columns) for j in range(lines)) - covered)
+    print()
+    print(f"windows of {columns} x {lines}, {WINDOW_UM:.0f} um nominal; column counts from the west, line from the south")
+    if missing:
+        print("not yet checked: " + " ".join(f"({i},{j})" for i, j in missing))
+        return 1
+    print(f"every one of the {total} windows was checked at least once")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
