@@ -132,7 +132,7 @@ foreach inst [$block getInsts] {
         error "Clone: no timing pin for [$inst getName]/QN"
     }
     set slack [get_property $pin slack_max]
-    if {$sinks > $clone_sink_limit} {
+    if {$sinks > $clone_sink_limit - $clone_sink_margin} {
         set groups [expr {($sinks + $clone_group_size - 1) / $clone_group_size}]
         incr over_limit
     } elseif {$slack < $clone_slack_margin} {
@@ -143,7 +143,7 @@ foreach inst [$block getInsts] {
     }
     lappend candidates [list $inst $groups $sinks $slack]
 }
-puts "Clone: $over_limit registers over $clone_sink_limit sinks, $failing more on failing paths"
+puts "Clone: $over_limit registers over [expr {$clone_sink_limit - $clone_sink_margin}] sinks, $failing more on failing paths"
 
 # ==================================================================
 # Cloning

@@ -175,9 +175,13 @@ set place_seed          7
 set port_buffer         BUFx2_ASAP7_75t_L
 
 # Register cloning after global placement. A register whose sinks,
-# counted through buffers and inverters, pass the limit, or that starts
-# a failing path with enough sinks to share, is split by sink location.
+# counted through buffers and inverters, pass the limit less a margin,
+# or that starts a failing path with enough sinks to share, is split by
+# sink location. The margin is for later repair, which copies gates in
+# a register's fan-out: it took one control register from 23 sinks at
+# this stage to 26 in the final netlist.
 set clone_sink_limit    24
+set clone_sink_margin   4
 set clone_group_size    16
 set clone_failing_sinks 8
 set clone_slack_margin  0
