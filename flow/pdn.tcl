@@ -42,7 +42,7 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing 
 
 # The last pair stands 17.5 um short of the east core edge, where the VDD
 # rails dropped most, so one more VDD strap stands near that edge.
-set east_strap_offset [expr {[$core dx] / double($dbu) - $east_strap_inset - $strap_width}]
+set east_strap_offset [expr {[$core dx] / double($dbu) - $east_strap_inset - $strap_width / 2}]
 add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch \
     -offset $east_strap_offset -number_of_straps 1 -nets VDD -extend_to_boundary
 
