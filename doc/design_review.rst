@@ -197,3 +197,13 @@ that covers it. Bench runs are named as ``+test=NAME``.
        parasitics were never listed and passed unseen.
      - The report command is passed whole.
      - Own checks on the final layout.
+   * - DR-25
+     - low
+     - With the outline frozen and the register copies moved from synthesis
+       to the layout, the floorplan's netlist fills 55.0% of the core, one
+       point under the 56% at which the outline was sized on a netlist that
+       held the copies.
+     - The start utilization is taken after register cloning, where the
+       netlist again holds its clones (56.2%); the floorplan figure is
+       printed beside it.
+     - Floorplan check in CI; own utilization check (placed start 56.5%).

@@ -546,7 +546,10 @@ utilization of 56% (every flop counted at the scan flop's area, plus
 so that a macro flush with the north edge stays on the M4 track grid of its
 pins. The outline below is frozen with the RTL (commit 41e782f) and given to the
 floorplan as fixed numbers. The outline that the cell area would give at
-56% is still derived and printed, as a check of the start utilization.
+56% is still derived and printed. Since the register clones are now made
+after global placement, the start utilization is taken on the netlist
+after cloning (56.2% on the closing layout), and the floorplan's netlist
+fills 55.0%.
 
 ========== ===================== ============
 Outline    Width x height (um)   Area (um2)

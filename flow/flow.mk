@@ -181,7 +181,7 @@ $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.odb flow/picture.tcl
 # Checks
 # ==================================================================
 
-check-floorplan: $(LAYOUT_DIR)/4_place.odb
+check-floorplan: $(LAYOUT_DIR)/4_place.odb $(LAYOUT_DIR)/4_clone.odb
 	$(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
 # The check must fail on a placed DEF with one LLR pin moved to the west

@@ -4,10 +4,18 @@
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
+# The start is taken after register cloning, which the layout does in
+# place of synthesis, so that the clones count as they did when synthesis
+# made them and the outline was sized. The floorplan's own figure is
+# printed beside it.
 set floorplan_def [file join $results_dir 1_floorplan.def]
+set start_def     [file join $results_dir 4_clone.def]
 set placed_def    [file join $results_dir 4_place.def]
 if {[info exists ::env(FLOORPLAN_DEF)]} {
     set floorplan_def $::env(FLOORPLAN_DEF)
+}
+if {[info exists ::env(START_DEF)]} {
+    set start_def $::env(START_DEF)
 }
 if {[info exists ::env(PLACED_DEF)]} {
     set placed_def $::env(PLACED_DEF)
@@ -29,33 +37,38 @@ read_lef $macro_lef
 # Utilization at the start
 # ==================================================================
 
-read_def $floorplan_def
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set scan_master [[ord::get_db] findMaster $scan_cell]
-set scan_area   [expr {[$scan_master getWidth] * [$scan_master getHeight]}]
+# Cell area with every flop at the scan flop's area, over the core
+proc start_utilization {def} {
+    read_def $def
+    set block [ord::get_db_block]
+    set scan_master [[ord::get_db] findMaster $::scan_cell]
+    set scan_area   [expr {[$scan_master getWidth] * [$scan_master getHeight]}]
 
-set used 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] eq "CORE_WELLTAP"} {
-        continue
+    set used 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_WELLTAP"} {
+            continue
+        }
+        if {[regexp $::flop_pattern [$master getName]]} {
+            incr used $scan_area
+        } else {
+            incr used [expr {[$master getWidth] * [$master getHeight]}]
+        }
     }
-    if {[regexp $flop_pattern [$master getName]]} {
-        incr used $scan_area
-    } else {
-        incr used [expr {[$master getWidth] * [$master getHeight]}]
-    }
+    set core [$block getCoreArea]
+    set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
+    odb::dbChip_destroy [[ord::get_db] getChip]
+    return $utilization
 }
-set core [$block getCoreArea]
-set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
-puts [format "Utilization at the start: %.2f %%" $utilization]
+
+puts [format "Utilization at the floorplan: %.2f %%" [start_utilization $floorplan_def]]
+set utilization [start_utilization $start_def]
+puts [format "Utilization at the start, after register cloning: %.2f %%" $utilization]
 if {abs($utilization - 100.0 * $target_utilization) > 1.0} {
     fail [format "utilization at the start is %.2f %%, not %.0f %% within 1 point" \
         $utilization [expr {100.0 * $target_utilization}]]
 }
-
-odb::dbChip_destroy [[ord::get_db] getChip]
 
 # ==================================================================
 # Outline
@@ -63,6 +76,7 @@ odb::dbChip_destroy [[ord::get_db] getChip]
 
 read_def $placed_def
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
 set ratio [expr {double([$die dx]) / [$die dy]}]
@@ -251,6 +265,8 @@ if {$high_nets > 0} {
 # ==================================================================
 # Scan chains
 # ==================================================================
+
+set scan_master [[ord::get_db] findMaster $scan_cell]
 
 # Next scan flop along a net, through buffers and inverters
 proc next_scan_flop {net} {
