@@ -174,5 +174,37 @@ The shared loading step of the checks passes a single word to its output
 capture, so it reads the annotation summary without the list of unannotated
 drivers and cannot fail on a loaded net without parasitics. For this layout
 all 399 unannotated drivers were listed separately and none of them drives
-a load (the SS and FF files are identical). The step itself was not
-changed.
+a load (the SS and FF files are identical). The step was mended later
+(design review DR-24), and the closing layout below was checked with it.
+
+7 Closing layout
+================
+
+The report was run again on the closing layout (sign-off run S9 on commit
+64726e6, final DEF with SHA-256 prefix b9ca135d), with the parasitics of
+that run. Its overall figures equal sign-off's (+17.6 ps setup at SS,
++9.6 ps hold at FF). The classes are listed below.
+
+::
+
+    class         setup ps   depth   hold ps   depth  setup limited by (ps)
+    product          +20.3    18+5     +24.5     0+1  adders 586, clock-to-Q 98, inverters 96
+    metric           +24.8    20+3     +26.6     1+0  adders 593, clock-to-Q 92, complex 42
+    minimum          +22.1    23+5     +34.2     2+0  complex 586, clock-to-Q 105, inverters 80
+    difference       +22.4    20+3     +20.0     1+0  adders 620, clock-to-Q 89, complex 45
+    output           +48.4    15+2     +34.3     2+0  simple 425, complex 188, clock-to-Q 102
+    sram_read       +359.3     2+0    +179.9     0+0  SRAM access 240, complex 179, clock skew 77
+    window_loop      +55.5    22+4     +33.6     2+0  adders 372, complex 171, clock-to-Q 103
+    adaptation       +17.6    22+6     +17.2     0+1  adders 390, complex 195, clock-to-Q 83
+    sym_ports       +193.7     1+5     +28.0     0+4  port budget 420, buffers 188, clock skew 48
+    llr_ports       +248.4     0+4     +43.3     0+2  port budget 380, inverters 132, clock-to-Q 123
+    control         +306.7     3+4      +9.6     0+2  simple 182, buffers 148, clock-to-Q 89
+
+The worst setup path is now in the adaptation, from a divisor register of
+scale stage 7 to a quotient bit of stage 8, through 22 logic cells, most of
+them adders. The lane stages lie between +20.3 and +48.4 ps, and the four
+stages that the balance check holds (product to difference) within 4.5 ps
+of one another. The tightest hold is the control port's ``cfg_wdata``
+input (+9.6 ps at FF), whose budget of 0 ps minimum delay is met by the
+port buffer and the clock arrival alone. The symbol port's worst setup path
+now ends at a clone of the input valid register.

@@ -147,3 +147,27 @@ Only the grid, ir, routing and drc groups of sign-off ran on the new
 layout. Slack, electrical, power, LVS and the rest were not judged, and the
 flow's own setup slack fell from +19.2 ps to +12.6 ps with the new
 placement. The deck ran on 36 of the die's 168 windows.
+
+4 East VDD strap
+================
+
+The integrated layout took one more VDD strap on M9, with its east edge
+2 um inside the east core edge, so that the VDD rails east of the last pair
+reach a strap of their own net within 2.8 um. The straps of the M8 pass
+then join it too. The closing layout (sign-off run S9 on commit 64726e6,
+which also has the register clones of run record 08) gave the figures
+below.
+
+============================== ===================== =====================
+Figure                         M8 straps (c2)        c2 and east strap, S9
+============================== ===================== =====================
+static drop, worst rail        2.995% (21.0 mV)      2.35% (16.4 mV)
+VDD supply pin shapes          23                    26
+router violations              0                     0
+DRC markers judged             0                     0
+power (workload, TT)           61.4 mW               60.8 mW
+============================== ===================== =====================
+
+The worst drop now lies on VSS, near the centre of the die, and the VDD
+drop at the east edge no longer binds. The grid, routing, IR, LVS and DRC
+checks of the whole run S9 passed.

@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Run 08: register cloning from placed timing
-==========================================
+===========================================
 
 Up to run S7 every register clone came from the RTL or from synthesis,
 which copied each register read by more than 16 pins. Synthesis grouped a
@@ -76,7 +76,9 @@ power on the workload (mW)          61.6        60.7        60.8
 
 Placement by sink location saves 3,800 placed cells and 355 um2 against
 the synthesis copies. Setup slack at sign-off is 10 ps lower in S9 than in
-S7, and the worst path is in the lane product stage, as before.
+S7. The worst setup path of S9 lies in a divider stage of the adaptation
+(+17.6 ps), and the worst lane stage, the product, has +20.3 ps (run record
+06).
 
 3 Proofs
 ========

@@ -28,6 +28,11 @@ S4    0303d23 sign-off         +27.9     0       +9.8      \-       0 deck   7,5
 S5    344c0d0 sign-off         +27.9     0       +9.7      \-       0 deck   7,521        SIGNOFF PASS
 S6    41e782f sign-off         \-        \-      \-        \-       \-       \-           stopped: bench edited during run
 S7    41e782f sign-off         +27.9     0       +9.7      \-       0 deck   7,521        SIGNOFF PASS, same layout
+06    41e782f paths            +27.9     \-      +9.7      \-       \-       7,521        worst path by class, S7 layout
+07c2  f8fe136 final            +12.6     0       +11.1     0        0 deck   \-           M8 straps; IR 2.995%
+08    a548afb final            +20.2     0       +9.0      0        0        8,732        first cloning trial
+S8    7f481e3 sign-off         +26.1     0       +8.4      \-       0 deck   7,277        SIGNOFF PASS; own fanout FAIL (26)
+S9    64726e6 sign-off         +17.6     0       +9.6      \-       0 deck   7,166        SIGNOFF PASS; own checks pass
 ===== ======= ================ ========= ======= ========= ======== ======== ============ ==========================
 
 The sign-off figures of the newest recorded run are in ``signoff.csv``,
@@ -46,4 +51,8 @@ Record                   Subject
 03_accumulator_pins.rst  SRAM pin access
 04_first_signoff.rst     grid stacks, port buffers, reset select, slew
 05_signoff.rst           the run on the final layout
+06_worst_paths.rst       worst setup and hold path of each class
+07_grid_m8.rst           M8 straps and the east VDD strap
+08_cloning.rst           register cloning from placed timing
+09_drc_coverage.rst      further DRC draws on the closing layout
 ======================== ==================================================

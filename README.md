@@ -13,51 +13,54 @@ decision-directed error. The block is hardened flat in ASAP7 with about
 ## Targets and results
 
 The table gives each target of the specification against the newest
-measurement. Figures marked S7 come from sign-off run 7 on commit 41e782f,
-whose layout is bit for bit that of commit 344c0d0; figures marked C5 come
-from the project's own checks on the same layout (`make checks`). Run
-records are in `runs/`.
+measurement. Figures marked S9 come from the whole sign-off run 9 on commit
+64726e6; figures marked C9 come from the project's own checks (`make checks`)
+on the same layout, and D1 from the further draws of the DRC deck on it
+(run record 09). Run records are in `runs/`.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Setup at SS, 941 ps, 5% OCV, 28 ps uncertainty | slack >= 0 | +27.9 ps (func), +7.7 ns (shift) | S7 | met |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +9.7 ps (FF), +36.7 ps (SS) | S7 | met |
-| Port budgets: sym 420 ps, llr 380 ps, cfg 2 ns | sdc check | pass | S7 | met |
-| Lane throughput | >= 1,062.5 MBd | 1,062.7 MBd | S7 | met |
-| Latency, fixed | <= 148 cycles | 139, constant in every run | S7, bench | met |
-| Static IR drop per rail, 1.2 mW per SRAM | <= 3% | 2.76% (19.3 mV) | S7 | met |
-| Signals on M1 to M7, grid on M8 and M9 | routing check | pass; grid on M9 only | S7 | met (see DR-16) |
-| Size | about 50,000 cells | 52,404 placed, 41,944 synthesized | S7 | met |
-| Outline 1.2:1, 56% at the start | 56% | 57.3% placed start (56.0% at floorplan), die 137.376 x 114.480 um | C5 | met |
-| SLVT share | <= 28% of cells | 20.96% | C5 | met |
-| Register fanout after cloning | <= 24 sinks | worst 23 | C5 | met |
-| LLR-lane stage balance at SS | band <= 50 ps | 29.0 ps | C5 | met |
-| Port registers against mean clock arrival | within 30 ps | 10.6 ps (SS), 10.4 ps (FF) | C5 | met |
-| Scan: 16 chains shift | flush of every chain | 16 chains, 8,401 flops, as recorded | C5 | met |
-| No control output unknown after a reset | four-state run | pass on RTL and final netlist | C5 | met |
-| DRC and LVS | no marker beyond stock | 0 (36 of 168 windows) | S7 | met |
-| Equivalence, netlist against RTL | proved | EQUIVALENT (synthesized and placed) | make equiv, make ci | met |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 100.0% and 99.4%; 30/30 and 16/20 | S7 | met |
+| Setup at SS, 941 ps, 5% OCV, 28 ps uncertainty | slack >= 0 | +17.6 ps (func), +7.67 ns (shift) | S9 | met |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +9.6 ps (FF), +21.8 ps (SS) | S9 | met |
+| Port budgets: sym 420 ps, llr 380 ps, cfg 2 ns | sdc check | pass | S9 | met |
+| Lane throughput | >= 1,062.5 MBd | 1,062.7 MBd | S9 | met |
+| Latency, fixed | <= 148 cycles | 139, constant in every run | S9, bench | met |
+| Static IR drop per rail, 1.2 mW per SRAM | <= 3% | 2.35% (16.4 mV) | S9 | met |
+| Signals on M1 to M7, grid on M8 and M9 | routing and grid checks | pass; M8 straps over the rails, M9 strap pairs | S9 | met |
+| Frozen outline | die <= 15,727 um2 | 137.376 x 114.480 um (15,727 um2) | S9 | met |
+| Size | about 50,000 cells | 48,602 placed, 40,983 synthesized | S9 | met |
+| Outline 1.2:1, 56% at the start | 56% | 56.0% at floorplan, 56.5% placed start | C9 | met |
+| SLVT share | <= 28% of cells | 18.6% | C9 | met |
+| Register fanout after cloning from placed timing | <= 24 sinks | worst 24 (70 clones of 38 registers) | C9 | met |
+| LLR-lane stage balance at SS | band <= 50 ps | 32.9 ps | C9 | met |
+| Port registers against mean clock arrival | within 30 ps | within 30 ps at SS and FF | C9 | met |
+| Scan: 16 chains shift | flush of every chain | 16 chains, 8,170 flops, as recorded | C9 | met |
+| No control output unknown after a reset | four-state run | pass on RTL and final netlist | C9 | met |
+| Hand-off timing model against flat timing | within 8 ps | pass at SS and FF | C9 | met |
+| DRC and LVS | no marker beyond stock | 0 judged markers | S9, D1 | met |
+| Equivalence, netlist against RTL | proved | EQUIVALENT (synthesized, and placed with clones) | make equiv, make ci-equiv | met |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 100.0% and 99.4%; 30/30 and 20/20 (16/20 by the design's own bench) | S9 | met |
 
 ## Status
 
-DMAP is signed off: the whole sign-off run S7 on commit 41e782f ended in
-`SIGNOFF PASS` (28 checks passed; frozen, antenna, rebuilt, levels, faults
-and record not applicable), and every own check passed on the same layout
-(C5). The layout picture is of that layout. The commit proposed for RTL
-freeze is 41e782f, with the outline above (die 137.376 x 114.480 um,
-15,727 um2; core 130.356 x 110.160 um, 14,360 um2). CI (`make ci`) passed
-on the same commit from a clean clone with an empty HOME.
+DMAP is signed off on the closing layout: the whole sign-off run S9 on
+commit 64726e6 ended in `SIGNOFF PASS` (29 checks passed; frozen, antenna,
+levels, faults and record not applicable), and every own check passed on
+the same layout (C9). The RTL is frozen at commit 41e782f and the outline at
+137.376 x 114.480 um. Since then the layout gained M8 straps and an east VDD
+strap, registers are cloned by sink location after global placement instead
+of in synthesis, and the hand-off views are committed in `views/`. The
+layout picture is of this layout.
 
-Open items, each also in `signoff/pending`:
+Open items and estimates (`signoff/pending` holds no row):
 
-- The plan's horizontal M8 straps could not be built by the grid generator
-  (design review DR-16); the grid ends on M9, and its supply pins are M9
-  straps.
-- Register clones come from the RTL and from synthesis, not from placed
-  timing; the fanout limit is met on the final netlist.
 - The SRAM timing and power rest on the kit's typical-only view, so those
-  figures are estimates. The sign-off DRC samples 36 of 168 windows.
+  figures are estimates, and the GDS holds the SRAM as an empty cell that
+  the integrator fills.
+- The DRC coverage of the closing layout is given in run record 09.
+- The design's own bench catches 16 of the 20 control mutants; the other
+  four are clock-gating faults that only the white-box clock gating bench
+  sees, and extra benches do not count at a release.
 
 ## Building and testing
 
@@ -65,10 +68,13 @@ Open items, each also in `signoff/pending`:
 |---|---|
 | `make` | synthesis, then floorplan to GDS (`build/dmap/final.*`) |
 | `make signoff` | the whole sign-off run on the final layout, then the own checks |
-| `make ci` | the continuous-integration test: model tests, sign-off function checks (bench, coverage, mutants), the flow through placement with the early sign-off and the floorplan check, and equivalence of the placed netlist against the RTL |
+| `make ci` | the continuous-integration test: model tests, sign-off function checks (bench, coverage, mutants), the flow through placement with the early sign-off and the floorplan check, and equivalence of the placed netlist, with its register clones, against the RTL |
 | `make bench` | all testbench runs in four-state simulation |
 | `make model` | regenerates the test cases from the reference model |
 | `make equiv` | equivalence of the synthesized netlist against the RTL |
+| `make views`, `make views-commit` | hand-off views of the final layout, and their copy into `views/` |
+| `make checks` | the project's own sign-off checks on the final layout |
+| `make paths` | worst setup and hold path of each path class |
 | `make checks-selftest` | shows every own check failing on a spoiled input |
 
 `make ci` is the test command that `.ci/run` calls. `build/` may be a link
@@ -86,7 +92,8 @@ steps each one runs are listed in `tools/README.rst`.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface description, design review |
+| `doc/` | specification, interface description, design review, integration notes |
+| `views/` | hand-off views of the signed-off layout |
 | `rtl/` | Verilog, one module per file |
 | `models/` | simulation models of the SRAM and of the library cells used in the RTL |
 | `model/`, `tests/` | bit-exact reference model and the test cases it generates |
