@@ -62,6 +62,35 @@ Open items and estimates (`signoff/pending` holds no row):
   four are clock-gating faults that only the white-box clock gating bench
   sees, and extra benches do not count at a release.
 
+## Release 1.0
+
+Release 1.0 is the layout of commit 64726e6, signed off by run S9. The
+sign-off run with the release bars (`signoff run signoff/dmap.toml
+--release`), made on commit 4bb6c8b, whose later changes touch only the
+floorplan check and documents, ended in `SIGNOFF PASS` (30 passed) with the
+figures of the table above. `make signoff` in a new clone with an empty
+`build/` rebuilt the same layout byte for byte and passed sign-off and all
+own checks (run record 10). CI (`make ci` through `.ci/run`) passed on
+commit 4bb6c8b from a clean clone with an empty HOME.
+
+The hand-off views are in `views/`: the abstract `dmap.lef`, the timing
+models `dmap_ss.lib` and `dmap_ff.lib`, the netlist `dmap.v`, the
+constraints `dmap_func.sdc` and `dmap_shift.sdc`, and the GDS
+`dmap.gds.gz`. The SPEF is not committed (over 10 MB compressed); its
+SHA-256 and that of the GDS are in `views/SHA256SUMS`. `make` followed by
+`make views` rebuilds them, and `make views-commit` copies them into
+`views/`; sign-off's rebuilt check holds the committed ones equal to the
+built ones. `views/README.rst` describes each view, and
+`doc/integration.rst` gives the integration notes.
+
+Still open at the release: the SRAM figures are estimates from the
+typical-only view, the GDS holds the SRAM as an empty cell, and the DRC
+draws cover the windows listed in run record 09. At a release the clock
+gating bench does not count, so four clock-gating mutants survive the
+design's own bench (16 of 20 control mutants, bar 14). Not run: a rebuild at
+another thread count, and LVS beyond sign-off's metal trace (the kit has no
+LVS deck).
+
 ## Building and testing
 
 | Command | What it does |
