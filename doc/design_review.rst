@@ -170,7 +170,7 @@ that covers it. Bench runs are named as ``+test=NAME``.
      - A white-box clock gating bench holds every gate's state to its
        enable at every edge, in reset and out of it.
      - Mutants 20 of 20 with both benches (16 of 20 with the design's
-       bench alone); ``dmap_gating_tb``.
+       bench alone); ``dmap_gating_tb``; run record 11.
    * - DR-21
      - low
      - The read word gate of the control port has no reset term, against

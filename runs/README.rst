@@ -33,6 +33,8 @@ S7    41e782f sign-off         +27.9     0       +9.7      \-       0 deck   7,5
 08    a548afb final            +20.2     0       +9.0      0        0        8,732        first cloning trial
 S8    7f481e3 sign-off         +26.1     0       +8.4      \-       0 deck   7,277        SIGNOFF PASS; own fanout FAIL (26)
 S9    64726e6 sign-off         +17.6     0       +9.6      \-       0 deck   7,166        SIGNOFF PASS; own checks pass
+R1    4bb6c8b sign-off         +17.6     0       +9.6      \-       0 deck   7,166        release run: SIGNOFF PASS
+C1    086a0a6 sign-off         +17.6     0       +9.6      \-       0 deck   7,166        clean make signoff: PASS
 ===== ======= ================ ========= ======= ========= ======== ======== ============ ==========================
 
 The sign-off figures of the newest recorded run are in ``signoff.csv``,
@@ -55,4 +57,6 @@ Record                   Subject
 07_grid_m8.rst           M8 straps and the east VDD strap
 08_cloning.rst           register cloning from placed timing
 09_drc_coverage.rst      further DRC draws on the closing layout
+10_release.rst           release run and clean rebuild
+11_clock_gating.rst      clock-gating mutants and the gating bench
 ======================== ==================================================
