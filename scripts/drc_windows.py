@@ -2,13 +2,13 @@
 # ------------------------------------------------------------------
 # drc_windows.py   DRC windows covered by sign-off draws
 # ------------------------------------------------------------------
-"""Usage: drc_windows.py DEF FOLDER [FOLDER ...]
+"""Usage: drc_windows.py [--list] DEF FOLDER [FOLDER ...]
 
 Each FOLDER is the drc folder of one sign-off run. The deck runs on
 windows cut from the GDS, one file each, with every shape that touches the
 window kept whole. A cut is taken for the window that holds most of its V0
 and V1 shapes, since straps, rails and the tap added for the latch-up rule
-reach past it.
+reach past it. With --list each folder's windows are printed too.
 """
 
 import math
@@ -58,6 +58,8 @@ def window_of(gds, edges):
 
 
 def main(arguments):
+    listing = arguments[:1] == ["--list"]
+    arguments = arguments[listing:]
     if len(arguments) < 2:
         sys.exit(__doc__)
     x0, y0, x1, y1 = outline(arguments[0])
@@ -79,6 +81,9 @@ def main(arguments):
         new = found - covered
         covered |= found
         print(f"{folder:<40} {len(found):>7} {len(new):>4} {len(covered):>4}/{total}")
+        if listing:
+            print("    checked: " + " ".join(f"({i},{j})" for i, j in sorted(found)))
+            print("    new:     " + " ".join(f"({i},{j})" for i, j in sorted(new)))
 
     missing = sorted(set((i, j) for i in range(columns) for j in range(lines)) - covered)
     print()

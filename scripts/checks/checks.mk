@@ -262,7 +262,7 @@ DRC_FOLDERS          ?= build/signoff/dmap/drc
 DRC_WINDOWS_SELFTEST := build/drc_windows_selftest
 
 drc-windows:
-	$(PYTHON_EXE) scripts/drc_windows.py $(CHECK_DEF) $(DRC_FOLDERS)
+	$(PYTHON_EXE) scripts/drc_windows.py --list $(CHECK_DEF) $(DRC_FOLDERS)
 
 # Must fail on a drc folder whose only cut holds no via
 drc-windows-selftest:
