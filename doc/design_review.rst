@@ -152,8 +152,9 @@ that covers it. Bench runs are named as ``+test=NAME``.
      - medium
      - The DRC deck of sign-off runs on 36 of the die's 168 windows of
        10 um, so most of the layout had never been checked.
-     - Further draws of the deck (``--seed``) on the final layout until
-       every window has been checked at least once.
+     - Further draws of the deck (``--seed``) on the final layout: 63
+       draws checked 160 of the 168 windows with no judged marker. Eight
+       windows over the SRAMs and on the die edge were never drawn.
      - Sign-off drc draws, run record 09; ``scripts/drc_windows.py``.
    * - DR-19
      - medium

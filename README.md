@@ -37,7 +37,7 @@ on the same layout, and D1 from the further draws of the DRC deck on it
 | Scan: 16 chains shift | flush of every chain | 16 chains, 8,170 flops, as recorded | C9 | met |
 | No control output unknown after a reset | four-state run | pass on RTL and final netlist | C9 | met |
 | Hand-off timing model against flat timing | within 8 ps | pass at SS and FF | C9 | met |
-| DRC and LVS | no marker beyond stock | 0 judged markers | S9, D1 | met |
+| DRC and LVS | no marker beyond stock | 0 judged markers; DRC on 160 of 168 windows over 63 draws | S9, D1 | met on the windows checked |
 | Equivalence, netlist against RTL | proved | EQUIVALENT (synthesized, and placed with clones) | make equiv, make ci-equiv | met |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 100.0% and 99.4%; 30/30 and 20/20 (16/20 by the design's own bench) | S9 | met |
 
@@ -57,7 +57,9 @@ Open items and estimates (`signoff/pending` holds no row):
 - The SRAM timing and power rest on the kit's typical-only view, so those
   figures are estimates, and the GDS holds the SRAM as an empty cell that
   the integrator fills.
-- The DRC coverage of the closing layout is given in run record 09.
+- Over 63 draws the DRC deck checked 160 of the die's 168 windows with no
+  judged marker; eight windows over the SRAMs and on the die edge were never
+  drawn (run record 09).
 - The design's own bench catches 16 of the 20 control mutants; the other
   four are clock-gating faults that only the white-box clock gating bench
   sees, and extra benches do not count at a release.
@@ -84,8 +86,8 @@ built ones. `views/README.rst` describes each view, and
 `doc/integration.rst` gives the integration notes.
 
 Still open at the release: the SRAM figures are estimates from the
-typical-only view, the GDS holds the SRAM as an empty cell, and the DRC
-draws cover the windows listed in run record 09. At a release the clock
+typical-only view, the GDS holds the SRAM as an empty cell, and eight of
+the 168 DRC windows were never drawn (run record 09). At a release the clock
 gating bench does not count, so four clock-gating mutants survive the
 design's own bench (16 of 20 control mutants, bar 14). Not run: a rebuild at
 another thread count, and LVS beyond sign-off's metal trace (the kit has no
