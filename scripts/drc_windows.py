@@ -33,8 +33,8 @@ def outline(def_path):
     return x0, y0, x1, y1
 
 
-def window_of(gds, edges):
-    xs, ys = edges
+def window_of(gds, grid):
+    x0, y0, width, height, columns, lines = grid
     layout = db.Layout()
     layout.read(str(gds))
     top = layout.top_cell()
@@ -46,10 +46,9 @@ def window_of(gds, edges):
         shapes = top.begin_shapes_rec(index)
         while not shapes.at_end():
             box = shapes.shape().bbox().transformed(shapes.trans()).to_dtype(layout.dbu)
-            cx, cy = box.center().x, box.center().y
-            column = next((i for i in range(len(xs) - 1) if xs[i] <= cx < xs[i + 1]), None)
-            line = next((j for j in range(len(ys) - 1) if ys[j] <= cy < ys[j + 1]), None)
-            if column is not None and line is not None:
+            column = math.floor((box.center().x - x0) / width)
+            line = math.floor((box.center().y - y0) / height)
+            if 0 <= column < columns and 0 <= line < lines:
                 counts[column, line] = counts.get((column, line), 0) + 1
             shapes.next()
     if not counts:
@@ -65,8 +64,7 @@ def main(arguments):
     x0, y0, x1, y1 = outline(arguments[0])
     columns = math.ceil((x1 - x0) / WINDOW_UM)
     lines = math.ceil((y1 - y0) / WINDOW_UM)
-    xs = [x0 + (x1 - x0) * i / columns for i in range(columns + 1)]
-    ys = [y0 + (y1 - y0) * j / lines for j in range(lines + 1)]
+    grid = (x0, y0, (x1 - x0) / columns, (y1 - y0) / lines, columns, lines)
     total = columns * lines
 
     covered = set()
@@ -75,7 +73,7 @@ def main(arguments):
         files = sorted(pathlib.Path(folder).glob("window*.gds"))
         if not files:
             sys.exit(f"FAIL: {folder} holds no window cut")
-        found = {window_of(gds, (xs, ys)) for gds in files}
+        found = {window_of(gds, grid) for gds in files}
         if len(found) != len(files):
             sys.exit(f"FAIL: {folder}: {len(files)} cuts map to {len(found)} windows")
         new = found - covered
