@@ -18,8 +18,11 @@ The release run (``signoff run signoff/dmap.toml --release -j 8``, folder
 bench does not count, so coverage and mutants rest on the design's own bench
 alone. It leaves the four clock-gating mutants 94, 98, 103 and 106 as
 survivors (16 of 20 control mutants, against a bar of 14), and lines and
-branches stay at 100.0% and 99.4%. ``signoff/pending`` holds no row, so no
-item was open.
+branches stay at 100.0% and 99.4%. ``signoff/pending`` held no row of a
+sign-off check, so no check was open. The project's own rows for the open
+items (DRC windows not drawn, typical-only SRAM views, gates the gating bench
+leaves unchecked) were added to it after the run; sign-off does not judge
+such rows.
 
 ::
 

@@ -33,6 +33,8 @@ S7    41e782f sign-off         +27.9     0       +9.7      \-       0 deck   7,5
 08    a548afb final            +20.2     0       +9.0      0        0        8,732        first cloning trial
 S8    7f481e3 sign-off         +26.1     0       +8.4      \-       0 deck   7,277        SIGNOFF PASS; own fanout FAIL (26)
 S9    64726e6 sign-off         +17.6     0       +9.6      \-       0 deck   7,166        SIGNOFF PASS; own checks pass
+G1    41e782f mutants          \-        \-      \-        \-       \-       \-           gating bench: 30/30, 20/20
+D1    64726e6 drc draws        \-        \-      \-        \-       0 deck   \-           62 seeds: 160 of 168 windows
 R1    4bb6c8b sign-off         +17.6     0       +9.6      \-       0 deck   7,166        release run: SIGNOFF PASS
 C1    086a0a6 sign-off         +17.6     0       +9.6      \-       0 deck   7,166        clean make signoff: PASS
 ===== ======= ================ ========= ======= ========= ======== ======== ============ ==========================

@@ -38,7 +38,7 @@ on the same layout, and D1 from the further draws of the DRC deck on it
 | No control output unknown after a reset | four-state run | pass on RTL and final netlist | C9 | met |
 | Hand-off timing model against flat timing | within 8 ps | pass at SS and FF | C9 | met |
 | DRC and LVS | no marker beyond stock | 0 judged markers; DRC on 160 of 168 windows over 63 draws | S9, D1 | met on the windows checked |
-| Equivalence, netlist against RTL | proved | EQUIVALENT (synthesized, and placed with clones) | make equiv, make ci-equiv | met |
+| Equivalence, netlist against RTL | proved | EQUIVALENT (synthesized, and placed with clones) | make ci-equiv in CI on 91d05a0; S9 equiv, rtl | met |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 100.0% and 99.4%; 30/30 and 20/20 (16/20 by the design's own bench) | S9 | met |
 
 ## Status
@@ -52,7 +52,7 @@ strap, registers are cloned by sink location after global placement instead
 of in synthesis, and the hand-off views are committed in `views/`. The
 layout picture is of this layout.
 
-Open items and estimates (`signoff/pending` holds no row):
+Open items and estimates, each also a project row in `signoff/pending`:
 
 - The SRAM timing and power rest on the kit's typical-only view, so those
   figures are estimates, and the GDS holds the SRAM as an empty cell that
@@ -62,7 +62,9 @@ Open items and estimates (`signoff/pending` holds no row):
   drawn (run record 09).
 - The design's own bench catches 16 of the 20 control mutants; the other
   four are clock-gating faults that only the white-box clock gating bench
-  sees, and extra benches do not count at a release.
+  sees, and extra benches do not count at a release. That bench does not
+  check the held-bin and bin-carry load edges, the register-file gates on
+  writes or the port gate.
 
 ## Release 1.0
 
