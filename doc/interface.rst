@@ -94,7 +94,7 @@ capture.
 
 A register access is performed at the first clk edge after the
 synchronized request is seen, once initialization has ended (Section 5).
-A table access (TABLE_CMD) is performed when its port is free (Section 4.3).
+A table access (TABLE_CMD) is performed when its port is free (Section 4.4).
 Every access is performed at a clk edge between the rise of ``cfg_req`` and
 the rise of ``cfg_ack``. A complete access takes about 4 to 6 cfg_clk
 cycles when nothing waits.
@@ -122,6 +122,8 @@ Address Name      Type Reset        Fields
 0x08    RB_LO     RO   0x00000000   [15:0] XI scale, [31:16] XQ scale
 0x09    RB_HI     RO   0x00000000   [15:0] YI scale, [31:16] YQ scale
 0x0A    STATUS    RO   0x00000202   [0] served, [1] initialized, [11:8] LANES
+0x10    CLIP0     RO   0x00000000   [31:0] clipped LLRs of lane 0, wraps
+0x11    CLIP1     RO   0x00000000   [31:0] clipped LLRs of lane 1, wraps
 ======= ========= ==== ============ =========================================
 
 Unused bits read as zero. A write of rate 0 stores 1. STATUS reads
@@ -140,7 +142,27 @@ access completes only when the operation has ended.
   access completes with STATUS[0] clear, and RB_HI and RB_LO keep their
   values.
 
-4.3 Shared resources
+4.3 Clip counts
+---------------
+
+CLIP0 and CLIP1 exist from release 1.1. Each counts the LLRs of its lane
+that leave the port at +31 or -31 in cycles with ``llr_valid`` high, that
+is the fields of ``llr_data[72l +: 72]`` equal to ``6'b011111`` or
+``6'b100001``. Each pair adds 0 to 12. The count runs free and wraps
+modulo 2^32. Writes are ignored.
+
+A read performed at clk edge ``e`` (Section 3.3) returns the count of every
+pair that was loaded onto ``llr_data`` at an edge up to ``e - 3``, and of
+no later pair. Pairs that leave the port while an access is in progress
+may therefore be in the returned count or not. The host takes the
+difference of two reads modulo 2^32. At the full clip rate of 12 LLRs a
+cycle the difference is exact for reads at most 300 ms apart.
+
+A main reset clears both counts, and they count again from the first pair
+after release. A control reset leaves them as they are, so a read that a
+control reset abandons loses nothing.
+
+4.4 Shared resources
 --------------------
 
 Where two requests meet on one resource, the outcome is as follows.
@@ -165,6 +187,8 @@ register write and symbols in flight            stated per field in the specific
                                                 either value
 access in the same cycle as freeze is written   accesses are serial; freeze acts as stated
                                                 in the specification
+read of CLIP0 or CLIP1 at an edge at which the  the read returns the count before that
+count grows                                     edge's addition
 =============================================== ============================================
 
 5 Resets at the ports

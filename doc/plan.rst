@@ -50,6 +50,7 @@ dmap_lane      one lane: four dimensions and the output register
 dmap_llr_dim   one dimension: product, metrics, minimum trees, rounding
 dmap_adapt     decision error, accumulator macro, scale unit, initialization
 dmap_ctrl      request/acknowledge port, crossings, register file
+dmap_clip_count clipped-LLR count of each lane (from release 1.1)
 dmap_sram_2p   wrapper of the two-port SRAM macro
 dmap_clock_gate wrapper of the integrated clock gate
 dmap_sync      two-flop synchronizer
@@ -339,7 +340,8 @@ After the release of a main reset, initialization writes the default scale
 4096 to all four scales of every bin of both table copies, and zero to every
 accumulator word, one bin per edge over 128 edges. Until it ends, every
 lookup returns the default word, so that outputs never depend on its
-progress. Control accesses wait until it has ended (Section 9.3).
+progress. Control accesses wait until it has ended (interface description,
+Section 3.3).
 
 8 Adaptation
 ============
@@ -419,7 +421,7 @@ freeze (table)   u + 150          table writes at edges after ``w``
 The bin settings pass through one register beside the quantizers before
 they are used, which is why they take effect a cycle ahead of their stage.
 
-The edge ``w`` is not known at the port beyond the bounds of Section 9.3 of
+The edge ``w`` is not known at the port beyond the bounds of Section 3.3 of
 the interface description, so symbols in flight during an access may see
 either value. A test that needs exact LLRs changes these fields while no
 valid pair is between the input and the stage that uses them.
@@ -430,7 +432,35 @@ valid pair is between the input and the stage that uses them.
 The rate is 1 to 7. A write of 0 stores 1. The bound on the preload wait in
 Section 7.2 rests on this.
 
-9.3 Crossings
+9.3 Clip counts
+---------------
+
+From release 1.1 each lane has a free-running count of its clipped LLRs,
+read as CLIP0 and CLIP1 (interface description, Section 4.3). An LLR is
+clipped when it leaves the port at +31 or -31 (``011111`` or ``100001``) in
+a cycle with ``llr_valid`` high. The count is kept in two stages beside
+the LLR output registers. At edge ``s + 1`` the number of clipped LLRs of
+each lane in the pair loaded at edge ``s`` (0 to 12, zero when
+``llr_valid`` is low) is registered, and at edge ``s + 2`` it is added to
+the count. A read performed at edge ``e`` returns the count as it stands
+before that edge, which holds every pair loaded at an edge up to
+``e - 3``.
+
+The count is 32 bits wide and wraps. The host takes the difference of two
+reads modulo 2^32, which is exact when the reads are at most 300 ms apart.
+At the full clip rate of 12 LLRs a cycle and 1.0625 GHz a lane clips
+12.75 x 10^9 LLRs a second, so 300 ms give 3.83 x 10^9 counts, below
+2^32 = 4.29 x 10^9 (a wrap every 337 ms). The main reset clears the counts,
+and a control reset leaves them. A clear-on-read count was rejected,
+because the clk side may still perform a read that the cfg_clk side has
+dropped under a control reset, and the host would then lose the counts
+that the read cleared.
+
+The count registers sit behind one clock gate, which opens when either
+lane's registered number is not zero. The number registers themselves load
+at every edge.
+
+9.4 Crossings
 -------------
 
 ``cfg_req`` is synchronized into clk by two flops. The address, write flag
