@@ -128,3 +128,19 @@ define run_bench_four_state
 	$(call four_state_runs,dmap_gating_tb,$(GATING_FILES),$(GATING_RUNS),gating_); \
 	test -z "$$failed"
 endef
+
+# ==================================================================
+# ECO logic synthesis
+# ==================================================================
+
+ECO_LOGIC_SCRIPTS := tools/eco_synth.tcl
+
+define run_eco_logic_synthesis
+	rm -rf $(ECO_LOGIC_DIR)/stages
+	mkdir -p $(ECO_LOGIC_DIR)
+	LIB_FILES="$(SYNTH_LIBS)" THREADS=$(THREADS) \
+	    $(SYNTH) tools/eco_synth.tcl $(ECO_LOGIC_DIR) $(ECO_LOGIC_SDC) $(ECO_LOGIC_RTL) \
+	    > $(ECO_LOGIC_DIR)/synth.log 2>&1 \
+	    || { tail -n 30 $(ECO_LOGIC_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]' $(ECO_LOGIC_DIR)/synth.log || true
+endef
