@@ -87,6 +87,7 @@ bench:
 include flow/flow.mk
 include model/model.mk
 include scripts/checks/checks.mk
+include flow/clip_eco.mk
 
 # ==================================================================
 # Sign-off

@@ -3,17 +3,46 @@
 # ------------------------------------------------------------------
 
 include  = "signoff/dmap.limits.toml"
-design   = "design.json"
+design   = "eco/design.json"
 patience = 3
 
-# The layout folder; a trial layout is judged with -D layout=NAME
+# Release 1.1: the clip-count ECO on the release 1.0 layout. The RTL and
+# bench are the patched copy that make eco-src writes. A trial layout is
+# judged with -D layout=NAME.
 [vars]
-layout = "dmap"
+layout = "dmap_1_1"
 
 [files]
-synth = "build/synth/dmap.synth.v"
+synth = "build/eco/synth/dmap.synth.v"
 def   = "build/$layout/final.def"
 gds   = "build/$layout/final.gds"
+
+# ------------------------------------------------------------------
+# Frozen release 1.0 layout
+# ------------------------------------------------------------------
+
+# Every cell of release 1.0 keeps its place, and the outline and pins
+# stay. Fill gives way to the new cells and is placed again after them.
+[frozen]
+start  = "build/dmap/final.def"
+keep   = ["placement", "pins", "pin_order", "outline"]
+except = ["FILLER_*"]
+reason = "release 1.1 adds the clip counts by a functional ECO on the routed release 1.0 database; fill cells (FILLER_*) are removed for the new cells and placed again"
+
+# ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+# Gates for later metal-only fixes: inputs tied low, outputs open
+[[allow]]
+what   = "constant_output"
+names  = ["spare_*"]
+reason = "spare cells, inputs on tie-low cells until a metal-only fix uses them"
+
+[[allow]]
+what   = "unread_input"
+names  = ["spare_*"]
+reason = "spare cells, outputs open until a metal-only fix uses them"
 
 # ------------------------------------------------------------------
 # Macros
@@ -52,7 +81,7 @@ reason = "scan flops are swapped in and stitched by the layout flow after the fl
 # Reads the clock gates inside the design, so it is not the design's bench
 [[extra_bench]]
 top      = "dmap_gating_tb"
-files    = ["tb/dmap_gating_tb.sv"]
+files    = ["build/eco/src/tb/dmap_gating_tb.sv"]
 plusargs = ["+test=traffic", "+test=reset"]
 
 # ------------------------------------------------------------------

@@ -1,0 +1,132 @@
+# ------------------------------------------------------------------
+# clip_eco.mk   Release 1.1: clip-count ECO on the release 1.0 layout
+# ------------------------------------------------------------------
+
+# Release 1.0 keeps its RTL, tests and stages. The RTL and test change
+# of release 1.1 is a patch, applied to a copy; its logic goes into the
+# routed release 1.0 database by a scripted ECO.
+ECO_PATCH      := eco/dmap_1_1.patch
+ECO_DIR        := $(BUILD)/eco
+ECO_SRC        := $(ECO_DIR)/src
+ECO_LAYOUT     := $(BUILD)/dmap_1_1
+ECO_START      := $(LAYOUT_DIR)/final.odb
+ECO_SYNTH_DIR  := $(ECO_DIR)/synth
+ECO_NETLIST    := $(ECO_SYNTH_DIR)/dmap.synth.v
+ECO_RTL_FILES  := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES)) $(ECO_SRC)/rtl/dmap_clip_count.v
+ECO_LOGIC_DIR  := $(ECO_LAYOUT)/patch
+ECO_LOGIC      := $(ECO_LOGIC_DIR)/dmap_eco_logic.tcl
+ECO_LOGIC_RTL  := eco/dmap_eco_logic.v $(ECO_SRC)/rtl/dmap_clip_count.v $(ECO_SRC)/rtl/dmap_clock_gate.v
+ECO_LOGIC_SDC  := eco/dmap_eco_logic.sdc
+
+# ==================================================================
+# Sources of release 1.1
+# ==================================================================
+
+ECO_SOURCES := $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py) \
+               tests/gen_cases.py tests/test_model.py
+
+$(eval $(call stage_stamp,eco_src,$(ECO_PATCH) $(ECO_SOURCES),))
+
+# The copy takes the release 1.0 sources, the patch, and the test cases
+# that the patched model writes.
+$(ECO_SRC)/applied: $(STAMPS)/eco_src.stamp
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model models $(ECO_SRC)/
+	cp tests/gen_cases.py tests/test_model.py $(ECO_SRC)/tests/
+	patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
+	$(PYTHON) $(ECO_SRC)/tests/gen_cases.py > $(ECO_DIR)/gen_cases.log
+	touch $@
+
+eco-src: $(ECO_SRC)/applied
+
+# ==================================================================
+# Synthesis of release 1.1
+# ==================================================================
+
+$(eval $(call stage_stamp,eco_synth, \
+    $(ECO_RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPTS), \
+    $(SYNTH_VERSION) $(SYNTH_LIBS)))
+
+$(STAMPS)/eco_synth.stamp: $(ECO_SRC)/applied
+
+$(ECO_NETLIST): SYNTH_DIR := $(ECO_SYNTH_DIR)
+$(ECO_NETLIST): SYNTH_NETLIST := $(ECO_NETLIST)
+$(ECO_NETLIST): RTL_FILES := $(ECO_RTL_FILES)
+$(ECO_NETLIST): $(STAMPS)/eco_synth.stamp
+	$(run_synthesis)
+
+eco-synth: $(ECO_NETLIST)
+
+# The logic that the ECO adds, synthesized alone and written as a cell
+# list for the layout
+$(eval $(call stage_stamp,eco_logic, \
+    $(ECO_LOGIC_RTL) $(ECO_LOGIC_SDC) $(ECO_LOGIC_SCRIPTS) flow/eco_netlist.py, \
+    $(SYNTH_VERSION) $(SYNTH_LIBS)))
+
+$(STAMPS)/eco_logic.stamp: $(ECO_SRC)/applied
+
+$(ECO_LOGIC): $(STAMPS)/eco_logic.stamp
+	$(run_eco_logic_synthesis)
+	$(PYTHON) flow/eco_netlist.py $(ECO_LOGIC_DIR)/dmap_eco_logic.v $@
+
+# ==================================================================
+# ECO layout
+# ==================================================================
+
+# One session adds the logic and the spare cells, repairs, and routes
+# incrementally, since the router's incremental mode takes only edits
+# made in its own session. The database before routing is kept as
+# 1_patch.
+ECO_SETUP := flow/setup.tcl flow/clip_setup.tcl $(wildcard $(LAYOUT_HOOKS))
+
+$(eval $(call stage_stamp,eco_route, \
+    flow/clip_patch.tcl $(ECO_SETUP) $(ECO_START) $(ECO_LOGIC), \
+    $(LAYOUT_THREADS) $(PNR_VERSION)))
+$(eval $(call stage_stamp,eco_final, \
+    flow/clip_final.tcl flow/setup.tcl $(wildcard $(LAYOUT_HOOKS)) $(ECO_LAYOUT)/2_route.odb, \
+    $(LAYOUT_THREADS) $(PNR_VERSION)))
+
+$(STAMPS)/eco_route.stamp: $(ECO_START) $(ECO_LOGIC)
+
+# The final stage of release 1.0 writes its final database too
+$(ECO_START): $(LAYOUT_DIR)/8_final.odb
+$(STAMPS)/eco_final.stamp: $(ECO_LAYOUT)/2_route.odb
+
+$(ECO_LAYOUT)/2_route.odb: $(STAMPS)/eco_route.stamp
+	@mkdir -p $(ECO_LAYOUT)/logs
+	LAYOUT_DIR=$(ECO_LAYOUT) ECO_START=$(ECO_START) ECO_LOGIC=$(ECO_LOGIC) THREADS=$(LAYOUT_THREADS) \
+	    $(PNR) -exit -no_splash -threads $(LAYOUT_THREADS) -log $(ECO_LAYOUT)/logs/2_route.log flow/clip_patch.tcl
+
+$(ECO_LAYOUT)/final.odb: $(STAMPS)/eco_final.stamp
+	@mkdir -p $(ECO_LAYOUT)/logs
+	LAYOUT_DIR=$(ECO_LAYOUT) THREADS=$(LAYOUT_THREADS) \
+	    $(PNR) -exit -no_splash -threads $(LAYOUT_THREADS) -log $(ECO_LAYOUT)/logs/3_final.log flow/clip_final.tcl
+
+$(ECO_LAYOUT)/klayout.lyt: $(LAYOUT_DIR)/klayout.lyt
+	@mkdir -p $(ECO_LAYOUT)
+	cp $< $@
+
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/klayout.lyt flow/stable_gds.py
+	GDS_ALLOW_EMPTY='fakeregfile_.*' $(KLAYOUT) -zz \
+	    -rd design_name=dmap \
+	    -rd in_def=$(ECO_LAYOUT)/final.def \
+	    -rd 'in_files=$(LAYOUT_GDS)' \
+	    -rd seal_file= \
+	    -rd layer_map= \
+	    -rd tech_file=$(ECO_LAYOUT)/klayout.lyt \
+	    -rd out_file=$(ECO_LAYOUT)/final_stream.gds \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(ECO_LAYOUT)/logs/final_gds.log
+	$(PYTHON_EXE) flow/stable_gds.py $(ECO_LAYOUT)/final_stream.gds $@
+	rm $(ECO_LAYOUT)/final_stream.gds
+
+# Views of the ECO layout, made by the same rules from its folder
+eco-views: $(ECO_LAYOUT)/final.odb
+	$(MAKE) views LAYOUT_DIR=$(ECO_LAYOUT) STAMPS=$(ECO_LAYOUT)/stamps
+
+eco-views-commit: $(ECO_LAYOUT)/final.gds
+	$(MAKE) views-commit LAYOUT_DIR=$(ECO_LAYOUT) STAMPS=$(ECO_LAYOUT)/stamps
+
+eco-layout: $(ECO_LAYOUT)/final.gds eco-views
+
+.PHONY: eco-src eco-synth eco-layout eco-views eco-views-commit
