@@ -10,6 +10,7 @@ ECO_DIR        := $(BUILD)/eco
 ECO_SRC        := $(ECO_DIR)/src
 ECO_LAYOUT     := $(BUILD)/dmap_1_1
 ECO_START      := $(LAYOUT_DIR)/final.odb
+ECO_START_SPEF := $(LAYOUT_DIR)/final.spef
 ECO_SYNTH_DIR  := $(ECO_DIR)/synth
 ECO_NETLIST    := $(ECO_SYNTH_DIR)/dmap.synth.v
 ECO_RTL_FILES  := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES)) $(ECO_SRC)/rtl/dmap_clip_count.v
@@ -81,7 +82,7 @@ $(ECO_LOGIC): $(STAMPS)/eco_logic.stamp
 ECO_SETUP := flow/setup.tcl flow/clip_setup.tcl $(wildcard $(LAYOUT_HOOKS))
 
 $(eval $(call stage_stamp,eco_route, \
-    flow/clip_patch.tcl $(ECO_SETUP) $(ECO_START) $(ECO_LOGIC), \
+    flow/clip_patch.tcl $(ECO_SETUP) $(ECO_START) $(ECO_START_SPEF) $(ECO_LOGIC), \
     $(LAYOUT_THREADS) $(PNR_VERSION)))
 $(eval $(call stage_stamp,eco_final, \
     flow/clip_final.tcl flow/setup.tcl $(wildcard $(LAYOUT_HOOKS)) $(ECO_LAYOUT)/2_route.odb, \
@@ -89,13 +90,15 @@ $(eval $(call stage_stamp,eco_final, \
 
 $(STAMPS)/eco_route.stamp: $(ECO_START) $(ECO_LOGIC)
 
-# The final stage of release 1.0 writes its final database too
-$(ECO_START): $(LAYOUT_DIR)/8_final.odb
+# The final stage of release 1.0 writes its final database and
+# extraction too
+$(ECO_START) $(ECO_START_SPEF): $(LAYOUT_DIR)/8_final.odb
 $(STAMPS)/eco_final.stamp: $(ECO_LAYOUT)/2_route.odb
 
 $(ECO_LAYOUT)/2_route.odb: $(STAMPS)/eco_route.stamp
 	@mkdir -p $(ECO_LAYOUT)/logs
-	LAYOUT_DIR=$(ECO_LAYOUT) ECO_START=$(ECO_START) ECO_LOGIC=$(ECO_LOGIC) THREADS=$(LAYOUT_THREADS) \
+	LAYOUT_DIR=$(ECO_LAYOUT) ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF) \
+	    ECO_LOGIC=$(ECO_LOGIC) THREADS=$(LAYOUT_THREADS) \
 	    $(PNR) -exit -no_splash -threads $(LAYOUT_THREADS) -log $(ECO_LAYOUT)/logs/2_route.log flow/clip_patch.tcl
 
 $(ECO_LAYOUT)/final.odb: $(STAMPS)/eco_final.stamp
@@ -130,3 +133,47 @@ eco-views-commit: $(ECO_LAYOUT)/final.gds
 eco-layout: $(ECO_LAYOUT)/final.gds eco-views
 
 .PHONY: eco-src eco-synth eco-layout eco-views eco-views-commit
+
+# ==================================================================
+# Equivalence of the ECO layout
+# ==================================================================
+
+# The final netlist of the ECO, with the release 1.0 clones, spares,
+# repair buffers and scan, is proved against the release 1.1
+# synthesis, and that against the release 1.1 RTL.
+ECO_EQUIV_DIR := $(BUILD)/eq_eco
+
+$(eval $(call stage_stamp,eco_equiv, \
+    $(ECO_LAYOUT)/final.v $(LAYOUT_DIR)/clones.txt $(ECO_NETLIST) $(ECO_RTL_FILES) $(EQUIV_SCRIPTS), \
+    $(SYNTH_VERSION) $(EQUIV_VERSION) $(SYNTH_LIBS)))
+
+$(STAMPS)/eco_equiv.stamp: $(ECO_LAYOUT)/final.odb $(ECO_NETLIST)
+
+eco-equiv: $(ECO_EQUIV_DIR)/dmap.eq.pass
+
+$(ECO_EQUIV_DIR)/dmap.eq.pass: EQUIV_DIR := $(ECO_EQUIV_DIR)
+$(ECO_EQUIV_DIR)/dmap.eq.pass: EQUIV_NETLIST := $(ECO_LAYOUT)/final.v
+$(ECO_EQUIV_DIR)/dmap.eq.pass: EQUIV_CLONES := $(LAYOUT_DIR)/clones.txt
+$(ECO_EQUIV_DIR)/dmap.eq.pass: SYNTH_NETLIST := $(ECO_NETLIST)
+$(ECO_EQUIV_DIR)/dmap.eq.pass: SYNTH_DIR := $(ECO_SYNTH_DIR)
+$(ECO_EQUIV_DIR)/dmap.eq.pass: RTL_FILES := $(ECO_RTL_FILES)
+$(ECO_EQUIV_DIR)/dmap.eq.pass: $(STAMPS)/eco_equiv.stamp
+	rm -f $@
+	$(run_equivalence_layout)
+	touch $@
+
+.PHONY: eco-equiv
+
+# ==================================================================
+# Project checks of the ECO layout
+# ==================================================================
+
+# Utilization is measured from the release 1.0 placement, which is the
+# ECO's start, and the four-state check takes the release 1.1 RTL.
+ECO_CHECK_ARGS = LAYOUT_DIR=$(ECO_LAYOUT) CHECK_START_DEF=$(LAYOUT_DIR)/4_place.def \
+                 RTL_FILES="$(ECO_RTL_FILES)" CHECKS_DIR=$(BUILD)/checks_eco
+
+eco-checks: eco-src
+	$(MAKE) -k checks $(ECO_CHECK_ARGS)
+
+.PHONY: eco-checks

@@ -153,7 +153,21 @@ foreach net [$block getNets] {
         lappend clock_leaves $net
     }
 }
-puts "ECO: [llength $reset_nets] reset nets, [llength $enable_nets] scan enable nets, [llength $clock_leaves] clock leaves"
+
+# The start tree feeds each gated bank's gate from a branch above the
+# leaves and balances the gated leaves below it. The count bank's gate
+# joins the nearest such branch, so that its flops, one gate and one
+# buffer further down, are clocked near the tree's mean arrival.
+set gate_branches {}
+foreach net $clock_leaves {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            lappend gate_branches $net
+            break
+        }
+    }
+}
+puts "ECO: [llength $reset_nets] reset nets, [llength $enable_nets] scan enable nets, [llength $clock_leaves] clock leaves, [llength $gate_branches] gate branches"
 
 # ==================================================================
 # Cells
@@ -411,6 +425,10 @@ foreach entry $tree_pins {
     set point [centre [$iterm getInst]]
     switch -- $signal {
         clk {
+            if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                $iterm connect [nearest_net $gate_branches $point]
+                continue
+            }
             set open {}
             foreach net $clock_leaves {
                 if {[leaf_sinks $net] < $eco_leaf_limit} {
@@ -647,7 +665,12 @@ foreach net [$block getNets] {
     }
 }
 
+# Start nets keep their routed parasitics from the release 1.0
+# extraction; only new nets are estimated from placement.
 estimate_parasitics -placement
+foreach {corner tag} $corners {
+    read_spef -corner $corner $::env(ECO_START_SPEF)
+}
 repair_design {*}[run_hook repair_design_args]
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold  -hold_margin  $eco_hold_margin
@@ -730,6 +753,11 @@ save_stage 1_patch
 # A net loses its wires when it gains or loses a pin, so the router
 # takes it up again while every other net keeps its wires.
 set rerouted 0
+set routed_list [open [file join $results_dir eco_nets.txt] w]
+foreach name [lsort [dict keys $touched]] {
+    puts $routed_list $name
+}
+close $routed_list
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

@@ -22,27 +22,12 @@ gds   = "build/$layout/final.gds"
 # ------------------------------------------------------------------
 
 # Every cell of release 1.0 keeps its place, and the outline and pins
-# stay. Fill gives way to the new cells and is placed again after them.
+# stay. Fill gives way to the new cells; the check does not count fill,
+# so it needs no exception.
 [frozen]
 start  = "build/dmap/final.def"
 keep   = ["placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "release 1.1 adds the clip counts by a functional ECO on the routed release 1.0 database; fill cells (FILLER_*) are removed for the new cells and placed again"
-
-# ------------------------------------------------------------------
-# Spare cells
-# ------------------------------------------------------------------
-
-# Gates for later metal-only fixes: inputs tied low, outputs open
-[[allow]]
-what   = "constant_output"
-names  = ["spare_*"]
-reason = "spare cells, inputs on tie-low cells until a metal-only fix uses them"
-
-[[allow]]
-what   = "unread_input"
-names  = ["spare_*"]
-reason = "spare cells, outputs open until a metal-only fix uses them"
+reason = "release 1.1 adds the clip counts by a functional ECO on the routed release 1.0 database"
 
 # ------------------------------------------------------------------
 # Macros
@@ -125,6 +110,14 @@ built     = "build/$layout/views/dmap_ss.lib"
 [[rebuilt]]
 committed = "views/dmap_ff.lib"
 built     = "build/$layout/views/dmap_ff.lib"
+
+[[rebuilt]]
+committed = "views/dmap_shift_ss.lib"
+built     = "build/$layout/views/dmap_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/dmap_shift_ff.lib"
+built     = "build/$layout/views/dmap_shift_ff.lib"
 
 [[rebuilt]]
 committed = "views/dmap.v"
