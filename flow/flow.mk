@@ -89,12 +89,15 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/8_final.odb $(LAYOUT_DIR)/klayout.lyt flo
 # Hand-off views
 # ==================================================================
 
-# The abstract, a timing model a corner, the netlist and the constraints
-# of each mode, all made from the final files of LAYOUT_DIR.
-VIEWS_DIR   := $(LAYOUT_DIR)/views
-VIEW_MODES  := func shift
-VIEW_FILES  := dmap.lef dmap_ss.lib dmap_ff.lib dmap.v $(VIEW_MODES:%=dmap_%.sdc)
-VIEW_INPUTS := flow/views.tcl $(LAYOUT_SETUP)
+# The abstract, a timing model for each mode and corner, the netlist and
+# the constraints of each mode, all made from the final files of
+# LAYOUT_DIR. The func models keep the plain names (dmap_ss.lib).
+VIEWS_DIR    := $(LAYOUT_DIR)/views
+VIEW_MODES   := func shift
+VIEW_CORNERS := ss ff
+VIEW_MODELS  := $(VIEW_CORNERS:%=dmap_%.lib) $(VIEW_CORNERS:%=dmap_shift_%.lib)
+VIEW_FILES   := dmap.lef $(VIEW_MODELS) dmap.v $(VIEW_MODES:%=dmap_%.sdc)
+VIEW_INPUTS  := flow/views.tcl $(LAYOUT_SETUP)
 
 # A folder that holds the final files alone is taken as it stands.
 # Anywhere else the final stage is brought up to date first.
@@ -102,11 +105,14 @@ VIEWS_AFTER := $(if $(wildcard $(LAYOUT_DIR)/8_final.odb)$(if $(wildcard $(LAYOU
 
 $(eval $(call stage_stamp,views_model, \
     $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(VIEW_INPUTS) $(SDC),$(PNR_VERSION)))
+$(eval $(call stage_stamp,views_model_shift, \
+    $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(VIEW_INPUTS) constraints/dmap_shift.sdc,$(PNR_VERSION)))
 $(foreach mode,$(VIEW_MODES),$(eval $(call stage_stamp,views_$(mode), \
     $(LAYOUT_DIR)/final.odb $(VIEW_INPUTS) constraints/dmap_$(mode).sdc,$(PNR_VERSION))))
 $(eval $(call stage_stamp,views_netlist,$(LAYOUT_DIR)/final.v,))
 
-$(STAMPS)/views_model.stamp $(STAMPS)/views_netlist.stamp $(VIEW_MODES:%=$(STAMPS)/views_%.stamp): $(VIEWS_AFTER)
+$(STAMPS)/views_model.stamp $(STAMPS)/views_model_shift.stamp $(STAMPS)/views_netlist.stamp \
+    $(VIEW_MODES:%=$(STAMPS)/views_%.stamp): $(VIEWS_AFTER)
 
 # $(call run_views,SETTINGS,PROGRAM,LOG)
 run_views = mkdir -p $(VIEWS_DIR) $(LAYOUT_LOGS) && \
@@ -118,6 +124,9 @@ $(VIEWS_DIR)/dmap_ss.lib $(VIEWS_DIR)/dmap.lef &: $(STAMPS)/views_model.stamp
 
 $(VIEWS_DIR)/dmap_ff.lib: $(STAMPS)/views_model.stamp
 	$(call run_views,VIEW_CORNER=ff,$(PNR),views_ff)
+
+$(VIEWS_DIR)/dmap_shift_%.lib: $(STAMPS)/views_model_shift.stamp
+	$(call run_views,VIEW_CORNER=$* VIEW_MODE=shift VIEW_SDC=constraints/dmap_shift.sdc,$(PNR),views_shift_$*)
 
 $(VIEWS_DIR)/dmap.v: $(STAMPS)/views_netlist.stamp
 	@mkdir -p $(VIEWS_DIR)

@@ -8,8 +8,9 @@ set views_dir [file join $results_dir views]
 file mkdir $views_dir
 
 # Each session writes one kind of view: VIEW_CORNER the timing model of
-# a corner, VIEW_MODE the constraints of a mode, VIEW_READBACK reads
-# the constraints of a mode back with nothing but the views.
+# a corner in mode VIEW_MODE (func by default), VIEW_MODE alone the
+# constraints of a mode, VIEW_READBACK reads the constraints of a mode
+# back with nothing but the views.
 proc view_setting {name} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
         return $::env($name)
@@ -32,6 +33,47 @@ proc mark_view {path comment_open comment_close} {
     close $channel
 }
 
+# The outside driver is left out of every view, because the model
+# would count the clock port's driver into every arc. Not every mode
+# guards its set_driving_cell, so the constraints are read from a copy
+# without it, and the session stops if a driver is still set.
+proc read_sdc_without_driver {path copy} {
+    set channel [open $path r]
+    set lines [split [read $channel] \n]
+    close $channel
+
+    set kept    {}
+    set dropped 0
+    set inside  0
+    foreach line $lines {
+        if {!$inside && [regexp {^\s*set_driving_cell\M} $line]} {
+            set inside 1
+            incr dropped
+        }
+        if {$inside} {
+            set inside [regexp {\\$} $line]
+            continue
+        }
+        lappend kept $line
+    }
+
+    file mkdir [file dirname $copy]
+    set channel [open $copy w]
+    puts $channel [join $kept \n]
+    close $channel
+    read_sdc $copy
+    puts "views: $path read without its $dropped set_driving_cell lines"
+
+    set written [file rootname $copy]_written.sdc
+    write_sdc -no_timestamp $written
+    set channel [open $written r]
+    set text [read $channel]
+    close $channel
+    if {[regexp -line {^\s*set_driving_cell\M.*$} $text line]} {
+        error "views: a driver is still set after reading $copy: $line"
+    }
+}
+
 set corner   [view_setting VIEW_CORNER]
 set mode     [view_setting VIEW_MODE]
 set readback [view_setting VIEW_READBACK]
@@ -41,8 +83,24 @@ set readback [view_setting VIEW_READBACK]
 # ==================================================================
 
 # One corner a session: with both loaded, the fast model would take the
-# slow clock-to-output and hide hold at the top level.
+# slow clock-to-output and hide hold at the top level. The library name
+# carries every mode but func (dmap_shift_ss), so that a top level can
+# tell the modes apart, and the cell is dmap in each.
 if {$corner ne ""} {
+    set model_mode func
+    set model_sdc  $sdc_file
+    if {$mode ne ""} {
+        set model_mode $mode
+        set model_sdc  [view_setting VIEW_SDC]
+        if {$model_sdc eq ""} {
+            error "views: no constraints given for the $mode model in VIEW_SDC"
+        }
+    }
+    set library dmap_$corner
+    if {$model_mode ne "func"} {
+        set library dmap_${model_mode}_$corner
+    }
+
     define_corners $corner
     foreach file [dict get $liberty_files $corner] {
         read_liberty $file
@@ -51,15 +109,15 @@ if {$corner ne ""} {
 
     set ::block_views 1
     set ::clock_tree_built 1
-    read_sdc $sdc_file
+    read_sdc_without_driver $model_sdc [file join $results_dir logs views_${library}.sdc]
     source $platform_dir/setRC.tcl
     read_spef [file join $results_dir final.spef]
 
-    write_timing_model -library_name dmap_$corner -cell_name dmap \
-        [file join $views_dir dmap_$corner.lib]
-    mark_view [file join $views_dir dmap_$corner.lib] "/* " " */"
+    write_timing_model -library_name $library -cell_name dmap \
+        [file join $views_dir $library.lib]
+    mark_view [file join $views_dir $library.lib] "/* " " */"
 
-    if {$corner eq [lindex $corners 0]} {
+    if {$model_mode eq "func" && $corner eq [lindex $corners 0]} {
         write_abstract_lef -bloat_occupied_layers [file join $views_dir dmap.lef]
         mark_view [file join $views_dir dmap.lef] "# " ""
     }
@@ -73,7 +131,7 @@ if {$corner ne ""} {
 # is written as a number against its clock rather than against a
 # register inside the block. The outside driver is left out, as for the
 # timing model.
-if {$mode ne ""} {
+if {$corner eq "" && $mode ne ""} {
     set mode_sdc [view_setting VIEW_SDC]
     if {$mode_sdc eq ""} {
         error "views: no constraints given for mode $mode in VIEW_SDC"

@@ -31,6 +31,7 @@ CHECK_NETLIST       ?= $(CHECK_LAYOUT_DIR)/final.v
 CHECK_START_DEF     ?= $(CHECK_LAYOUT_DIR)/4_place.def
 CHECK_CHAINS        ?= $(CHECK_LAYOUT_DIR)/scan_chains.txt
 CHECK_SDC           ?= constraints/dmap_func.sdc
+CHECK_SHIFT_SDC     ?= constraints/dmap_shift.sdc
 CHECK_RTL           ?= $(or $(RTL_FILES),$(sort $(wildcard rtl/*.v)))
 
 # Parasitics extracted by sign-off. A layout that is not routed yet is
@@ -39,8 +40,9 @@ CHECK_PARASITICS_SS ?= build/signoff/dmap/parasitics/SS.spef
 CHECK_PARASITICS_FF ?= build/signoff/dmap/parasitics/FF.spef
 
 # Hand-off views made by 'make views'
-CHECK_VIEWS_DIR     ?= $(CHECK_LAYOUT_DIR)/views
-CHECK_VIEW_SDC      ?= $(CHECK_VIEWS_DIR)/dmap_func.sdc
+CHECK_VIEWS_DIR       ?= $(CHECK_LAYOUT_DIR)/views
+CHECK_VIEW_SDC        ?= $(CHECK_VIEWS_DIR)/dmap_func.sdc
+CHECK_SHIFT_VIEW_SDC  ?= $(CHECK_VIEWS_DIR)/dmap_shift.sdc
 
 # ==================================================================
 # Commands
@@ -71,13 +73,21 @@ run_clocks = env CHECK_CORNER=$(1) CHECK_DEF=$(2) CHECK_PARASITICS=$(3) CHECK_SD
 run_utilization = env CHECK_START_DEF=$(1) CHECK_DEF=$(2) \
     $(OPENROAD_CHECK) $(CHECK_SCRIPT)/utilization.tcl
 
+# Constraints of each mode: the project's for flat timing, then the
+# hand-off ones for the model
+timing_model_sdc_func    = $(CHECK_SDC)
+timing_model_sdc_shift   = $(CHECK_SHIFT_SDC)
+timing_model_view_func   = $(CHECK_VIEW_SDC)
+timing_model_view_shift  = $(CHECK_SHIFT_VIEW_SDC)
+
 # Flat timing first, then the model in a top level of its own
-run_timing_model = sh -c 'mkdir -p $(4) && \
-    CHECK_STEP=flat CHECK_CORNER=$(1) CHECK_WORK=$(4) CHECK_NETLIST=$(CHECK_NETLIST) \
-    CHECK_PARASITICS=$(3) CHECK_SDC=$(CHECK_SDC) \
+# $(call run_timing_model,MODE,CORNER,MODEL,PARASITICS,WORK)
+run_timing_model = sh -c 'mkdir -p $(5) && \
+    CHECK_STEP=flat CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_WORK=$(5) CHECK_NETLIST=$(CHECK_NETLIST) \
+    CHECK_PARASITICS=$(4) CHECK_SDC=$(timing_model_sdc_$(1)) \
     $(OPENROAD_CHECK) $(CHECK_SCRIPT)/timing_model.tcl && \
-    CHECK_STEP=model CHECK_CORNER=$(1) CHECK_WORK=$(4) CHECK_LEF=$(CHECK_VIEWS_DIR)/dmap.lef \
-    CHECK_MODEL=$(2) CHECK_VIEW_SDC=$(CHECK_VIEW_SDC) \
+    CHECK_STEP=model CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_WORK=$(5) CHECK_LEF=$(CHECK_VIEWS_DIR)/dmap.lef \
+    CHECK_MODEL=$(3) CHECK_VIEW_SDC=$(timing_model_view_$(1)) \
     $(OPENROAD_CHECK) $(CHECK_SCRIPT)/timing_model.tcl'
 
 # $(call layout_check,NAME,COMMAND) keeps the whole log and shows the
@@ -132,13 +142,23 @@ check-clocks-ff:
 check-utilization:
 	$(call layout_check,utilization,$(call run_utilization,$(CHECK_START_DEF),$(CHECK_DEF)))
 
-check-timing-model: check-timing-model-ss check-timing-model-ff
+# The func models keep the plain names, the shift ones carry the mode
+TIMING_MODEL_TARGETS := check-timing-model-ss check-timing-model-ff \
+                        check-timing-model-shift-ss check-timing-model-shift-ff
+
+check-timing-model: $(TIMING_MODEL_TARGETS)
 
 check-timing-model-ss:
-	$(call layout_check,timing_model_ss,$(call run_timing_model,ss,$(CHECK_VIEWS_DIR)/dmap_ss.lib,$(CHECK_PARASITICS_SS),$(CHECKS_DIR)/timing_model))
+	$(call layout_check,timing_model_ss,$(call run_timing_model,func,ss,$(CHECK_VIEWS_DIR)/dmap_ss.lib,$(CHECK_PARASITICS_SS),$(CHECKS_DIR)/timing_model))
 
 check-timing-model-ff:
-	$(call layout_check,timing_model_ff,$(call run_timing_model,ff,$(CHECK_VIEWS_DIR)/dmap_ff.lib,$(CHECK_PARASITICS_FF),$(CHECKS_DIR)/timing_model))
+	$(call layout_check,timing_model_ff,$(call run_timing_model,func,ff,$(CHECK_VIEWS_DIR)/dmap_ff.lib,$(CHECK_PARASITICS_FF),$(CHECKS_DIR)/timing_model))
+
+check-timing-model-shift-ss:
+	$(call layout_check,timing_model_shift_ss,$(call run_timing_model,shift,ss,$(CHECK_VIEWS_DIR)/dmap_shift_ss.lib,$(CHECK_PARASITICS_SS),$(CHECKS_DIR)/timing_model))
+
+check-timing-model-shift-ff:
+	$(call layout_check,timing_model_shift_ff,$(call run_timing_model,shift,ff,$(CHECK_VIEWS_DIR)/dmap_shift_ff.lib,$(CHECK_PARASITICS_FF),$(CHECKS_DIR)/timing_model))
 
 # ==================================================================
 # Self-test
@@ -189,13 +209,19 @@ check-utilization-selftest:
 	@$(CHECK_EXPECT_FAILURE) $(CHECK_SELFTEST_DIR)/rows.def.expect $(CHECK_SELFTEST_DIR)/utilization.log \
 	    $(call run_utilization,$(CHECK_SELFTEST_DIR)/rows.def,$(CHECK_DEF))
 
+# The same spoil in the SS model of each mode, which must fail in its own mode
 check-timing-model-selftest:
 	@$(CHECK_BAD_INPUT) arc $(CHECK_VIEWS_DIR)/dmap_ss.lib $(CHECK_SELFTEST_DIR)/slow_arc.lib
+	@echo 'timing_model: FAIL func SS llr setup' >> $(CHECK_SELFTEST_DIR)/slow_arc.lib.expect
 	@$(CHECK_EXPECT_FAILURE) $(CHECK_SELFTEST_DIR)/slow_arc.lib.expect $(CHECK_SELFTEST_DIR)/timing_model.log \
-	    $(call run_timing_model,ss,$(CHECK_SELFTEST_DIR)/slow_arc.lib,$(CHECK_PARASITICS_SS),$(CHECK_SELFTEST_DIR)/timing_model)
+	    $(call run_timing_model,func,ss,$(CHECK_SELFTEST_DIR)/slow_arc.lib,$(CHECK_PARASITICS_SS),$(CHECK_SELFTEST_DIR)/timing_model)
+	@$(CHECK_BAD_INPUT) arc $(CHECK_VIEWS_DIR)/dmap_shift_ss.lib $(CHECK_SELFTEST_DIR)/shift_slow_arc.lib
+	@echo 'timing_model: FAIL shift SS llr setup' >> $(CHECK_SELFTEST_DIR)/shift_slow_arc.lib.expect
+	@$(CHECK_EXPECT_FAILURE) $(CHECK_SELFTEST_DIR)/shift_slow_arc.lib.expect $(CHECK_SELFTEST_DIR)/timing_model_shift.log \
+	    $(call run_timing_model,shift,ss,$(CHECK_SELFTEST_DIR)/shift_slow_arc.lib,$(CHECK_PARASITICS_SS),$(CHECK_SELFTEST_DIR)/timing_model)
 
 .PHONY: checks checks-selftest $(CHECK_TARGETS) $(CHECK_SELFTEST_TARGETS) check-clocks-ss check-clocks-ff \
-        check-timing-model-ss check-timing-model-ff
+        $(TIMING_MODEL_TARGETS)
 
 # ==================================================================
 # Worst paths by class

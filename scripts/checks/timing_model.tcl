@@ -12,25 +12,47 @@ set check    timing_model
 # arcs as a whole.
 set bound_ps 8.0
 
-# group    direction  clock     ports
-set port_groups {
-    sym      input      clk       {sym_valid sym_data[*]}
-    cfg_in   input      cfg_clk   {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}
-    llr      output     clk       {llr_valid llr_data[*]}
-    cfg_out  output     cfg_clk   {cfg_ack cfg_rdata[*]}
+# Port groups of each mode. In shift mode scan_en and test_mode are held
+# by case analysis, so they carry no path on either side.
+# mode   group         direction  clock     ports
+set mode_groups {
+    func   sym           input      clk       {sym_valid sym_data[*]}
+    func   cfg_in        input      cfg_clk   {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}
+    func   llr           output     clk       {llr_valid llr_data[*]}
+    func   cfg_out       output     cfg_clk   {cfg_ack cfg_rdata[*]}
+
+    shift  sym           input      clk       {sym_valid sym_data[*]}
+    shift  scan_in       input      clk       {scan_in[14:0]}
+    shift  cfg_in        input      cfg_clk   {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}
+    shift  cfg_scan_in   input      cfg_clk   {scan_in[15]}
+    shift  llr           output     clk       {llr_valid llr_data[*]}
+    shift  scan_out      output     clk       {scan_out[14:0]}
+    shift  cfg_out       output     cfg_clk   {cfg_ack cfg_rdata[*]}
+    shift  cfg_scan_out  output     cfg_clk   {scan_out[15]}
 }
 
-foreach variable {CHECK_STEP CHECK_CORNER CHECK_WORK} {
+foreach variable {CHECK_STEP CHECK_MODE CHECK_CORNER CHECK_WORK} {
     if {![info exists ::env($variable)] || $::env($variable) eq ""} {
         check_fail $check "no value given in $variable"
     }
 }
 set step   $::env(CHECK_STEP)
+set mode   $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
-set label  [string toupper $corner]
+set label  "$mode [string toupper $corner]"
 set work   $::env(CHECK_WORK)
-set flat_results [file join $work flat_$corner.txt]
+set flat_results [file join $work flat_${mode}_$corner.txt]
 file mkdir $work
+
+set port_groups {}
+foreach {group_mode group direction clock patterns} $mode_groups {
+    if {$group_mode eq $mode} {
+        lappend port_groups $group $direction $clock $patterns
+    }
+}
+if {[llength $port_groups] == 0} {
+    check_fail $check "no port groups for mode $mode"
+}
 
 # The worst setup and hold slack of each group, in ps
 proc worst_slacks {} {
@@ -60,7 +82,9 @@ proc worst_slacks {} {
 # ==================================================================
 
 # The layout's netlist and sign-off parasitics under the project's SDC,
-# with the outside driver left out as the views leave it out.
+# with the outside driver left out as the views leave it out. The shift
+# SDC sets its driver unconditionally, so every mode is read from a copy
+# without set_driving_cell.
 if {$step eq "flat"} {
     set netlist [input_file $check CHECK_NETLIST "netlist"]
     set spef    [input_file $check CHECK_PARASITICS "parasitics"]
@@ -69,18 +93,83 @@ if {$step eq "flat"} {
     if {![dict exists $liberty_files $corner]} {
         check_fail $check "no libraries for corner $corner"
     }
+
+    # The kit's clock gates carry a when condition on their clock arc,
+    # which the timer takes as stopped where case analysis holds SE, as
+    # shift mode does. Every gated register would go untimed, so flat
+    # timing reads copies without that condition, as sign-off times them.
+    set copies [file join $work liberty_${mode}_$corner]
+    file mkdir $copies
     foreach file [dict get $liberty_files $corner] {
+        if {[string match *_SEQ_* [file tail $file]]} {
+            set channel [open $file r]
+            set lines [split [read $channel] \n]
+            close $channel
+            set removed  0
+            set previous ""
+            set patched  {}
+            foreach line $lines {
+                if {[regexp {^\s*timing_type\s*:\s*combinational} $previous]
+                        && [regexp {^(\s*)when\s*:\s*"\(ENA\) \+ \(!ENA \* SE\)";} $line -> indent]} {
+                    set line $indent
+                    incr removed
+                }
+                if {[string trim $line] ne ""} {
+                    set previous $line
+                }
+                lappend patched $line
+            }
+            if {$removed == 0} {
+                check_fail $check "no clock-gate arc with a when condition in $file"
+            }
+            set file [file join $copies [file tail $file]]
+            set channel [open $file w]
+            puts -nonewline $channel [join $patched \n]
+            close $channel
+            puts "$check: $file read without the when condition of $removed clock-gate arcs"
+        }
         read_liberty $file
     }
     read_design $check $netlist
     read_spef_file $check $spef
     check_annotation $check
 
+    # Constraints without the outside driver
+    set channel [open $sdc r]
+    set kept    {}
+    set dropped 0
+    set inside  0
+    foreach line [split [read $channel] \n] {
+        if {!$inside && [regexp {^\s*set_driving_cell\M} $line]} {
+            set inside 1
+            incr dropped
+        }
+        if {$inside} {
+            set inside [regexp {\\$} $line]
+            continue
+        }
+        lappend kept $line
+    }
+    close $channel
+    set flat_sdc [file join $work flat_${mode}_$corner.sdc]
+    set channel [open $flat_sdc w]
+    puts $channel [join $kept \n]
+    close $channel
+
     set ::block_views 1
     set ::clock_tree_built 1
-    read_sdc $sdc
+    read_sdc $flat_sdc
     set_propagated_clock [all_clocks]
-    puts "$check: flat timing of $netlist at $label, constraints $sdc"
+
+    set written [file join $work flat_${mode}_${corner}_written.sdc]
+    write_sdc -no_timestamp $written
+    set channel [open $written r]
+    set text [read $channel]
+    close $channel
+    if {[regexp -line {^\s*set_driving_cell\M.*$} $text line]} {
+        check_fail $check "a driver is still set after leaving out set_driving_cell: $line"
+    }
+    puts "$check: flat timing of $netlist at $label, constraints $sdc without its $dropped set_driving_cell lines"
 
     # The budgets count from the clock arrival at one register near the
     # mean. Its late arrival bounds setup and its early one hold.
@@ -128,6 +217,22 @@ if {![file isfile $flat_results]} {
     check_fail $check "no flat timing at $label in $flat_results"
 }
 
+# A top level tells the modes apart by library name (dmap_shift_ss), and
+# the func models keep the plain name (dmap_ss)
+set library dmap_$corner
+if {$mode ne "func"} {
+    set library dmap_${mode}_$corner
+}
+set channel [open $model r]
+set head [read $channel 4096]
+close $channel
+if {![regexp {\mlibrary\s*\(\s*"?(\w+)"?\s*\)} $head -> found]} {
+    check_fail $check "$model has no library name in its head"
+}
+if {$found ne $library} {
+    check_fail $check "$model is library $found, not $library of $label"
+}
+
 read_lef $tech_lef
 read_lef $lef
 read_liberty $model
@@ -165,7 +270,7 @@ dict for {base bits} $buses {
     lappend connect ".$base\($base\)"
 }
 
-set top [file join $work dmap_top_$corner.v]
+set top [file join $work dmap_top_${mode}_$corner.v]
 set channel [open $top w]
 puts $channel "module dmap_top ([join $ports {, }]);"
 puts $channel [join $declare \n]
@@ -230,12 +335,12 @@ foreach {group direction clock patterns} $port_groups {
 }
 
 puts ""
-puts [format "%-6s  %-8s  %-5s  %9s  %12s  %9s  %10s  %10s" \
-    corner group check "flat ps" "model top ps" "edge ps" "model ps" "diff ps"]
+puts [format "%-5s  %-6s  %-12s  %-5s  %9s  %12s  %9s  %10s  %10s" \
+    mode corner group check "flat ps" "model top ps" "edge ps" "model ps" "diff ps"]
 foreach row $rows {
     lassign $row group kind flat_slack at_top edge model difference
-    puts [format "%-6s  %-8s  %-5s  %9.1f  %12.1f  %+9.1f  %10.1f  %+10.1f" \
-        $label $group $kind $flat_slack $at_top $edge $model $difference]
+    puts [format "%-5s  %-6s  %-12s  %-5s  %9.1f  %12.1f  %+9.1f  %10.1f  %+10.1f" \
+        $mode [string toupper $corner] $group $kind $flat_slack $at_top $edge $model $difference]
 }
 puts ""
 
