@@ -177,3 +177,25 @@ eco-checks: eco-src
 	$(MAKE) -k checks $(ECO_CHECK_ARGS)
 
 .PHONY: eco-checks
+
+# ==================================================================
+# Pictures of the release layout
+# ==================================================================
+
+# The README shows the layout and its logic density, both made from the
+# ECO layout by these rules.
+$(ECO_LAYOUT)/final.png: $(ECO_LAYOUT)/final.odb flow/picture.tcl
+	PICTURE_DEF=$(ECO_LAYOUT)/final.def PICTURE_PNG=$(ECO_LAYOUT)/final_large.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_splash flow/picture.tcl > $(ECO_LAYOUT)/logs/final_picture.log
+	convert $(ECO_LAYOUT)/final_large.png -resize 500x -colors 128 $@
+	rm $(ECO_LAYOUT)/final_large.png
+
+doc/dmap_layout.png: $(ECO_LAYOUT)/final.png
+	cp $< $@
+
+doc/dmap_density.png: $(ECO_LAYOUT)/final.def flow/density_picture.py
+	$(PYTHON_EXE) flow/density_picture.py $(ECO_LAYOUT)/final.def $@ $(LAYOUT_LEFS)
+
+eco-pictures: doc/dmap_layout.png doc/dmap_density.png
+
+.PHONY: eco-pictures
