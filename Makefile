@@ -2,7 +2,8 @@
 # Makefile   DMAP build from RTL to final layout
 # ------------------------------------------------------------------
 
-all: layout
+# Release 1.0 from its RTL, then the release 1.1 ECO on its database
+all: layout eco-layout
 
 BUILD  := build
 STAMPS := $(BUILD)/stamps
@@ -97,22 +98,40 @@ SIGNOFF        := signoff
 SIGNOFF_CONFIG := signoff/dmap.toml
 SIGNOFF_JOBS   ?= 8
 
-# The whole run on the final layout, then the project's own checks of
-# the targets that the sign-off command does not measure.
-signoff: layout
+# Release 1.0 is rebuilt first and must match its recorded GDS. The
+# whole run then judges the ECO layout of release 1.1, and the
+# project's own checks measure the targets that the command does not.
+signoff: layout eco-layout
+	$(MAKE) check-release-1.0
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
-	$(MAKE) -k checks
+	$(MAKE) -k eco-checks
+
+RELEASE_1_0_SUM := eco/dmap_1_0.sha256
+
+check-release-1.0: $(LAYOUT_DIR)/final.gds
+	@cd $(LAYOUT_DIR) && sha256sum --check --strict $(CURDIR)/$(RELEASE_1_0_SUM) \
+	    || { echo "check-release-1.0: FAIL $(LAYOUT_DIR)/final.gds differs from release 1.0"; exit 1; }
 
 # ==================================================================
 # Continuous integration
 # ==================================================================
 
-# Function, the flow through placement, equivalence of the placed
-# netlist, the early sign-off and the floorplan targets.
-ci: model-test ci-function layout-place ci-early check-floorplan check-floorplan-selftest ci-equiv
+# Function of release 1.1, with a second mutant draw from the clip
+# counts and the control port alone; then the release 1.0 flow through
+# placement, equivalence of its placed netlist, the early sign-off and
+# the floorplan targets. The ECO layout needs the routed release 1.0
+# database, so it is built and proved by make signoff, not here.
+ci: model-test eco-model-test ci-function ci-clip-mutants layout-place ci-early \
+    check-floorplan check-floorplan-selftest ci-equiv
 
-ci-function:
+ci-function: eco-src
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci
+
+ci-clip-mutants: eco-src
+	$(SIGNOFF) run signoff/dmap_clip.toml --only mutants -j 4 --out $(BUILD)/signoff/ci-clip
+
+eco-model-test: eco-src
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO_SRC)/tests/test_model.py
 
 ci-early: $(LAYOUT_DIR)/4_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/4_place.def -j 4 --out $(BUILD)/signoff/early
@@ -139,4 +158,4 @@ $(BUILD)/eq_place/dmap.eq.pass: $(STAMPS)/equiv_place.stamp
 	$(run_equivalence_layout)
 	touch $@
 
-.PHONY: all synth equiv bench signoff ci ci-function ci-early ci-equiv FORCE
+.PHONY: all synth equiv bench signoff ci ci-function ci-clip-mutants eco-model-test check-release-1.0 ci-early ci-equiv FORCE

@@ -39,23 +39,23 @@ lanes, so elaboration stops for any other value.
 
 The units are listed below with the function of each.
 
-============== ============================================================
-Module         Function
-============== ============================================================
-dmap           top level, port registers, valid tags
-dmap_lookahead 256-symbol delay in one macro, alignment registers
-dmap_energy    energies, history macro, window accumulator, bin quantizer
-dmap_table     one table copy per lane, held word, readback slot
-dmap_lane      one lane: four dimensions and the output register
-dmap_llr_dim   one dimension: product, metrics, minimum trees, rounding
-dmap_adapt     decision error, accumulator macro, scale unit, initialization
-dmap_ctrl      request/acknowledge port, crossings, register file
+=============== ============================================================
+Module          Function
+=============== ============================================================
+dmap            top level, port registers, valid tags
+dmap_lookahead  256-symbol delay in one macro, alignment registers
+dmap_energy     energies, history macro, window accumulator, bin quantizer
+dmap_table      one table copy per lane, held word, readback slot
+dmap_lane       one lane: four dimensions and the output register
+dmap_llr_dim    one dimension: product, metrics, minimum trees, rounding
+dmap_adapt      decision error, accumulator macro, scale unit, initialization
+dmap_ctrl       request/acknowledge port, crossings, register file
 dmap_clip_count clipped-LLR count of each lane (from release 1.1)
-dmap_sram_2p   wrapper of the two-port SRAM macro
+dmap_sram_2p    wrapper of the two-port SRAM macro
 dmap_clock_gate wrapper of the integrated clock gate
-dmap_sync      two-flop synchronizer
+dmap_sync       two-flop synchronizer
 dmap_reset_sync reset synchronizer, asynchronous assertion
-============== ============================================================
+=============== ============================================================
 
 2 Symbols and formats
 =====================
@@ -408,15 +408,15 @@ A register write is performed at one clk edge ``w`` and takes effect at a
 fixed stage. The table gives the pairs that see the new value. Pairs near
 ``w`` may see the old value only where stated.
 
-================ ================ =======================================
-Field            Used at edge     New value used by
-================ ================ =======================================
-shift, offset    t + 132          pairs ``t`` with ``t + 130 >= w``
-priors           t + 135          pairs ``t`` with ``t + 134 >= w``
-rate             u + 140          lane-0 pairs ``u`` with ``u + 139 >= w``
-freeze (accumulate) u + 139       lane-0 pairs ``u`` with ``u + 138 >= w``
-freeze (table)   u + 150          table writes at edges after ``w``
-================ ================ =======================================
+=================== ================ =======================================
+Field               Used at edge     New value used by
+=================== ================ =======================================
+shift, offset       t + 132          pairs ``t`` with ``t + 130 >= w``
+priors              t + 135          pairs ``t`` with ``t + 134 >= w``
+rate                u + 140          lane-0 pairs ``u`` with ``u + 139 >= w``
+freeze (accumulate) u + 139          lane-0 pairs ``u`` with ``u + 138 >= w``
+freeze (table)      u + 150          table writes at edges after ``w``
+=================== ================ =======================================
 
 The bin settings pass through one register beside the quantizers before
 they are used, which is why they take effect a cycle ahead of their stage.
@@ -520,12 +520,76 @@ run at 100 MHz and are timed apart, since no chain mixes them.
 
 Every register bank with an enable is clock-gated through
 ``dmap_clock_gate`` (ICGx1_ASAP7_75t_R), whose test enable is ``scan_en``.
-The enable of each gate in front of a reset bank includes its domain's
-synchronized reset, so that gated banks are cleared with no traffic. The
-read word of the control port is never reset, so its gate opens only on a
-register read. Gates cover the lane stages on the valid
-tag, the scale registers on lookup and write, the adaptation on its
-activity, and the register file on writes.
+A gate opens at the edges at which its bank must load and at no other edge
+out of reset. Most gates also open at every edge at which their domain's
+synchronized reset is in effect (while the reset port is low and at the
+first two edges that see it high), so that gated banks are cleared with no
+traffic. The read word and the port registers are never reset, and their
+gates have no reset term.
+
+The gates are listed below with the bank each one clocks, the edges at which
+it opens, and the reset that also opens it. Edge ``t`` is the input edge of
+a valid pair and ``u`` that of a valid lane-0 pair (Section 5.1), ``w`` is
+the clk edge at which the clk side takes a control access, and ``s`` is the
+edge at which a pair is loaded onto ``llr_data`` (Section 9.3).
+Only pairs accepted since the last main reset count, because the reset drops
+every pair in flight.
+
+====================================== ======================= ================================================ =======
+Gate                                   Bank                    Opens at                                         Reset
+====================================== ======================= ================================================ =======
+u_lane_gen[l].u_lane.u_gate_product    products, level terms   ``t + 135`` of each valid pair                   main
+u_lane_gen[l].u_lane.u_gate_metric     metrics                 ``t + 136`` of each valid pair                   main
+u_lane_gen[l].u_lane.u_gate_minimum    minima                  ``t + 137`` of each valid pair                   main
+u_lane_gen[l].u_lane.u_gate_difference differences             ``t + 138`` of each valid pair                   main
+u_lane_gen[l].u_lane.u_gate_output     LLR output register     ``t + 139`` of each valid pair                   main
+u_table_gen[l].u_table.u_bin_gate      held bin of copy ``l``  ``t + 133`` of each pair that reads copy ``l``   main
+u_table_gen[l].u_table.u_scale_gate    held word of copy ``l`` ``t + 134`` of each pair that reads copy ``l``,  main
+                                                               and each table write to its held bin
+u_adapt.u_carry_gate                   bin carry               ``t + 133`` to ``t + 138`` of each valid pair    main
+u_adapt.u_error_gate                   squared errors          ``u + 139`` of each accumulated pair             main
+u_adapt.u_update_gate                  new sums and count      ``u + 140`` of each accumulated pair             main
+u_adapt.u_written_gate                 scale unit input        ``u + 141`` of each accumulated pair             main
+u_adapt.g_stage[k].u_gate              scale unit stage ``k``  ``u + 141 + k`` of each firing pair              main
+u_clip.u_count_gate                    CLIP0 and CLIP1         ``s + 2`` of each pair loaded with a clipped     main
+                                                               LLR in either lane
+u_ctrl.u_ctrl_gate                     CTRL                    ``w`` of each write of CTRL                      main
+u_ctrl.u_bin_gate                      BIN                     ``w`` of each write of BIN                       main
+u_ctrl.g_prior[l].u_prior13_gate       PRIOR13 of lane ``l``   ``w`` of each write of PRIOR13                   main
+u_ctrl.g_prior[l].u_prior57_gate       PRIOR57 of lane ``l``   ``w`` of each write of PRIOR57                   main
+u_ctrl.u_pre_lo_gate                   PRE_LO                  ``w`` of each write of PRE_LO                    main
+u_ctrl.u_pre_hi_gate                   PRE_HI                  ``w`` of each write of PRE_HI                    main
+u_ctrl.u_table_gate                    TABLE_CMD               ``w`` of each write of TABLE_CMD                 main
+u_ctrl.u_rb_gate                       RB_LO and RB_HI         the edge after the table read of each readback   main
+u_ctrl.u_word_gate                     read word               ``w`` of each read                               none
+u_ctrl.u_read_gate                     ``cfg_rdata``           the cfg_clk edge that captures the read word     control
+                                                               of each access, one edge before ``cfg_ack``
+                                                               rises
+u_ctrl.u_port_gate                     port write flag,        each cfg_clk edge at which the port is idle      none
+                                       address and data
+====================================== ======================= ================================================ =======
+
+A pair reads the copy of its lane when its bin differs from the held bin, or
+when no bin has been held since the main reset (Section 7.1). The held bin
+is loaded at the read edge ``t + 133``, one edge ahead of the word, so a
+valid pair right behind a read with the same bin does not read again. The
+bin carry takes the bin of pair ``t`` at ``t + 133`` and shifts it at every
+edge up to ``t + 138``, where the accumulator read takes it at ``t + 139``.
+
+A lane-0 pair is accumulated when freeze is clear at ``u + 139``, and it
+fires as Section 8.1 states. The table writes that load a held word are the
+adaptation writes at ``u + 150`` with freeze clear and the preloads. A
+preload writes at the first edge after its ``w`` without an adaptation
+write. Initialization ends before the first read, so its writes never meet a
+held bin. A readback reads at the first edge after its ``w`` at which a copy
+is free, and one that times out loads nothing.
+
+The edge ``w`` of an access, TABLE_CMD included, is the first clk edge after
+the request has passed its two synchronizer flops (Section 9.4), but never
+before the first edge after initialization. A register access is performed
+at ``w`` (Section 9.1). Writes to read-only and unlisted addresses open no
+gate. The port is idle from the cfg_clk edge after the one that drops
+``cfg_ack`` up to the edge that registers the next request.
 
 Full scan has 16 chains. Chains 0 to 14 hold the clk domain, balanced to
 within one flop, and chain 15 holds the cfg_clk domain. The reset
