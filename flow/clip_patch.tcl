@@ -147,24 +147,38 @@ set reset_source [pin_net [find_inst u_reset_sync_main.u_bypass_select] Y]
 set reset_nets   [true_nets $reset_source]
 set enable_nets  [true_nets [[$block findBTerm $scan_enable_port] getNet]]
 
-set clock_leaves {}
+# A leaf of the start tree drives only flops and macros; some nets that
+# the tree builder named as leaves also drive buffers and gates, and
+# arrive 100 ps early.
+set clock_leaves  {}
+set gate_branches {}
 foreach net [$block getNets] {
-    if {[regexp {^clknet_leaf_\d+_clk$} [$net getName]]} {
+    if {![regexp {^clknet_leaf_\d+_clk$} [$net getName]]} {
+        continue
+    }
+    set drives_gate 0
+    set drives_tree 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match ICG* $master]} {
+            set drives_gate 1
+        } elseif {[string match BUF* $master]} {
+            set drives_tree 1
+        }
+    }
+    if {!$drives_gate && !$drives_tree} {
         lappend clock_leaves $net
     }
-}
 
-# The start tree feeds each gated bank's gate from a branch above the
-# leaves and balances the gated leaves below it. The count bank's gate
-# joins the nearest such branch, so that its flops, one gate and one
-# buffer further down, are clocked near the tree's mean arrival.
-set gate_branches {}
-foreach net $clock_leaves {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-            lappend gate_branches $net
-            break
-        }
+    # The start tree feeds each gated bank's gate from a branch above
+    # the leaves and balances the gated leaves below it. The count
+    # bank's gate joins the nearest such branch, so that its flops, one
+    # gate and one buffer further down, are clocked near the tree's mean.
+    if {$drives_gate} {
+        lappend gate_branches $net
     }
 }
 puts "ECO: [llength $reset_nets] reset nets, [llength $enable_nets] scan enable nets, [llength $clock_leaves] clock leaves, [llength $gate_branches] gate branches"
