@@ -208,3 +208,78 @@ that covers it. Bench runs are named as ``+test=NAME``.
        netlist again holds its clones (56.2%); the floorplan figure is
        printed beside it.
      - Floorplan check in CI; own utilization check (placed start 56.5%).
+
+2 Review of the release 1.1 job
+===============================
+
+The job of release 1.1 (a clipped-LLR count per lane, read through the
+control port and added as a functional ECO on the release 1.0 database,
+with spare cells) was reviewed once by reading it against the
+specification, the interface description, the control RTL and the sign-off
+rules. The findings were fixed in the job before work began. Each is listed
+below with the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RR-1
+     - high
+     - A count cleared on read is cleared at the clk-side read, but a
+       control reset before the acknowledge drops the read word, and the
+       request crosses through two flops, so the clk side can still
+       perform a read that the cfg_clk side has dropped. The host loses
+       the cleared count without knowing.
+     - The counts run free and wrap; a read returns the count at the edge
+       at which it is performed, and the host takes differences. The main
+       reset clears the counts and the control reset leaves them
+       (specification, Clip counts; interface description, Clip counts).
+     - Bench runs ``+test=xreset`` (main and control resets swept over
+       count reads), ``+test=handshake`` (a read at the exact edge at
+       which the count grows) and the count reads of every case run;
+       ``dmap_clip_count_tb`` (wrap at 6 bits); sign-off run S10.
+   * - RR-2
+     - high
+     - A tied spare scan flop sits on no chain, so the own scan check
+       (scan flops against the recorded chains) fails, and a tied flop may
+       also trip sign-off's constrained, equiv and rtl checks.
+     - The spares are logic gates, inverters and buffers. Spare flops are
+       left out; no trial of one was run.
+     - Own scan check on the ECO layout (C10: 8,242 flops as recorded);
+       sign-off run S10 (structure, constrained, equiv, rtl); run record 12.
+   * - RR-3
+     - medium
+     - Keeping all 16 chains balanced contradicts the specification, in
+       which chains 0 to 14 hold the clk flops and chain 15 only the
+       cfg_clk flops.
+     - The 72 new clk flops go into chains 0 to 14, which end at 544 or
+       545 flops; chain 15 keeps its 80 cfg_clk flops. The ECO writes the
+       chain record again.
+     - Own scan check (C10) on the regenerated record; run record 12.
+   * - RR-4
+     - medium
+     - Sign-off's DRC draws are weighted by wiring, and eight windows
+       stayed undrawn after 63 draws of release 1.0. Spares spread over
+       the core land in such windows, so every window checked cannot be
+       promised.
+     - At least 20 further draws on the ECO layout, each with its windows
+       recorded; the windows that hold an ECO cell or a rerouted net and
+       that no draw reached are listed in the project row
+       ``drc_window_coverage``.
+     - Run record 13 (D2).
+   * - RR-5
+     - medium
+     - The project's own proof covered the placed netlist, which in an
+       ECO is that of release 1.0 and lacks the counters, so a proof
+       against the release 1.1 synthesis fails by construction.
+     - The own proof takes the ECO's final netlist against the release
+       1.1 synthesis (with the release 1.0 clone hints; the spares drive
+       nothing), and that synthesis against the release 1.1 RTL. The
+       proof of the release 1.0 placed netlist stays in CI. The README says
+       which layout CI builds.
+     - ``make eco-equiv`` (EQUIVALENT); ``make ci-equiv`` in CI.

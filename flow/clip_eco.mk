@@ -199,3 +199,28 @@ doc/dmap_density.png: $(ECO_LAYOUT)/final.def flow/density_picture.py
 eco-pictures: doc/dmap_layout.png doc/dmap_density.png
 
 .PHONY: eco-pictures
+
+# ==================================================================
+# Bench of release 1.1 in four states
+# ==================================================================
+
+# The runs start in the patched copy, where the cases lie at the path
+# that the bench opens by default.
+ECO_BENCH_DIR   := $(CURDIR)/$(BUILD)/eco_bench
+ECO_BENCH_RUNS  := $(shell sed -n 's/.*"+test=\([a-z_]*\)".*/\1/p' eco/design.json)
+ECO_BENCH_FILES := $(patsubst $(ECO_SRC)/%,%,$(ECO_RTL_FILES)) models/fakeregfile_128x64.v \
+                   models/ICGx1_ASAP7_75t_R.v models/INVx1_ASAP7_75t_L.v models/AO22x1_ASAP7_75t_L.v
+
+ECO_CLIP_FILES  := rtl/dmap_clip_count.v rtl/dmap_clock_gate.v models/ICGx1_ASAP7_75t_R.v \
+                   tb/dmap_clip_count_tb.sv
+
+eco-bench: BENCH_DIR := $(ECO_BENCH_DIR)
+eco-bench: eco-src
+	mkdir -p $(BENCH_DIR)
+	cd $(ECO_SRC) && \
+	    $(call four_state_runs,dmap_tb,$(ECO_BENCH_FILES) tb/dmap_tb.sv,$(ECO_BENCH_RUNS),); \
+	    $(call four_state_runs,dmap_gating_tb,$(ECO_BENCH_FILES) tb/dmap_gating_tb.sv,$(GATING_RUNS),gating_); \
+	    $(call four_state_runs,dmap_clip_count_tb,$(ECO_CLIP_FILES),unit,clip_); \
+	    test -z "$$failed"
+
+.PHONY: eco-bench
