@@ -224,3 +224,16 @@ eco-bench: eco-src
 	    test -z "$$failed"
 
 .PHONY: eco-bench
+
+# ==================================================================
+# DRC windows of the ECO layout
+# ==================================================================
+
+# DRC_FOLDERS lists the drc folders of the sign-off draws on the ECO
+# layout; the report also gives the windows with ECO cells or rerouted
+# nets that no draw reached.
+eco-drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py --list --eco $(ECO_LAYOUT)/eco_cells.txt $(ECO_LAYOUT)/eco_nets.txt \
+	    $(ECO_LAYOUT)/final.def $(DRC_FOLDERS)
+
+.PHONY: eco-drc-windows
