@@ -18,9 +18,9 @@ set eco_reset_buffer    BUFx4f_ASAP7_75t_L
 # Spare cells
 # ==================================================================
 
-# 36 groups of 12 gates, about 1% of the placed cells, none farther
-# than 11 um (x) and 9 um (y) from a group. Two tie-low cells per group
-# keep each tie net at 12 inputs.
+# 36 groups of 12 gates, about 1% of the placed cells, on a 6 x 6 grid
+# over the core. Two tie-low cells per group keep each tie net at 12
+# inputs.
 set spare_rows          6
 set spare_columns       6
 set spare_tie_fanout    12

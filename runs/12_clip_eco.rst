@@ -60,15 +60,20 @@ the 100 named leaves). In E6 the clk arrivals at SS span 252.1 to 279.7 ps
 (skew 27.6 ps) and at FF 130.4 to 146.3 ps (15.9 ps), as in release 1.0.
 
 Sign-off on E5 (``--only logic,timing,layout``, folder ``build/signoff-eco2``)
-ended in ``SIGNOFF PARTIAL`` with all 20 of those checks passed:
+ended in ``SIGNOFF PARTIAL`` with all 20 of those checks passed. The whole
+run S10 on E6 (commit f8d3d49) ended in ``SIGNOFF PASS``:
 
 ::
 
-    setup_slack_ns 0.01992   hold_slack_ns 0.00888   ir_drop_pct 2.349
-    cells_added 1060   cells_removed 0   cells_moved 0   cells_resized 0
-    nets_rerouted 919   router_violations 0   placed_cells 49662
+    SIGNOFF PASS dmap: 30 passed; not applicable: antenna, levels, faults, record
+    setup_slack_ns=0.020082 hold_slack_ns=0.009591 power_mw=59.896
+    cells_added 1041   cells_removed 0   cells_moved 0   cells_resized 0
+    nets_rerouted 908   router_violations 0   placed_cells 49643
 
-The figures of the whole run are in the run table (S10) and the README.
+The ECO stage itself lists 844 nets that it routed again
+(``eco_nets.txt``). Sign-off counts 908, every net whose wiring differs from
+release 1.0, which also takes in nets whose wires the router moved to make
+room.
 
 1 What the ECO changed
 ======================
@@ -83,9 +88,9 @@ Cells                                   Count  Place
 clip-count logic and read select        517    free sites near their loads, 72 of them flops
 leaf buffers of the count gate          4      centre of each group of 16 flops
 reset buffer of the new logic           1      centre of its loads
-hold buffers                            34     scan links into new flops, new paths
+hold buffers                            15     scan links into new flops, new paths
 spare cells                             504    36 groups of 12 gates and 2 tie-low cells
-total                                   1,060
+total                                   1,041
 ======================================= ====== ==================================================
 
 No start cell was moved, resized or removed. Fill gave way: it was removed
@@ -103,9 +108,10 @@ ECO.
 
 Each group holds two INVx2, two BUFx2, two NAND2x1, two NOR2x1, one AOI22x1,
 one OAI22x1, one AND2x2 and one OR2x2 (LVT), whose 24 inputs are tied to two
-TIELOx1 cells, 12 each. The groups stand on a 6 x 6 grid over the core, so
-no point of the core is more than 11 um (x) and 9 um (y) from a group. The
-504 cells are 1.0% of the 49,662 placed cells. Two inverter sizes, a buffer
+TIELOx1 cells, 12 each. The groups stand on a 6 x 6 grid over the core,
+with rows about 18 um apart and the groups of a row 19 to 29 um apart (the
+wider gaps beside the SRAM columns, where the legalizer moved them). The
+504 cells are 1.0% of the 49,643 placed cells. Two inverter sizes, a buffer
 and the four two-input gates cover most fixes that a metal-only change can
 make, and the AOI22 and OAI22 give a mux or a small gate in one cell.
 
@@ -126,3 +132,8 @@ match no finding", and was removed.
 * The ECO's own repair runs on placement estimates for new nets; the
   figures above are from extraction after routing.
 * The DRC draws on the ECO layout are in run record 13.
+* Six DRC draws (seeds 201 to 206) first ran on the E5 layout, which E6
+  replaced; they were run again on E6 and only those are counted.
+* The added flops changed the length of every clk chain, so the scan
+  outputs of chains 0 and 1 are now complemented and those of chains 5 to
+  14 true. Release 1.0 scan patterns do not fit release 1.1.
