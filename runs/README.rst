@@ -37,6 +37,15 @@ G1    41e782f mutants          \-        \-      \-        \-       \-       \- 
 D1    64726e6 drc draws        \-        \-      \-        \-       0 deck   \-           62 seeds: 160 of 168 windows
 R1    4bb6c8b sign-off         +17.6     0       +9.6      \-       0 deck   7,166        release run: SIGNOFF PASS
 C1    086a0a6 sign-off         +17.6     0       +9.6      \-       0 deck   7,166        clean make signoff: PASS
+E1    \-      ECO routed       -73.2     \-      -110.6    0        0        \-           reset loads on the start tree
+E2    \-      ECO routed       -28.6     \-      +8.6      0        0        \-           count carry path
+E3    c2564db ECO routed       +11.4     0       +8.6      0        0        \-           count flops 117 ps late
+E4    \-      ECO routed       -0.9      \-      +8.6      0        0        \-           repair on estimates
+E5    394780c ECO routed       +14.2     0       +8.6      0        0        7,280        early leaves
+E6    f8d3d49 ECO routed       +13.6     0       +8.6      0        0        7,278        release 1.1 layout
+S10   f8d3d49 sign-off         +20.1     0       +9.6      \-       0 deck   7,278        SIGNOFF PASS, release 1.1
+C10   f8d3d49 own checks       \-        \-      \-        \-       \-       \-           all 8 pass on the S10 layout
+D2    f8d3d49 drc draws        \-        \-      \-        \-       0 deck   \-           24 seeds: 148 of 168 windows
 ===== ======= ================ ========= ======= ========= ======== ======== ============ ==========================
 
 The sign-off figures of the newest recorded run are in ``signoff.csv``,
@@ -61,4 +70,7 @@ Record                   Subject
 09_drc_coverage.rst      further DRC draws on the closing layout
 10_release.rst           release run and clean rebuild
 11_clock_gating.rst      clock-gating mutants and the gating bench
+12_clip_eco.rst          clip-count ECO on the release 1.0 layout
+13_drc_eco.rst           DRC draws on the release 1.1 layout
+14_release_1_1.rst       release run and clean rebuild of release 1.1
 ======================== ==================================================
