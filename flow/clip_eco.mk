@@ -130,7 +130,9 @@ eco-views: $(ECO_LAYOUT)/final.odb
 eco-views-commit: $(ECO_LAYOUT)/final.gds
 	$(MAKE) views-commit LAYOUT_DIR=$(ECO_LAYOUT) STAMPS=$(ECO_LAYOUT)/stamps
 
-eco-layout: $(ECO_LAYOUT)/final.gds eco-views
+# Sign-off compares the layout with the release 1.1 synthesis, so that
+# is built with it.
+eco-layout: $(ECO_LAYOUT)/final.gds eco-views $(ECO_NETLIST)
 
 .PHONY: eco-src eco-synth eco-layout eco-views eco-views-commit
 
