@@ -46,6 +46,9 @@ E6    f8d3d49 ECO routed       +13.6     0       +8.6      0        0        7,2
 S10   f8d3d49 sign-off         +20.1     0       +9.6      \-       0 deck   7,278        SIGNOFF PASS, release 1.1
 C10   f8d3d49 own checks       \-        \-      \-        \-       \-       \-           all 8 pass on the S10 layout
 D2    f8d3d49 drc draws        \-        \-      \-        \-       0 deck   \-           24 seeds: 148 of 168 windows
+R2    525e51e sign-off         +20.1     0       +9.6      \-       0 deck   7,278        release run: SIGNOFF PASS (31)
+C2a   459e752 sign-off         \-        \-      \-        \-       \-       \-           clean make signoff: FAIL, no 1.1 synthesis
+C2    557f2ca sign-off         +20.1     0       +9.6      \-       0 deck   7,278        clean make signoff: PASS, same bytes
 ===== ======= ================ ========= ======= ========= ======== ======== ============ ==========================
 
 The sign-off figures of the newest recorded run are in ``signoff.csv``,

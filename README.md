@@ -98,8 +98,15 @@ rerouted. The spare-cell map and the changes since release 1.0 are in
 `doc/integration.rst`.
 
 The figures of the table above are those of the release 1.1 layout. The
-release run (`signoff run signoff/dmap.toml --release`) and the rebuild
-from a clean clone are recorded in run record 14.
+release run R2 (`signoff run signoff/dmap.toml --release`) on commit
+525e51e ended in `SIGNOFF PASS` (31 passed, the record check included)
+with the same figures, and CI passed on that commit from a clean clone with
+an empty HOME. At a release the gating bench does not count, so four
+clock-gating mutants survive the design's own bench there (16 of 20, bar
+14). `make signoff` in a new clone with an empty `build/` (commit 557f2ca)
+rebuilt release 1.0 to its recorded GDS and release 1.1 byte for byte,
+ended in `SIGNOFF PASS` and passed all own checks (C2); a first try had
+failed because nothing built the release 1.1 synthesis that sign-off reads. Both are in run record 14.
 
 `make ci` builds and proves the release 1.0 layout through placement (its
 placed netlist, with register clones, against its synthesized netlist),
