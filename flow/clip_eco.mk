@@ -85,7 +85,7 @@ $(eval $(call stage_stamp,eco_route, \
     flow/clip_patch.tcl $(ECO_SETUP) $(ECO_START) $(ECO_START_SPEF) $(ECO_LOGIC), \
     $(LAYOUT_THREADS) $(PNR_VERSION)))
 $(eval $(call stage_stamp,eco_final, \
-    flow/clip_final.tcl flow/setup.tcl $(wildcard $(LAYOUT_HOOKS)) $(ECO_LAYOUT)/2_route.odb, \
+    flow/final.tcl flow/setup.tcl $(wildcard $(LAYOUT_HOOKS)) $(ECO_LAYOUT)/2_route.odb, \
     $(LAYOUT_THREADS) $(PNR_VERSION)))
 
 $(STAMPS)/eco_route.stamp: $(ECO_START) $(ECO_LOGIC)
@@ -103,25 +103,15 @@ $(ECO_LAYOUT)/2_route.odb: $(STAMPS)/eco_route.stamp
 
 $(ECO_LAYOUT)/final.odb: $(STAMPS)/eco_final.stamp
 	@mkdir -p $(ECO_LAYOUT)/logs
-	LAYOUT_DIR=$(ECO_LAYOUT) THREADS=$(LAYOUT_THREADS) \
-	    $(PNR) -exit -no_splash -threads $(LAYOUT_THREADS) -log $(ECO_LAYOUT)/logs/3_final.log flow/clip_final.tcl
+	LAYOUT_DIR=$(ECO_LAYOUT) FINAL_FROM=2_route FINAL_STAGE=3_final THREADS=$(LAYOUT_THREADS) \
+	    $(PNR) -exit -no_splash -threads $(LAYOUT_THREADS) -log $(ECO_LAYOUT)/logs/3_final.log flow/final.tcl
 
 $(ECO_LAYOUT)/klayout.lyt: $(LAYOUT_DIR)/klayout.lyt
 	@mkdir -p $(ECO_LAYOUT)
 	cp $< $@
 
 $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/klayout.lyt flow/stable_gds.py
-	GDS_ALLOW_EMPTY='fakeregfile_.*' $(KLAYOUT) -zz \
-	    -rd design_name=dmap \
-	    -rd in_def=$(ECO_LAYOUT)/final.def \
-	    -rd 'in_files=$(LAYOUT_GDS)' \
-	    -rd seal_file= \
-	    -rd layer_map= \
-	    -rd tech_file=$(ECO_LAYOUT)/klayout.lyt \
-	    -rd out_file=$(ECO_LAYOUT)/final_stream.gds \
-	    -r $(FLOW_HOME)/util/def2stream.py > $(ECO_LAYOUT)/logs/final_gds.log
-	$(PYTHON_EXE) flow/stable_gds.py $(ECO_LAYOUT)/final_stream.gds $@
-	rm $(ECO_LAYOUT)/final_stream.gds
+	$(call stream_gds,$(ECO_LAYOUT))
 
 # Views of the ECO layout, made by the same rules from its folder
 eco-views: $(ECO_LAYOUT)/final.odb
@@ -187,10 +177,7 @@ eco-checks: eco-src
 # The README shows the layout and its logic density, both made from the
 # ECO layout by these rules.
 $(ECO_LAYOUT)/final.png: $(ECO_LAYOUT)/final.odb flow/picture.tcl
-	PICTURE_DEF=$(ECO_LAYOUT)/final.def PICTURE_PNG=$(ECO_LAYOUT)/final_large.png QT_QPA_PLATFORM=offscreen \
-	    $(OPENROAD) -exit -no_splash flow/picture.tcl > $(ECO_LAYOUT)/logs/final_picture.log
-	convert $(ECO_LAYOUT)/final_large.png -resize 500x -colors 128 $@
-	rm $(ECO_LAYOUT)/final_large.png
+	$(call draw_picture,$(ECO_LAYOUT),final)
 
 doc/dmap_layout.png: $(ECO_LAYOUT)/final.png
 	cp $< $@

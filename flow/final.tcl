@@ -4,7 +4,15 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-open_stage 7_eco 1
+# An ECO layout takes its final files from its own last stage
+set final_from  7_eco
+set final_stage 8_final
+if {[info exists ::env(FINAL_FROM)]} {
+    set final_from  $::env(FINAL_FROM)
+    set final_stage $::env(FINAL_STAGE)
+}
+
+open_stage $final_from 1
 
 # ==================================================================
 # Views
@@ -12,7 +20,7 @@ open_stage 7_eco 1
 
 # The database and DEF go out before extraction, which drops the
 # router's patches.
-save_stage 8_final
+save_stage $final_stage
 write_db  [file join $results_dir final.odb]
 write_def [file join $results_dir final.def]
 
@@ -32,4 +40,4 @@ write_verilog -remove_cells [lsort -unique $physical_only] [file join $results_d
 read_extraction final
 report_clock_skew
 
-report_stage 8_final
+report_stage $final_stage

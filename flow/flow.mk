@@ -71,19 +71,24 @@ $(LAYOUT_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	@mkdir -p $(LAYOUT_DIR)
 	sed 's#<lef-files>.*</lef-files>#$(foreach lef,$(LAYOUT_LEFS),<lef-files>$(lef)</lef-files>)#' $< > $@
 
+# $(call stream_gds,FOLDER) streams FOLDER/final.def to FOLDER/final.gds.
 # The SRAM abstracts have no layout.
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/8_final.odb $(LAYOUT_DIR)/klayout.lyt flow/stable_gds.py
+define stream_gds
 	GDS_ALLOW_EMPTY='fakeregfile_.*' $(KLAYOUT) -zz \
 	    -rd design_name=dmap \
-	    -rd in_def=$(LAYOUT_DIR)/final.def \
+	    -rd in_def=$(1)/final.def \
 	    -rd 'in_files=$(LAYOUT_GDS)' \
 	    -rd seal_file= \
 	    -rd layer_map= \
-	    -rd tech_file=$(LAYOUT_DIR)/klayout.lyt \
-	    -rd out_file=$(LAYOUT_DIR)/final_stream.gds \
-	    -r $(FLOW_HOME)/util/def2stream.py > $(LAYOUT_LOGS)/final_gds.log
-	$(PYTHON_EXE) flow/stable_gds.py $(LAYOUT_DIR)/final_stream.gds $@
-	rm $(LAYOUT_DIR)/final_stream.gds
+	    -rd tech_file=$(1)/klayout.lyt \
+	    -rd out_file=$(1)/final_stream.gds \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(1)/logs/final_gds.log
+	$(PYTHON_EXE) flow/stable_gds.py $(1)/final_stream.gds $(1)/final.gds
+	rm $(1)/final_stream.gds
+endef
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/8_final.odb $(LAYOUT_DIR)/klayout.lyt flow/stable_gds.py
+	$(call stream_gds,$(LAYOUT_DIR))
 
 # ==================================================================
 # Hand-off views
@@ -97,7 +102,7 @@ VIEW_MODES   := func shift
 VIEW_CORNERS := ss ff
 VIEW_MODELS  := $(VIEW_CORNERS:%=dmap_%.lib) $(VIEW_CORNERS:%=dmap_shift_%.lib)
 VIEW_FILES   := dmap.lef $(VIEW_MODELS) dmap.v $(VIEW_MODES:%=dmap_%.sdc)
-VIEW_INPUTS  := flow/views.tcl $(LAYOUT_SETUP)
+VIEW_INPUTS  := flow/views.tcl flow/no_driver.tcl $(LAYOUT_SETUP)
 
 # A folder that holds the final files alone is taken as it stands.
 # Anywhere else the final stage is brought up to date first.
@@ -180,11 +185,16 @@ views-commit: views $(if $(VIEWS_AFTER),$(LAYOUT_DIR)/final.gds)
 # Pictures
 # ==================================================================
 
+# $(call draw_picture,FOLDER,NAME) draws FOLDER/NAME.def as FOLDER/NAME.png
+define draw_picture
+	PICTURE_DEF=$(1)/$(2).def PICTURE_PNG=$(1)/$(2)_large.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_splash flow/picture.tcl > $(1)/logs/$(2)_picture.log
+	convert $(1)/$(2)_large.png -resize 500x -colors 128 $(1)/$(2).png
+	rm $(1)/$(2)_large.png
+endef
+
 $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.odb flow/picture.tcl
-	PICTURE_DEF=$(LAYOUT_DIR)/$*.def PICTURE_PNG=$(LAYOUT_DIR)/$*_large.png QT_QPA_PLATFORM=offscreen \
-	    $(OPENROAD) -exit -no_splash flow/picture.tcl > $(LAYOUT_LOGS)/$*_picture.log
-	convert $(LAYOUT_DIR)/$*_large.png -resize 500x -colors 128 $@
-	rm $(LAYOUT_DIR)/$*_large.png
+	$(call draw_picture,$(LAYOUT_DIR),$*)
 
 # ==================================================================
 # Checks

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] no_driver.tcl]
 
 set views_dir [file join $results_dir views]
 file mkdir $views_dir
@@ -38,29 +39,7 @@ proc mark_view {path comment_open comment_close} {
 # guards its set_driving_cell, so the constraints are read from a copy
 # without it, and the session stops if a driver is still set.
 proc read_sdc_without_driver {path copy} {
-    set channel [open $path r]
-    set lines [split [read $channel] \n]
-    close $channel
-
-    set kept    {}
-    set dropped 0
-    set inside  0
-    foreach line $lines {
-        if {!$inside && [regexp {^\s*set_driving_cell\M} $line]} {
-            set inside 1
-            incr dropped
-        }
-        if {$inside} {
-            set inside [regexp {\\$} $line]
-            continue
-        }
-        lappend kept $line
-    }
-
-    file mkdir [file dirname $copy]
-    set channel [open $copy w]
-    puts $channel [join $kept \n]
-    close $channel
+    set dropped [copy_sdc_without_driver $path $copy]
     read_sdc $copy
     puts "views: $path read without its $dropped set_driving_cell lines"
 

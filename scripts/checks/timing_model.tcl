@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] .. .. flow no_driver.tcl]
 
 set check    timing_model
 
@@ -135,26 +136,8 @@ if {$step eq "flat"} {
     check_annotation $check
 
     # Constraints without the outside driver
-    set channel [open $sdc r]
-    set kept    {}
-    set dropped 0
-    set inside  0
-    foreach line [split [read $channel] \n] {
-        if {!$inside && [regexp {^\s*set_driving_cell\M} $line]} {
-            set inside 1
-            incr dropped
-        }
-        if {$inside} {
-            set inside [regexp {\\$} $line]
-            continue
-        }
-        lappend kept $line
-    }
-    close $channel
     set flat_sdc [file join $work flat_${mode}_$corner.sdc]
-    set channel [open $flat_sdc w]
-    puts $channel [join $kept \n]
-    close $channel
+    set dropped  [copy_sdc_without_driver $sdc $flat_sdc]
 
     set ::block_views 1
     set ::clock_tree_built 1
