@@ -43,12 +43,18 @@ E3    c2564db ECO routed       +11.4     0       +8.6      0        0        \- 
 E4    \-      ECO routed       -0.9      \-      +8.6      0        0        \-           repair on estimates
 E5    394780c ECO routed       +14.2     0       +8.6      0        0        7,280        early leaves
 E6    f8d3d49 ECO routed       +13.6     0       +8.6      0        0        7,278        release 1.1 layout
+P1    c2564db sign-off part    +17.9     0       +9.6      \-       \-       7,286        E3; FAIL structure, frozen (unmatched allow, except)
+P2    394780c sign-off part    +19.9     0       +8.9      \-       \-       7,280        E5; logic, timing, layout: 20 passed
+D2a   394780c drc draws        \-        \-      \-        \-       0 deck   \-           6 seeds on E5, superseded, not counted
+P3    f8d3d49 sign-off part    +20.1     0       +9.6      \-       \-       7,278        E6; timing, layout: 14 passed
 S10   f8d3d49 sign-off         +20.1     0       +9.6      \-       0 deck   7,278        SIGNOFF PASS, release 1.1
 C10   f8d3d49 own checks       \-        \-      \-        \-       \-       \-           all 8 pass on the S10 layout
 D2    f8d3d49 drc draws        \-        \-      \-        \-       0 deck   \-           24 seeds: 148 of 168 windows
 R2    525e51e sign-off         +20.1     0       +9.6      \-       0 deck   7,278        release run: SIGNOFF PASS (31)
 C2a   459e752 sign-off         \-        \-      \-        \-       \-       \-           clean make signoff: FAIL, no 1.1 synthesis
 C2    557f2ca sign-off         +20.1     0       +9.6      \-       0 deck   7,278        clean make signoff: PASS, same bytes
+CI1   525e51e CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone: pass, 21 min
+CI2   454f250 CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone: pass, 20 min
 ===== ======= ================ ========= ======= ========= ======== ======== ============ ==========================
 
 The sign-off figures of the newest recorded run are in ``signoff.csv``,
