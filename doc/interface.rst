@@ -122,12 +122,16 @@ Address Name      Type Reset        Fields
 0x08    RB_LO     RO   0x00000000   [15:0] XI scale, [31:16] XQ scale
 0x09    RB_HI     RO   0x00000000   [15:0] YI scale, [31:16] YQ scale
 0x0A    STATUS    RO   0x00000202   [0] served, [1] initialized, [11:8] LANES
+0x0B    VERSION   RO   0x00000102   [7:0] minor, [15:8] major release number
 0x10    CLIP0     RO   0x00000000   [31:0] clipped LLRs of lane 0, wraps
 0x11    CLIP1     RO   0x00000000   [31:0] clipped LLRs of lane 1, wraps
 ======= ========= ==== ============ =========================================
 
 Unused bits read as zero. A write of rate 0 stores 1. STATUS reads
 ``0x00000202`` after reset with ``LANES = 2``.
+
+VERSION exists from release 1.2 and reads ``0x00000102`` there (Section
+4.5).
 
 4.2 Table commands
 ------------------
@@ -190,6 +194,21 @@ access in the same cycle as freeze is written   accesses are serial; freeze acts
 read of CLIP0 or CLIP1 at an edge at which the  the read returns the count before that
 count grows                                     edge's addition
 =============================================== ============================================
+
+4.5 Version
+-----------
+
+VERSION gives the release of the block: bits [15:8] hold the major and bits
+[7:0] the minor release number, and every other bit reads zero. Release 1.2
+reads ``0x00000102``. It is a constant: writes to it are ignored, and it
+reads the same at any time, after a main or a control reset and in the
+first access after either ends.
+
+Releases 1.0 and 1.1 have no VERSION, so address 0x0B reads zero on both,
+as any unlisted address does. A zero read from VERSION therefore means
+release 1.0 or 1.1, and the two can't be told apart from it; CLIP0 and
+CLIP1 don't tell them apart either, since release 1.1 reads zero there
+until an LLR is clipped.
 
 5 Resets at the ports
 =====================

@@ -460,7 +460,19 @@ The count registers sit behind one clock gate, which opens when either
 lane's registered number is not zero. The number registers themselves load
 at every edge.
 
-9.4 Crossings
+9.4 Version
+-----------
+
+From release 1.2 address 0x0B reads the release number, ``0x00000102``
+(interface description, Section 4.5). The address register selects it
+ahead of the read word, as it selects the clip counts; the read word takes
+it at the edge at which the read is performed. Release 1.2 was made on the
+routed release 1.1 layout by rewiring spare cells in metal only, so the
+layout decodes the address from the address register's bits with spare
+gates and sets bits 1 and 8 of the read word by an OR in front of those
+two bits' D inputs. No register is added, and no other read changes.
+
+9.5 Crossings
 -------------
 
 ``cfg_req`` is synchronized into clk by two flops. The address, write flag
@@ -585,7 +597,7 @@ held bin. A readback reads at the first edge after its ``w`` at which a copy
 is free, and one that times out loads nothing.
 
 The edge ``w`` of an access, TABLE_CMD included, is the first clk edge after
-the request has passed its two synchronizer flops (Section 9.4), but never
+the request has passed its two synchronizer flops (Section 9.5), but never
 before the first edge after initialization. A register access is performed
 at ``w`` (Section 9.1). Writes to read-only and unlisted addresses open no
 gate. The port is idle from the cfg_clk edge after the one that drops
