@@ -2,8 +2,9 @@
 # Makefile   DMAP build from RTL to final layout
 # ------------------------------------------------------------------
 
-# Release 1.0 from its RTL, then the release 1.1 ECO on its database
-all: layout eco-layout
+# Release 1.0 from its RTL, the release 1.1 ECO on its database, and the
+# release 1.2 metal-only ECO on that
+all: layout eco-layout v12-layout
 
 BUILD  := build
 STAMPS := $(BUILD)/stamps
@@ -89,6 +90,7 @@ include flow/flow.mk
 include model/model.mk
 include scripts/checks/checks.mk
 include flow/clip_eco.mk
+include flow/version_eco.mk
 
 # ==================================================================
 # Sign-off
@@ -98,13 +100,14 @@ SIGNOFF        := signoff
 SIGNOFF_CONFIG := signoff/dmap.toml
 SIGNOFF_JOBS   ?= 8
 
-# Release 1.0 is rebuilt first and must match its recorded GDS. The
-# whole run then judges the ECO layout of release 1.1, and the
+# Releases 1.0 and 1.1 are rebuilt first and must match their recorded
+# GDS. The whole run then judges the release 1.2 layout, and the
 # project's own checks measure the targets that the command does not.
-signoff: layout eco-layout
+signoff: layout eco-layout v12-layout
 	$(MAKE) check-release-1.0
+	$(MAKE) check-release-1.1
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
-	$(MAKE) -k eco-checks
+	$(MAKE) -k v12-checks
 
 RELEASE_1_0_SUM := eco/dmap_1_0.sha256
 
