@@ -230,6 +230,14 @@ valid only while ``cfg_ack`` is high.
 
 A control reset clears the cfg_clk handshake, ``cfg_ack`` and ``cfg_rdata``. An access that
 the clk side has not yet performed is abandoned. After release, no request is
-registered until the internal acknowledge has returned low.
+registered until the internal acknowledge has returned low, and none before
+the second rising edge of ``cfg_clk`` after the first edge at which
+``cfg_rst_n`` is high.
+
+With ``test_mode`` high both resets bypass their synchronizers and act
+directly from their ports. The first pair accepted after a main reset is
+then the one sampled at the first rising edge of ``clk`` at which ``rst_n``
+is high, and the control port may register a request from the first rising
+edge of ``cfg_clk`` at which ``cfg_rst_n`` is high.
 
 Both resets must stay low for at least 16 ns. They may overlap in any way.
