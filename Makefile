@@ -119,19 +119,36 @@ check-release-1.0: $(LAYOUT_DIR)/final.gds
 # Continuous integration
 # ==================================================================
 
-# Function of release 1.1, with a second mutant draw from the clip
-# counts and the control port alone; then the release 1.0 flow through
-# placement, equivalence of its placed netlist, the early sign-off and
-# the floorplan targets. The ECO layout needs the routed release 1.0
-# database, so it is built and proved by make signoff, not here.
-ci: model-test eco-model-test ci-function ci-clip-mutants layout-place ci-early \
-    check-floorplan check-floorplan-selftest ci-equiv
+# Three groups run side by side under make -j3: the function of release
+# 1.2 (bench, coverage and the whole mutant draw); two further mutant
+# draws, from the clip counts with the control port and from the VERSION
+# decode; and the release 1.0 flow through placement, equivalence of its
+# placed netlist, the early sign-off and the floorplan targets. The ECO
+# layouts need the routed release 1.0 database, so they are built and
+# proved by make signoff, not here.
+CI_FUNCTION_JOBS ?= 4
+CI_MUTANT_JOBS   ?= 4
 
-ci-function: eco-src
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci
+ci: ci-function ci-draws ci-layout
 
-ci-clip-mutants: eco-src
-	$(SIGNOFF) run signoff/dmap_clip.toml --only mutants -j 4 --out $(BUILD)/signoff/ci-clip
+ci-function: v12-src
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) --out $(BUILD)/signoff/ci
+
+ci-draws: v12-src
+	$(MAKE) ci-clip-mutants
+	$(MAKE) ci-version-mutants
+
+ci-clip-mutants: v12-src
+	$(SIGNOFF) run signoff/dmap_clip.toml --only mutants -j $(CI_MUTANT_JOBS) --out $(BUILD)/signoff/ci-clip
+
+ci-version-mutants: v12-src
+	$(SIGNOFF) run signoff/dmap_version.toml --only mutants -j $(CI_MUTANT_JOBS) --out $(BUILD)/signoff/ci-version
+
+ci-layout:
+	$(MAKE) model-test
+	$(MAKE) v12-model-test
+	$(MAKE) layout-place
+	$(MAKE) ci-early check-floorplan check-floorplan-selftest ci-equiv
 
 eco-model-test: eco-src
 	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO_SRC)/tests/test_model.py
@@ -161,4 +178,5 @@ $(BUILD)/eq_place/dmap.eq.pass: $(STAMPS)/equiv_place.stamp
 	$(run_equivalence_layout)
 	touch $@
 
-.PHONY: all synth equiv bench signoff ci ci-function ci-clip-mutants eco-model-test check-release-1.0 ci-early ci-equiv FORCE
+.PHONY: all synth equiv bench signoff ci ci-function ci-draws ci-clip-mutants ci-version-mutants ci-layout \
+        eco-model-test check-release-1.0 ci-early ci-equiv FORCE

@@ -50,7 +50,7 @@
     "data": [
       "build/eco12/src/tests/cases"
     ],
-    "seconds": 2,
+    "seconds": 8,
     "plusargs": [
       "+test=smoke",
       "+test=workload",

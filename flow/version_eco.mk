@@ -31,6 +31,11 @@ $(V12_SRC)/applied: $(STAMPS)/v12_src.stamp
 
 v12-src: $(V12_SRC)/applied
 
+v12-model-test: v12-src
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(V12_SRC)/tests/test_model.py
+
+.PHONY: v12-src v12-model-test
+
 # ==================================================================
 # Synthesis of release 1.2
 # ==================================================================
@@ -96,7 +101,7 @@ v12-views-commit: $(V12_LAYOUT)/final.gds
 
 v12-layout: $(V12_LAYOUT)/final.gds $(V12_LAYOUT)/wiring_changes.txt v12-views $(V12_NETLIST)
 
-.PHONY: v12-src v12-synth v12-layout v12-views v12-views-commit
+.PHONY: v12-synth v12-layout v12-views v12-views-commit
 
 # ==================================================================
 # Recorded layouts of releases 1.0 and 1.1

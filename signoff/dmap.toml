@@ -3,31 +3,32 @@
 # ------------------------------------------------------------------
 
 include  = "signoff/dmap.limits.toml"
-design   = "eco/design.json"
+design   = "eco/design_1_2.json"
 patience = 3
 
-# Release 1.1: the clip-count ECO on the release 1.0 layout. The RTL and
-# bench are the patched copy that make eco-src writes. A trial layout is
-# judged with -D layout=NAME.
+# Release 1.2: VERSION by a metal-only ECO on the release 1.1 layout. The
+# RTL and bench are the patched copy that make v12-src writes. A trial
+# layout is judged with -D layout=NAME.
 [vars]
-layout = "dmap_1_1"
+layout = "dmap_1_2"
 
 [files]
-synth = "build/eco/synth/dmap.synth.v"
+synth = "build/eco12/synth/dmap.synth.v"
 def   = "build/$layout/final.def"
 gds   = "build/$layout/final.gds"
 
 # ------------------------------------------------------------------
-# Frozen release 1.0 layout
+# Frozen release 1.1 layout
 # ------------------------------------------------------------------
 
-# Every cell of release 1.0 keeps its place, and the outline and pins
-# stay. Fill gives way to the new cells; the check does not count fill,
-# so it needs no exception.
+# Metal only: every cell of release 1.1, fill included, keeps its master
+# and place, and the outline and pins stay. Signals never reach M8 and
+# M9, so the grid there and its vias are held as well.
 [frozen]
-start  = "build/dmap/final.def"
-keep   = ["placement", "pins", "pin_order", "outline"]
-reason = "release 1.1 adds the clip counts by a functional ECO on the routed release 1.0 database"
+start  = "build/dmap_1_1/final.def"
+keep   = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["M8", "M9", "V7", "V8"]
+reason = "release 1.2 adds VERSION by rewiring spare cells of the routed release 1.1 database in metal only"
 
 # ------------------------------------------------------------------
 # Macros
@@ -66,8 +67,8 @@ reason = "scan flops are swapped in and stitched by the layout flow after the fl
 # Reads the clock gates inside the design, so it is not the design's bench
 [[extra_bench]]
 top      = "dmap_gating_tb"
-files    = ["build/eco/src/tb/dmap_gating_tb.sv"]
-plusargs = ["+test=traffic", "+test=reset"]
+files    = ["build/eco12/src/tb/dmap_gating_tb.sv"]
+plusargs = ["+test=traffic", "+test=reset", "+test=scan"]
 
 # ------------------------------------------------------------------
 # Power
