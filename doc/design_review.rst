@@ -283,3 +283,75 @@ below with the test or run that covers it.
        proof of the release 1.0 placed netlist stays in CI. The README says
        which layout CI builds.
      - ``make eco-equiv`` (EQUIVALENT); ``make ci-equiv`` in CI.
+
+3 Review of the release 1.2 job
+===============================
+
+The job of release 1.2 (a read-only VERSION register at control address
+0x0B, made by a metal-only ECO with the spare cells of release 1.1 on the
+routed release 1.1 database) was reviewed once by reading it against the
+requirements, the plan, the project at commit c6f2fa6 and the sign-off
+rules. The findings were fixed in the job before work began. Each is
+listed below with the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - MR-1
+     - medium
+     - Drawing DRC windows until every touched window is reached has no
+       end, because draws are weighted by wiring and the last draws on
+       release 1.1 added one window each; four spare groups (g01, g07,
+       g25, g30) lie in windows that no draw had reached.
+     - A fixed set of 40 named seeds on the release 1.2 layout. Every
+       unreached window that holds a rewired spare, a rerouted net or one
+       of the seven release 1.1 windows goes into the project row
+       ``drc_window_coverage``. The change takes group g09, whose window
+       earlier draws reached.
+     - ``make -j3 v12-drc-draws`` (seeds 301 to 340, D3); run record 16.
+   * - MR-2
+     - medium
+     - Committing release 1.2 views makes a release 1.1 configuration
+       fail its ``[[rebuilt]]`` check, and a second configuration named
+       ``dmap`` would overwrite the record rows that the other reads, so a
+       runnable release 1.1 configuration can't be kept beside it.
+     - ``signoff/dmap.toml`` judges release 1.2, as it judged release 1.1
+       before; ``views/`` holds release 1.2. The release 1.1 evidence
+       stays in ``runs/`` (S10, R2, C2), and its layout rebuilds to its
+       digest (``make check-release-1.1``).
+     - Sign-off runs S11 and R3; clean rebuild C3; run record 16.
+   * - MR-3
+     - medium
+     - CI took 20 to 21 minutes and the job adds a mutant draw and longer
+       bench runs, while pinning a new default thread count would change
+       every layout stage stamp and rebuild both recorded digests at an
+       untried count.
+     - CI runs the release 1.2 function checks in place of release
+       1.1's. Each step was timed before the steps were run side by side,
+       and threads are pinned on CI's own make command line only; the
+       release layout stages stay at 8 threads.
+     - Step times and CI runs in run record 16.
+   * - MR-4
+     - medium
+     - The own fanout check stood at its limit (worst 24), the decode
+       reads all eight address bits, and a metal-only change can't clone a
+       register, so an address bit at 24 sinks would fail with no cure.
+     - The sinks of each address bit were counted before the spares were
+       chosen (13 at most), and bits 7 to 4 come from the existing decode
+       net, so they gain no sink. The budget is recorded.
+     - Run record 15, Section 2; own fanout check C11.
+   * - MR-5
+     - low
+     - Allowing only spare wiring and pins to change forbids the change
+       itself, because the read word D pins must move to the OR outputs.
+     - Connections change only at spare pins and at existing pins on the
+       nets that the change cuts (the two D pins), and the record lists
+       each of them.
+     - ``version_connections.txt`` of the layout; run record 15,
+       Section 1; frozen figures of S11.
