@@ -63,7 +63,8 @@
       "+test=both",
       "+test=handshake",
       "+test=xreset",
-      "+test=lookup"
+      "+test=lookup",
+      "+test=testmode"
     ],
     "defines": {
       "DMAP_CASES": "\"build/eco12/src/tests/cases/\""
