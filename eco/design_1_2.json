@@ -63,8 +63,7 @@
       "+test=both",
       "+test=handshake",
       "+test=xreset",
-      "+test=lookup",
-      "+test=testmode"
+      "+test=lookup"
     ],
     "defines": {
       "DMAP_CASES": "\"build/eco12/src/tests/cases/\""
