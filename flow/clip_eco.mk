@@ -171,25 +171,6 @@ eco-checks: eco-src
 .PHONY: eco-checks
 
 # ==================================================================
-# Pictures of the release layout
-# ==================================================================
-
-# The README shows the layout and its logic density, both made from the
-# ECO layout by these rules.
-$(ECO_LAYOUT)/final.png: $(ECO_LAYOUT)/final.odb flow/picture.tcl
-	$(call draw_picture,$(ECO_LAYOUT),final)
-
-doc/dmap_layout.png: $(ECO_LAYOUT)/final.png
-	cp $< $@
-
-doc/dmap_density.png: $(ECO_LAYOUT)/final.def flow/density_picture.py
-	$(PYTHON_EXE) flow/density_picture.py $(ECO_LAYOUT)/final.def $@ $(LAYOUT_LEFS)
-
-eco-pictures: doc/dmap_layout.png doc/dmap_density.png
-
-.PHONY: eco-pictures
-
-# ==================================================================
 # Bench of release 1.1 in four states
 # ==================================================================
 

@@ -6,12 +6,14 @@ returns twelve 6-bit max-log LLRs for each, with a programmable log-prior
 per amplitude and a noise variance conditioned on the energy of a
 512-symbol window. The variance table adapts in the field from
 decision-directed error. The block is hardened flat in ASAP7 with about
-50,000 cells and five 128x64 two-port SRAMs. Release 1.1 adds a count of
+50,000 cells and five 128x64 two-port SRAMs. Release 1.1 added a count of
 the clipped LLRs of each lane, read through the control port, as an ECO on
 the release 1.0 layout, with spare cells for later metal-only fixes.
+Release 1.2 adds a read-only VERSION register by rewiring eight of those
+spares, with no cell added, moved or changed.
 
-<img src="doc/dmap_layout.png" width="400" alt="DMAP release 1.1 layout: SRAM columns in the west, lanes in the east">
-<img src="doc/dmap_density.png" width="400" alt="Logic cell density of the release 1.1 layout, fill not counted">
+<img src="doc/dmap_layout.png" width="400" alt="DMAP release 1.2 layout: SRAM columns in the west, lanes in the east">
+<img src="doc/dmap_density.png" width="400" alt="Logic cell density of the release 1.2 layout, fill not counted">
 
 The second picture gives the share of each 2.16 um bin's free row area that
 logic cells take, with fill, tap and decap cells not counted. Hatched boxes
@@ -21,58 +23,116 @@ that hold only fill, which the layout picture draws as dark patches.
 ## Targets and results
 
 The table gives each target of the specification against the newest
-measurement, on the release 1.1 layout. Figures marked S10 come from the
-whole sign-off run 10 on commit f8d3d49; C10 from the project's own checks
-(`make eco-checks`) on the same layout; D2 from the further draws of the
-DRC deck on it (run record 13); F from the floorplan check of the release
+measurement, on the release 1.2 layout. Figures marked S11 come from the
+whole sign-off run 11 on commit 42aeca9; C11 from the project's own checks
+(`make v12-checks`) on the same layout; D3 from the 40 named draws of the
+DRC deck on it (run record 16); F from the floorplan check of the release
 1.0 flow, which CI runs. Run records are in `runs/`.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Setup at SS, 941 ps, 5% OCV, 28 ps uncertainty | slack >= 0 | +20.1 ps (func), +7.67 ns (shift) | S10 | met |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +9.6 ps (FF), +21.9 ps (SS) | S10 | met |
-| Port budgets: sym 420 ps, llr 380 ps, cfg 2 ns | sdc check | pass | S10 | met |
-| Lane throughput | >= 1,062.5 MBd | 1,062.7 MBd | S10 | met |
-| Latency, fixed | <= 148 cycles | 139, constant in every run | S10, bench | met |
-| Static IR drop per rail, 1.2 mW per SRAM | <= 3% | 2.32% (16.3 mV) | S10 | met |
-| Signals on M1 to M7, grid on M8 and M9 | routing and grid checks | pass | S10 | met |
-| Frozen outline | die <= 15,727 um2 | 137.376 x 114.480 um (15,727 um2) | S10 | met |
-| Release 1.0 cells, pins and outline kept | frozen placement, pins, pin order, outline | pass: 1,041 cells added, none moved or removed, 908 nets rerouted | S10 | met |
-| Size | about 50,000 cells | 49,643 placed (504 of them spares), 41,551 synthesized | S10 | met |
-| Outline 1.2:1, 56% at the start | 56% | 54.98% for the floorplan's netlist, 56.19% after register cloning; placed start 56.48%, release 1.1 final 60.46% | F, C10 | met |
-| SLVT share | <= 28% of cells | 18.28% | C10 | met |
-| Register fanout after cloning from placed timing | <= 24 sinks | worst 24 | C10 | met |
-| LLR-lane stage balance at SS | band <= 50 ps | 33.0 ps | C10 | met |
-| Port registers against mean clock arrival | within 30 ps | within 30 ps at SS and FF; clk skew 27.6 ps (SS), 15.9 ps (FF) | C10 | met |
-| Scan: 16 chains shift | flush of every chain | 16 chains, 8,242 flops, as recorded | C10 | met |
-| No control output unknown after a reset | four-state run | pass on RTL and final netlist | C10 | met |
-| Hand-off timing models against flat timing | within 8 ps | func and shift, SS and FF: worst 6.4 ps | C10 | met |
-| DRC and LVS | no marker beyond stock | 0 judged markers in 25 draws; 148 of 168 windows, 108 of the 115 that the ECO touched | S10, D2 | met on the windows checked |
-| Equivalence, netlist against RTL | proved | S10 equiv and rtl pass; `make eco-equiv`: EQUIVALENT | S10, own | met |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 100.0% and 99.4%; 30/30 and 20/20 (16/20 by the design's own bench) | S10 | met |
+| Setup at SS, 941 ps, 5% OCV, 28 ps uncertainty | slack >= 0 | +20.1 ps (func), +7.67 ns (shift) | S11 | met |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +9.6 ps (FF), +21.6 ps (SS) | S11 | met |
+| Port budgets: sym 420 ps, llr 380 ps, cfg 2 ns | sdc check | pass | S11 | met |
+| Lane throughput | >= 1,062.5 MBd | 1,062.7 MBd | S11 | met |
+| Latency, fixed | <= 148 cycles | 139, constant in every run | S11, bench | met |
+| Static IR drop per rail, 1.2 mW per SRAM | <= 3% | 2.32% (16.3 mV) | S11 | met |
+| Signals on M1 to M7, grid on M8 and M9 | routing and grid checks | pass | S11 | met |
+| Frozen outline | die <= 15,727 um2 | 137.376 x 114.480 um (15,727 um2) | S11 | met |
+| Release 1.2 metal only on the release 1.1 layout | frozen base layers, pins, pin order, outline; M8, M9, V7, V8 held | pass: 0 cells added, removed, moved or resized; 17 nets rerouted; M1 to M7 and V1 to V6 changed | S11, run record 15 | met |
+| Size | about 50,000 cells | 49,643 placed (504 of them spares, 8 of those now used), 41,575 synthesized | S11 | met |
+| Outline 1.2:1, 56% at the start | 56% | 54.98% for the floorplan's netlist, 56.19% after register cloning; placed start 56.48%, release 1.2 final 60.46% | F, C11 | met |
+| SLVT share | <= 28% of cells | 18.28% | C11 | met |
+| Register fanout after cloning from placed timing | <= 24 sinks | worst 24 | C11 | met |
+| LLR-lane stage balance at SS | band <= 50 ps | 32.8 ps | C11 | met |
+| Port registers against mean clock arrival | within 30 ps | within 30 ps at SS and FF; clk skew 27.6 ps (SS), 15.9 ps (FF) | C11 | met |
+| Scan: 16 chains shift | flush of every chain | 16 chains, 8,242 flops, as recorded by release 1.1 | C11 | met |
+| No control output unknown after a reset | four-state run | pass on RTL and final netlist | C11 | met |
+| Hand-off timing models against flat timing | within 8 ps | func and shift, SS and FF: worst 6.4 ps | C11 | met |
+| DRC and LVS | no marker beyond stock | 0 judged markers in 41 draws; 151 of 168 windows, all 12 that the change touched | S11, D3 | met on the windows checked |
+| Equivalence, netlist against RTL | proved | S11 equiv and rtl pass; `make v12-equiv`: EQUIVALENT | S11, own | met |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 100.0% and 99.4%; 30/30 and 20/20 | S11 | met |
 
 ## Status
 
-Release 1.1 is signed off on the ECO layout: the whole sign-off run S10 on
-commit f8d3d49 ended in `SIGNOFF PASS` (30 checks passed; antenna, levels,
-faults and record not applicable), with the `[frozen]` table of
-`signoff/dmap.toml` holding every release 1.0 cell, the pins, their order
-and the outline. Every own check passed on the same layout (C10). The
-layout pictures are of this layout.
+Release 1.2 is signed off on its metal-only ECO layout: the whole sign-off
+run S11 on commit 42aeca9 ended in `SIGNOFF PASS`, with the `[frozen]`
+table of `signoff/dmap.toml` holding the base layers of every release 1.1
+cell, fill included, the pins, their order, the outline and the layers M8,
+M9, V7 and V8. Every own check passed on the same layout (C11). The layout
+pictures are of this layout.
 
 Open items and estimates, each also a project row in `signoff/pending`:
 
 - The SRAM timing and power rest on the kit's typical-only view, so those
   figures are estimates, and the GDS holds the SRAM as an empty cell that
   the integrator fills.
-- Of the 115 DRC windows that hold ECO cells or rerouted nets, seven were
-  not reached by 25 draws of the deck (run record 13): three over SRAMs and
-  four on the die's east and north edges.
-- The gating bench checks every clock gate, but not a readback that times
-  out, an access abandoned or repeated by a reset, or `scan_en` high.
-- The design's own bench catches 16 of the 20 control mutants; the other
-  four are clock-gating faults that only the gating bench sees, and extra
-  benches do not count at a release.
+- One DRC window, (3,2) over the southern table copy, holds cells of the
+  release 1.1 ECO and was reached neither by the 25 draws on release 1.1
+  nor by the 40 on release 1.2 (run record 16).
+- The gating bench does not check a preload abandoned by a control reset, a
+  table access repeated after a main reset, or shifting at the scan clock
+  rate with `test_mode` high.
+- Clip count bits 23 to 31 are out of reach of a bench run in CI time, so
+  a mutant that holds one of them at zero would survive; the design's bench
+  reaches bits 16 to 22.
+
+## Release 1.2
+
+Release 1.2 adds VERSION at control address 0x0B, a read-only constant
+that reads `0x00000102` (major 1 in bits 15 to 8, minor 2 in bits 7 to 0)
+after any reset and ignores writes (DMAP interface, Section 4.5). Nothing
+else changes: no port, the LLRs bit-exact, the latency 139 cycles, and
+every other register, address and reset value as in release 1.1.
+
+The change was made on the routed release 1.1 database by rewiring spare
+gates in metal only. Its RTL and test change is `eco/dmap_1_2.patch`, which
+`make v12-src` applies on top of the release 1.1 patch in `build/eco12/src`.
+The stage `flow/version_patch.tcl` takes eight gates of spare group g09,
+next to the read word and address registers, decodes address 0x0B from the
+address register and the existing decode of its upper four bits, ORs the
+select into the D inputs of read word bits 1 and 8, and routes the 17 nets
+whose pins changed (run record 15). Every cell, fill included, keeps its
+master and place; 24 connections changed, all at spare pins and at the two
+D pins, and `build/dmap_1_2/version_connections.txt` lists them. The
+wiring changed on M1 to M7 and V1 to V6, so the change takes 13 masks; two
+address nets already ran on M6 and M7 and had to be routed again. The spare
+map and the changes since release 1.1 are in `doc/integration.rst`.
+
+Verification of the change: the model and the cases read VERSION after
+power-up, under traffic, after writes and first after each kind of reset;
+the bench reads it in the handshake, xreset and clip trials, and a mutant
+draw of the VERSION decode runs in CI (`signoff/dmap_version.toml`). The
+review of release 1.1 asked for tests of its mutant survivors; the bench
+now checks the exact time-out edge of a readback and its `cfg_ack`, counts
+clipped LLRs past 2^22, and the gating bench has a run with `scan_en` high
+and covers readback time-outs and accesses abandoned or repeated by a
+reset. The VERSION draw surfaced two survivors in the release 1.0 reset
+synchronizer wiring, and the xreset run now checks the exact edge of the
+first request after a control reset and the reset bypass of test mode.
+Each new check was seen to fail on a hand-made copy of the RTL with the
+mutant (testbench notes, Sections 2 and 6).
+
+The whole sign-off run S11 (`signoff run signoff/dmap.toml --record`) on
+commit 42aeca9 ended in `SIGNOFF PASS` (30 passed) and wrote the figures of
+`runs/signoff.csv`; its frozen figures are 0 cells added, removed, moved
+and resized and 17 nets rerouted. A first record run on commit fb60867
+(S11a) failed the design check, because the bench then had 13 runs and
+sign-off takes at most 12, and was stopped; the test-mode trials moved into
+the xreset run. The 40 named DRC draws (D3) passed with no judged marker.
+Run record 16 gives these runs, the release run and the clean rebuild.
+
+`make ci` builds and proves the release 1.0 layout through placement and
+runs the function checks of release 1.2 (bench, coverage, the whole mutant
+draw, and mutant draws from the clip logic with the control port and from
+the VERSION decode) in three groups side by side. The ECO layouts need the
+routed release 1.0 database, so `make signoff` builds and proves them:
+`make v12-equiv` takes the release 1.2 final netlist against the release
+1.2 synthesis, with the release 1.0 clone hints and the unused spares
+driving nothing, and that synthesis against the release 1.2 RTL.
+
+Not run: a rebuild at another thread count, LVS beyond sign-off's metal
+trace (the kit has no LVS deck), and DRC on the one window above.
 
 ## Release 1.1
 
@@ -97,29 +157,17 @@ of S10 are 1,041 cells added, 0 removed, 0 moved, 0 resized and 908 nets
 rerouted. The spare-cell map and the changes since release 1.0 are in
 `doc/integration.rst`.
 
-The figures of the table above are those of the release 1.1 layout. The
-release run R2 (`signoff run signoff/dmap.toml --release`) on commit
-525e51e ended in `SIGNOFF PASS` (31 passed, the record check included)
-with the same figures, and CI passed on that commit from a clean clone with
-an empty HOME. At a release the gating bench does not count, so four
-clock-gating mutants survive the design's own bench there (16 of 20, bar
-14). `make signoff` in a new clone with an empty `build/` (commit 557f2ca)
-rebuilt release 1.0 to its recorded GDS and release 1.1 byte for byte,
-ended in `SIGNOFF PASS` and passed all own checks (C2); a first try had
-failed because nothing built the release 1.1 synthesis that sign-off reads. Both are in run record 14.
-
-`make ci` builds and proves the release 1.0 layout through placement (its
-placed netlist, with register clones, against its synthesized netlist),
-and runs the function checks of release 1.1 (bench, coverage, mutants, and
-a second mutant draw from the clip logic and the control port). The ECO
-needs the routed release 1.0 database, so `make signoff` builds it and
-proves it: `make eco-equiv` takes the ECO's final netlist against the
-release 1.1 synthesis, with the release 1.0 clone hints, and that against
-the release 1.1 RTL.
-
-Not run: a rebuild at another thread count, a trial of spare flops, LVS
-beyond sign-off's metal trace (the kit has no LVS deck), and further DRC
-draws for the seven ECO windows.
+Release 1.1 was signed off by the whole run S10 on commit f8d3d49 and the
+release run R2 on commit 525e51e (`SIGNOFF PASS`, 31 passed), with the own
+checks C10 and CI on that commit; `make signoff` in a new clone (commit
+557f2ca) rebuilt it byte for byte (C2). These are in run records 12 to 14,
+with the figures of that layout. It is still built by `make` into
+`build/dmap_1_1` from the routed release 1.0 database and its patch, and
+`make check-release-1.1` compares its GDS with the SHA-256 recorded in
+`eco/dmap_1_1.sha256`; `make signoff` runs that comparison after the one of
+release 1.0. `make eco-checks`, `make eco-equiv` and `make eco-bench` still
+check it. Its views can be rebuilt with `make eco-views` into
+`build/dmap_1_1/views`.
 
 ## Release 1.0
 
@@ -134,14 +182,19 @@ release 1.0 views can be rebuilt with `make views` into `build/dmap/views`.
 
 | Command | What it does |
 |---|---|
-| `make` | release 1.0 from synthesis to GDS (`build/dmap/final.*`), then the release 1.1 ECO on it (`build/dmap_1_1/final.*`) and its views |
-| `make signoff` | the release 1.0 digest check, the whole sign-off run on the release 1.1 layout, then the own checks on it |
-| `make ci` | the continuous-integration test: model tests of both releases, sign-off function checks of release 1.1 (bench, coverage, mutants, and a mutant draw from the clip logic), the release 1.0 flow through placement with the early sign-off and the floorplan check, and equivalence of its placed netlist, with its register clones, against the RTL |
+| `make` | release 1.0 from synthesis to GDS (`build/dmap/final.*`), the release 1.1 ECO on it (`build/dmap_1_1/final.*`), and the release 1.2 metal-only ECO on that (`build/dmap_1_2/final.*`) with its views |
+| `make signoff` | the release 1.0 and 1.1 digest checks, the whole sign-off run on the release 1.2 layout, then the own checks on it |
+| `make -j3 ci LAYOUT_THREADS=4 CI_FUNCTION_JOBS=6 CI_MUTANT_JOBS=4` | the continuous-integration test, as `.ci/run` calls it: sign-off function checks of release 1.2 (bench, coverage, mutants), mutant draws from the clip logic and from the VERSION decode, and beside them the model tests, the release 1.0 flow through placement with the early sign-off and the floorplan check, and equivalence of its placed netlist, with its register clones, against the RTL |
+| `make v12-src`, `make v12-synth`, `make v12-model-test` | the patched release 1.2 sources, their synthesis and the model tests |
+| `make v12-layout`, `make v12-views`, `make v12-views-commit` | the release 1.2 layout and its hand-off views, and their copy into `views/` |
+| `make v12-checks`, `make v12-equiv`, `make v12-bench` | the own checks, the equivalence proof and the four-state benches of the release 1.2 layout and sources |
+| `make v12-pictures`, `make -j3 v12-drc-draws` | the README pictures; the 40 named DRC draws and their windows |
+| `make check-release-1.1` | compares the rebuilt release 1.1 GDS with its recorded SHA-256 |
 | `make eco-src`, `make eco-synth` | the patched release 1.1 sources and their synthesis |
-| `make eco-layout`, `make eco-views`, `make eco-views-commit` | the ECO layout and its hand-off views, and their copy into `views/` |
-| `make eco-checks`, `make eco-equiv` | the own checks and the equivalence proof of the ECO layout |
+| `make eco-layout`, `make eco-views` | the release 1.1 layout and its hand-off views |
+| `make eco-checks`, `make eco-equiv` | the own checks and the equivalence proof of the release 1.1 layout |
 | `make eco-bench` | the release 1.1 benches and the clip-count unit bench in four-state simulation |
-| `make eco-pictures`, `make eco-drc-windows` | the README pictures; the DRC windows of draws on the ECO layout |
+| `make eco-drc-windows` | the DRC windows of draws on the release 1.1 layout |
 | `make check-release-1.0` | compares the rebuilt release 1.0 GDS with its recorded SHA-256 |
 | `make bench` | the release 1.0 testbench runs in four-state simulation |
 | `make model` | regenerates the test cases from the reference model |
@@ -151,7 +204,7 @@ release 1.0 views can be rebuilt with `make views` into `build/dmap/views`.
 | `make paths` | worst setup and hold path of each path class |
 | `make checks-selftest` | shows every own check failing on a spoiled input |
 
-`make ci` is the test command that `.ci/run` calls. `build/` may be a link
+The `make -j3 ci` line above is the test command that `.ci/run` calls. `build/` may be a link
 to a cache folder; every stage is rebuilt when the content of its inputs
 changes.
 
@@ -167,15 +220,15 @@ steps each one runs are listed in `tools/README.rst`.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface description, design review, integration notes, layout pictures |
-| `views/` | hand-off views of the release 1.1 layout |
+| `views/` | hand-off views of the release 1.2 layout |
 | `rtl/` | Verilog of release 1.0, one module per file |
-| `eco/` | the release 1.1 patch, its design description, the ECO logic and the release 1.0 GDS digest |
+| `eco/` | the release 1.1 and 1.2 patches, their design descriptions, the release 1.1 ECO logic and the GDS digests of releases 1.0 and 1.1 |
 | `models/` | simulation models of the SRAM and of the library cells used in the RTL |
 | `model/`, `tests/` | bit-exact reference model and the test cases it generates |
 | `tb/` | self-checking testbench and the benches of the own checks |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
-| `flow/` | layout scripts by stage and their make rules, the ECO stages of release 1.1 |
-| `scripts/` | floorplan check and the own sign-off checks |
+| `flow/` | layout scripts by stage and their make rules, the ECO stages of releases 1.1 and 1.2 |
+| `scripts/` | floorplan check, the own sign-off checks, the DRC window map, the spare map and the wiring comparison |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `tools/` | everything that names the team's tools |
 | `runs/` | run table, sign-off figures and run records |
