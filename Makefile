@@ -123,7 +123,8 @@ check-release-1.0: $(LAYOUT_DIR)/final.gds
 # 1.2 (bench, coverage and the whole mutant draw); two further mutant
 # draws, from the clip counts with the control port and from the VERSION
 # decode; and the release 1.0 flow through placement, equivalence of its
-# placed netlist, the early sign-off and the floorplan targets. The ECO
+# placed netlist, the early sign-off and the floorplan targets. The
+# patched sources are made once, ahead of all three groups. The ECO
 # layouts need the routed release 1.0 database, so they are built and
 # proved by make signoff, not here.
 CI_FUNCTION_JOBS ?= 4
@@ -144,7 +145,7 @@ ci-clip-mutants: v12-src
 ci-version-mutants: v12-src
 	$(SIGNOFF) run signoff/dmap_version.toml --only mutants -j $(CI_MUTANT_JOBS) --out $(BUILD)/signoff/ci-version
 
-ci-layout:
+ci-layout: v12-src
 	$(MAKE) model-test
 	$(MAKE) v12-model-test
 	$(MAKE) layout-place
