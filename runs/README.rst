@@ -55,6 +55,21 @@ C2a   459e752 sign-off         \-        \-      \-        \-       \-       \- 
 C2    557f2ca sign-off         +20.1     0       +9.6      \-       0 deck   7,278        clean make signoff: PASS, same bytes
 CI1   525e51e CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone: pass, 21 min
 CI2   454f250 CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone: pass, 20 min
+CI3   c6f2fa6 CI steps         \-        \-      \-        \-       \-       \-           each step of make ci timed: 1,169 s in all
+V1    \-      ECO routed       \-        \-      \-        \-       0        \-           metal only, full signal stack: 17 nets
+V2    \-      ECO routed       \-        \-      \-        \-       21,790   \-           detailed route held to M4; stopped
+V3    \-      ECO routed       \-        \-      \-        \-       0        \-           guides held to M4: not followed
+V4    664a876 ECO routed       \-        \-      \-        \-       0        7,278        release 1.2 layout, every cell kept
+P4    664a876 sign-off part    +20.1     0       +9.6      \-       \-       7,278        V4; logic, timing, layout: 20 passed
+M1    6c8efe6 mutants          \-        \-      \-        \-       \-       \-           VERSION draw: keep list wrong, survivors 2, 25
+D3    664a876 drc draws        \-        \-      \-        \-       0 deck   \-           40 named seeds: 151 of 168 windows
+S11a  fb60867 sign-off         \-        \-      \-        \-       \-       \-           FAIL design: 13 bench runs; stopped
+S11   42aeca9 sign-off         +20.1     0       +9.6      \-       0 deck   7,278        SIGNOFF PASS, release 1.2
+C11   42aeca9 own checks       \-        \-      \-        \-       \-       \-           all 8 pass on the S11 layout
+CI4a  7a4103f CI               \-        \-      \-        \-       \-       \-           FAIL: two groups wrote the sources at once
+CI4b  5ee2dcb CI               \-        \-      \-        \-       \-       \-           void: CI4a still ran in the same folder
+CI4   5ee2dcb CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone: pass, 768 s
+CI5   0a43f4c CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone: pass, 653 s
 ===== ======= ================ ========= ======= ========= ======== ======== ============ ==========================
 
 The sign-off figures of the newest recorded run are in ``signoff.csv``,
@@ -82,4 +97,6 @@ Record                   Subject
 12_clip_eco.rst          clip-count ECO on the release 1.0 layout
 13_drc_eco.rst           DRC draws on the release 1.1 layout
 14_release_1_1.rst       release run and clean rebuild of release 1.1
+15_version_eco.rst       metal-only VERSION ECO on the release 1.1 layout
+16_release_1_2.rst       sign-off, DRC draws, mutant draws and CI of release 1.2
 ======================== ==================================================

@@ -102,7 +102,8 @@ map and the changes since release 1.1 are in `doc/integration.rst`.
 Verification of the change: the model and the cases read VERSION after
 power-up, under traffic, after writes and first after each kind of reset;
 the bench reads it in the handshake, xreset and clip trials, and a mutant
-draw of the VERSION decode runs in CI (`signoff/dmap_version.toml`). The
+draw of the control block with the VERSION decode runs in CI
+(`signoff/dmap_version.toml`). The
 review of release 1.1 asked for tests of its mutant survivors; the bench
 now checks the exact time-out edge of a readback and its `cfg_ack`, counts
 clipped LLRs past 2^22, and the gating bench has a run with `scan_en` high
@@ -125,7 +126,10 @@ Run record 16 gives these runs, the release run and the clean rebuild.
 `make ci` builds and proves the release 1.0 layout through placement and
 runs the function checks of release 1.2 (bench, coverage, the whole mutant
 draw, and mutant draws from the clip logic with the control port and from
-the VERSION decode) in three groups side by side. The ECO layouts need the
+the control block with the VERSION decode) in three groups side by side.
+It passed from a clean clone with an empty HOME in 653 s (CI5 on commit
+0a43f4c, run record 16), against 20 to 21 minutes for release 1.1, with
+the threads pinned on its own command line only. The ECO layouts need the
 routed release 1.0 database, so `make signoff` builds and proves them:
 `make v12-equiv` takes the release 1.2 final netlist against the release
 1.2 synthesis, with the release 1.0 clone hints and the unused spares
