@@ -96,6 +96,18 @@ The main draw of S11 caught 30 of 30 and 20 of 20 mutants (the design's own
 bench alone 30 of 30 and 16 of 20). The clip-count draw
 (``signoff/dmap_clip.toml``, seed 0) caught 30 of 30 and 20 of 20.
 
+On release 1.1 the clip-count draw with seed 1 had left two survivors: the
+scan enable of the readback clock gate held at 0, and a readback time-out
+at the read edge, which raises ``cfg_ack`` one clk edge early. The gating
+bench now has a run with ``scan_en`` high, and the ``lookup`` run checks
+the exact time-out edge and ``cfg_ack``. The same draw on the release 1.2
+sources (commit ef88401) caught 30 of 30 and 20 of 20. Its mutant 18 is the
+first of them (caught by the gating bench's ``scan`` run) and mutant 95 the
+second (caught by ``lookup``); the release 1.2 sources hold one more
+module, so the numbers moved. Clip count bits 23 to 31 stay out of reach of
+a run in CI time, and the long stream of ``handshake`` reaches bits 16 to
+22 (testbench notes, Section 2.1).
+
 The VERSION draw (``signoff/dmap_version.toml``) failed at its first try
 on commit 6c8efe6 for two reasons. Its keep list named ``dmap_clock_gate``
 and ``dmap_sync``, which occur only inside kept modules, so the check found
