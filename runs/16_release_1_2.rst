@@ -182,4 +182,33 @@ gating bench); the clip-count draw and the main draw caught 30 of 30 and
 20 of 20 again. CI5 took 653 s (10.9 minutes) from a clean clone with an
 empty HOME.
 
-RESULTS_RELEASE_PLACEHOLDER
+5 Clean rebuild and release run
+===============================
+
+``make signoff`` was run in a new clone of commit 0a43f4c with an empty
+``build/`` and an empty HOME (C3, 2,008 s). It rebuilt release 1.0 and
+release 1.1 from their sources, and both GDS matched their recorded
+SHA-256 (``make check-release-1.0`` and ``make check-release-1.1``). It
+rebuilt release 1.2 byte for byte: GDS 4011e56a, DEF 9a74872e and SPEF
+228e08b1, as in S11. Its whole sign-off run ended in ``SIGNOFF PASS`` (30
+passed; lock not applicable outside this machine's project folder, the
+record check passed against S11), and all eight own checks passed. An
+earlier clean rebuild of commit 42aeca9 (C3a) rebuilt the same bytes and
+passed both digest checks. It was stopped at the start of its sign-off
+run, because S11 was still running, and only one whole run was to run at
+a time.
+
+The release run R3 (``signoff run signoff/dmap.toml --release``) on commit
+1b7157f ended in ``SIGNOFF PASS`` with 31 checks passed, the lock and the
+record check against S11 included, and the same figures as S11::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dmap: 31 passed; not applicable: antenna, levels, faults
+
+At a release only the design's own bench counts for mutants, and the control
+draw caught 16 of 20 (bar 14). The four survivors are the clock-gating
+mutants that only the gating bench sees (three reset terms of clock gates
+and the adaptation carry enable), as in release 1.1 (R2).
+
+Not run: a rebuild at another thread count, LVS beyond sign-off's metal
+trace (the kit has no LVS deck), and DRC on window (3,2).

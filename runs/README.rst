@@ -70,6 +70,10 @@ CI4a  7a4103f CI               \-        \-      \-        \-       \-       \- 
 CI4b  5ee2dcb CI               \-        \-      \-        \-       \-       \-           void: CI4a still ran in the same folder
 CI4   5ee2dcb CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone: pass, 768 s
 CI5   0a43f4c CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone: pass, 653 s
+C3a   42aeca9 sign-off         \-        \-      \-        \-       \-       \-           clean make signoff: digests pass; stopped at sign-off
+C3    0a43f4c sign-off         +20.1     0       +9.6      \-       0 deck   7,278        clean make signoff: PASS, same bytes
+M2    ef88401 mutants          \-        \-      \-        \-       \-       \-           clip draw, seed 1: 30/30, 20/20
+R3    1b7157f sign-off         +20.1     0       +9.6      \-       0 deck   7,278        release run: SIGNOFF PASS (31)
 ===== ======= ================ ========= ======= ========= ======== ======== ============ ==========================
 
 The sign-off figures of the newest recorded run are in ``signoff.csv``,

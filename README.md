@@ -103,8 +103,8 @@ Verification of the change: the model and the cases read VERSION after
 power-up, under traffic, after writes and first after each kind of reset;
 the bench reads it in the handshake, xreset and clip trials, and a mutant
 draw of the control block with the VERSION decode runs in CI
-(`signoff/dmap_version.toml`). The
-review of release 1.1 asked for tests of its mutant survivors; the bench
+(`signoff/dmap_version.toml`). The review of release 1.1 asked for tests
+of its mutant survivors; the bench
 now checks the exact time-out edge of a readback and its `cfg_ack`, counts
 clipped LLRs past 2^22, and the gating bench has a run with `scan_en` high
 and covers readback time-outs and accesses abandoned or repeated by a
@@ -121,7 +121,16 @@ and resized and 17 nets rerouted. A first record run on commit fb60867
 (S11a) failed the design check, because the bench then had 13 runs and
 sign-off takes at most 12, and was stopped; the test-mode trials moved into
 the xreset run. The 40 named DRC draws (D3) passed with no judged marker.
-Run record 16 gives these runs, the release run and the clean rebuild.
+
+The release run R3 (`signoff run signoff/dmap.toml --release`) on commit
+1b7157f ended in `SIGNOFF PASS` (31 passed, the record check included)
+with the same figures. At a release the gating bench does not count, so
+four clock-gating mutants survive the design's own bench there (16 of 20,
+bar 14), as in release 1.1. `make signoff` in a new clone with an empty
+`build/` and an empty HOME (C3, commit 0a43f4c) rebuilt releases 1.0 and
+1.1 to their recorded GDS and release 1.2 byte for byte (GDS 4011e56a, DEF
+9a74872e, SPEF 228e08b1), ended in `SIGNOFF PASS` and passed all own
+checks. Run record 16 gives these runs.
 
 `make ci` builds and proves the release 1.0 layout through placement and
 runs the function checks of release 1.2 (bench, coverage, the whole mutant
