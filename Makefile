@@ -121,12 +121,12 @@ check-release-1.0: $(LAYOUT_DIR)/final.gds
 
 # Three groups run side by side under make -j3: the function of release
 # 1.2 (bench, coverage and the whole mutant draw); two further mutant
-# draws, from the clip counts with the control port and from the VERSION
-# decode; and the release 1.0 flow through placement, equivalence of its
-# placed netlist, the early sign-off and the floorplan targets. The
-# patched sources are made once, ahead of all three groups. The ECO
-# layouts need the routed release 1.0 database, so they are built and
-# proved by make signoff, not here.
+# draws, from the clip counts with the control port and from the control
+# block with the VERSION decode; and the release 1.0 flow through
+# placement, equivalence of its placed netlist, the early sign-off and the
+# floorplan targets. The patched sources are made once, ahead of all
+# three groups. The ECO layouts need the routed release 1.0 database, so
+# they are built and proved by make signoff, not here.
 CI_FUNCTION_JOBS ?= 4
 CI_MUTANT_JOBS   ?= 4
 

@@ -61,7 +61,9 @@ V2    \-      ECO routed       \-        \-      \-        \-       21,790   \- 
 V3    \-      ECO routed       \-        \-      \-        \-       0        \-           guides held to M4: not followed
 V4    664a876 ECO routed       \-        \-      \-        \-       0        7,278        release 1.2 layout, every cell kept
 P4    664a876 sign-off part    +20.1     0       +9.6      \-       \-       7,278        V4; logic, timing, layout: 20 passed
+F1    6c8efe6 function         \-        \-      \-        \-       \-       \-           bench, coverage; main and clip draws 30/30, 20/20
 M1    6c8efe6 mutants          \-        \-      \-        \-       \-       \-           VERSION draw: keep list wrong, survivors 2, 25
+C11a  664a876 own checks       \-        \-      \-        \-       \-       \-           3 FAIL on 1.1 parasitics; all 8 pass on P4's
 D3    664a876 drc draws        \-        \-      \-        \-       0 deck   \-           40 named seeds: 151 of 168 windows
 S11a  fb60867 sign-off         \-        \-      \-        \-       \-       \-           FAIL design: 13 bench runs; stopped
 S11   42aeca9 sign-off         +20.1     0       +9.6      \-       0 deck   7,278        SIGNOFF PASS, release 1.2
@@ -74,6 +76,7 @@ C3a   42aeca9 sign-off         \-        \-      \-        \-       \-       \- 
 C3    0a43f4c sign-off         +20.1     0       +9.6      \-       0 deck   7,278        clean make signoff: PASS, same bytes
 M2    ef88401 mutants          \-        \-      \-        \-       \-       \-           clip draw, seed 1: 30/30, 20/20
 R3    1b7157f sign-off         +20.1     0       +9.6      \-       0 deck   7,278        release run: SIGNOFF PASS (31)
+B1    7fb3244 bench            \-        \-      \-        \-       \-       \-           make v12-bench, four states: 16 runs pass
 ===== ======= ================ ========= ======= ========= ======== ======== ============ ==========================
 
 The sign-off figures of the newest recorded run are in ``signoff.csv``,

@@ -197,7 +197,7 @@ release 1.0 views can be rebuilt with `make views` into `build/dmap/views`.
 |---|---|
 | `make` | release 1.0 from synthesis to GDS (`build/dmap/final.*`), the release 1.1 ECO on it (`build/dmap_1_1/final.*`), and the release 1.2 metal-only ECO on that (`build/dmap_1_2/final.*`) with its views |
 | `make signoff` | the release 1.0 and 1.1 digest checks, the whole sign-off run on the release 1.2 layout, then the own checks on it |
-| `make -j3 ci LAYOUT_THREADS=4 CI_FUNCTION_JOBS=6 CI_MUTANT_JOBS=4` | the continuous-integration test, as `.ci/run` calls it: sign-off function checks of release 1.2 (bench, coverage, mutants), mutant draws from the clip logic and from the VERSION decode, and beside them the model tests, the release 1.0 flow through placement with the early sign-off and the floorplan check, and equivalence of its placed netlist, with its register clones, against the RTL |
+| `make -j3 ci LAYOUT_THREADS=4 CI_FUNCTION_JOBS=6 CI_MUTANT_JOBS=4` | the continuous-integration test, as `.ci/run` calls it: sign-off function checks of release 1.2 (bench, coverage, mutants), mutant draws from the clip logic and from the control block with the VERSION decode, and beside them the model tests, the release 1.0 flow through placement with the early sign-off and the floorplan check, and equivalence of its placed netlist, with its register clones, against the RTL |
 | `make v12-src`, `make v12-synth`, `make v12-model-test` | the patched release 1.2 sources, their synthesis and the model tests |
 | `make v12-layout`, `make v12-views`, `make v12-views-commit` | the release 1.2 layout and its hand-off views, and their copy into `views/` |
 | `make v12-checks`, `make v12-equiv`, `make v12-bench` | the own checks, the equivalence proof and the four-state benches of the release 1.2 layout and sources |
