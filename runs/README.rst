@@ -77,6 +77,7 @@ C3    0a43f4c sign-off         +20.1     0       +9.6      \-       0 deck   7,2
 M2    ef88401 mutants          \-        \-      \-        \-       \-       \-           clip draw, seed 1: 30/30, 20/20
 R3    1b7157f sign-off         +20.1     0       +9.6      \-       0 deck   7,278        release run: SIGNOFF PASS (31)
 B1    7fb3244 bench            \-        \-      \-        \-       \-       \-           make v12-bench, four states: 16 runs pass
+CI6   7b9b8c2 CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone: pass, 697 s
 ===== ======= ================ ========= ======= ========= ======== ======== ============ ==========================
 
 The sign-off figures of the newest recorded run are in ``signoff.csv``,

@@ -137,7 +137,7 @@ runs the function checks of release 1.2 (bench, coverage, the whole mutant
 draw, and mutant draws from the clip logic with the control port and from
 the control block with the VERSION decode) in three groups side by side.
 It passed from a clean clone with an empty HOME in 653 s (CI5 on commit
-0a43f4c, run record 16), against 20 to 21 minutes for release 1.1, with
+0a43f4c, run record 16) and in 697 s on commit 7b9b8c2 (CI6), against 20 to 21 minutes for release 1.1, with
 the threads pinned on its own command line only. The ECO layouts need the
 routed release 1.0 database, so `make signoff` builds and proves them:
 `make v12-equiv` takes the release 1.2 final netlist against the release
