@@ -758,3 +758,152 @@ A bit-exact Python reference model (``model/``) produces the expected
 checks that outputs hold while ``llr_valid`` is low, and checks that the
 latency is constant. The workload run is an unbroken stream and prints
 ``FIGURE lane_mbaud`` and ``FIGURE latency_cycles``.
+
+15 Compact outline
+==================
+
+The compact outline carries the release 1.2 logic in a die about 11% smaller
+than the frozen one, as a design of its own (``dmap_compact``, release 1.2c).
+Its RTL, registers, timing targets and pin order are those of release 1.2.
+Only the outline, the macro columns, the grid and the spare cells follow
+from the smaller core. Its figures are its own targets and change nothing in
+release 1.2, which keeps its 56%.
+
+15.1 Size
+---------
+
+The cell area is counted as for the frozen outline (Section 12.2): every flop
+at the scan flop's area (0.3645 um2), the five macros, and the netlist after
+register cloning. The release 1.2 synthesis gives the figures below. Cloning
+added 174 um2 to the release 1.0 netlist (54.98% to 56.19% of its core), and
+the same growth is assumed here.
+
+=================================== ============
+Item                                Area (um2)
+=================================== ============
+cells of the 1.2 synthesis (41,580) 6,558.1
+five macros                         1,404.5
+register clones, as in 1.0          174
+after cloning                       8,136.6
+=================================== ============
+
+The die stays at 1.2:1 with 2.16 um core margins north and south and 3.51 um
+east and west, and the core height steps by 2.16 um as before. The table
+gives the three outlines around the 14,000 um2 goal.
+
+============ ================ ================= ============ ===========
+Core height  Die (um)         Core (um)         Die (um2)    Start
+============ ================ ================= ============ ===========
+101.52       127.008 x 105.84 119.988 x 101.52  13,442       66.8%
+103.68       129.600 x 108.00 122.580 x 103.68  13,997       64.0%
+105.84       132.192 x 110.16 125.172 x 105.84  14,562       61.4%
+============ ================ ================= ============ ===========
+
+The middle outline is the only one at or under 14,000 um2 that starts near
+64%, and it is the compact outline. The core runs from (3.510, 2.160) to
+(126.090, 105.840), 2,270 sites by 384 rows, and holds 12,709 um2. The
+starting utilization target is 64%, taken after cloning as for release 1.0.
+Spare cells (42 um2), port buffers, the clock tree and repair are expected to
+end it near 68%.
+
+15.2 Pins
+---------
+
+Pins keep the edges, order and layers of release 1.2, with ``clk`` at the
+south centre and the 4 um corner keep-outs. The east and west edges are
+6.48 um shorter and the south edge 7.78 um shorter. The table gives the
+pitch that each edge needs, with pins alternating between two layers.
+
+====== ===== ============ ======== ================ ==============
+Edge   Pins  Span (um)    Pitch    Same layer       Layer minimum
+====== ===== ============ ======== ================ ==============
+west   65    100.0        1.56     3.13 (M4, M6)    0.048, 0.064
+east   145   100.0        0.69     1.39 (M4, M6)    0.048, 0.064
+south  19    57.8 (west)  3.21     6.42 (M5, M7)    0.048, 0.064
+south  93    57.8 (east)  0.63     1.26 (M5, M7)    0.048, 0.064
+====== ===== ============ ======== ================ ==============
+
+The densest edge is the east one, at 29 times the M4 track pitch between pins
+of one layer, so every pin keeps free tracks on both sides.
+
+15.3 Macros
+-----------
+
+The data flow is unchanged (symbols enter from the west, the look-ahead,
+history and table copies feed the lanes, LLRs leave to the east), so the
+macros keep their arrangement. They stand upright and mirrored with pins
+east, flush with the north or south core edge, in columns 10, 30 and 50 um
+from the west core edge. Each keeps its 2 um halo and the 4 um keep-out on
+its pin edge, which the via staggering of 203 pins still needs.
+
+The table compares the area that the macros take, with halo and keep-out,
+on both outlines.
+
+=============================== ================= =================
+Item                            Frozen outline    Compact outline
+=============================== ================= =================
+core (um2)                      14,360            12,709
+macros with halo and keep-out   2,556 (17.8%)     2,556 (20.1%)
+free area (um2)                 11,804            10,153
+cells after cloning (um2)       6,732             6,732
+cell density in the free area   57.0%             66.3%
+gap between north and south     43.0 um           36.5 um
+=============================== ================= =================
+
+The channels between columns stay 11.64 um wide, with 5.6 um of rows between
+one macro's keep-out and the next one's halo. A column pitch of 18 um would
+free 4 um of width but leave 3.6 um of rows in each channel, too narrow for
+the read and write logic that sits there beside the macro pins. The east
+core edge moves 7.8 um closer to the macros, so the lanes lose that strip,
+and the gap between the north and south macros of columns 0 and 1 narrows
+by 6.5 um.
+
+15.4 Power grid
+---------------
+
+Release 1.2 reads 2.32% of static drop at 59.9 mW, with its worst point at
+an SRAM clock buffer next to the north edge, midway between two M9 pairs.
+Cells under a pair read about 0.8%, so about 1.5 points come from the
+lateral path along the M8 straps and rails, which grows with the power
+density and the square of the distance to the next pair. The same power on a
+free area 14% smaller raises the density by a factor of 1.16.
+
+============= ============= ================= =============
+Strap pitch   Local part    Lateral part      Estimate
+============= ============= ================= =============
+20 um         0.93%         1.74%             2.7%
+10 um         0.93%         0.44%             1.4%
+============= ============= ================= =============
+
+The pitch stays 20 um. The estimate keeps 0.3 points under the 3% limit, and
+a 10 um pitch would double the via stacks that cross M2 to M7 in a core whose
+routing is the main risk. The pitch must divide the 20 um column pitch,
+since each SRAM needs a pair over it for its macro grid. The pairs fall at
+12.08 um from the west core edge and every 20 um, and the last pair ends
+6.3 um short of the east core edge, so the added VDD strap 2 um inside that
+edge now stands close to it. A first layout that reads over 2.85% moves to
+the 10 um pitch.
+
+15.5 Spare cells
+----------------
+
+The compact gets 36 groups of the release 1.1 mix (two each of INVx2, BUFx2,
+NAND2x1 and NOR2x1, one each of AOI22x1, OAI22x1, AND2x2 and OR2x2, and two
+tie-low cells), 504 cells in all. The groups stand on a 6 x 6 grid over the
+core, 20.4 um apart east-west and 17.3 um north-south. They are added after
+register cloning and before legalization, so that the placer settles the
+logic around them. A group whose grid point falls on a macro, its halo or
+its keep-out moves to the nearest free point. Their inputs stay on the tie
+cells, and repair leaves them as they are.
+
+15.6 Placement and congestion
+-----------------------------
+
+The metric adders and minimum trees of the eight dimensions are the
+congestion risk, and the scale and prior registers, which feed every
+dimension of a lane, are the fanout risk. Cloning from placed timing keeps
+the second at 24 sinks as in release 1.0. The placement density and the
+settings of the frozen flow are kept for the first layout, which is judged
+at global route by its overflow, the congestion map and the worst paths. If
+the adder trees overflow, their cells get placement padding, which spreads
+them over the free area.
