@@ -153,28 +153,18 @@ $(VIEWS_DIR)/dmap_%.sdc: $(STAMPS)/views_%.stamp $(VIEWS_DIR)/dmap.lef $(VIEWS_D
 views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 	@ls -l $^
 
-# The committed views. The GDS and the SPEF go in compressed where they
-# stay under 10 MB, and SHA256SUMS records both uncompressed.
-VIEWS_COMMITTED  ?= views
-VIEWS_SIZE_LIMIT := 10000000
+# The committed views are the abstract, the timing models and the
+# constraints. The GDS, the parasitics and the netlist are built by make,
+# and SHA256SUMS records them for the rebuild to be held to.
+VIEWS_COMMITTED      ?= views
+VIEW_COMMITTED_FILES := dmap.lef $(VIEW_MODELS) $(VIEW_MODES:%=dmap_%.sdc)
 
 views-commit: views $(if $(VIEWS_AFTER),$(LAYOUT_DIR)/final.gds)
 	@mkdir -p $(VIEWS_COMMITTED)
-	cp $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) $(VIEWS_COMMITTED)/
-	@for kind in gds spef; do \
-	    gzip -n -c $(LAYOUT_DIR)/final.$$kind > $(VIEWS_DIR)/dmap.$$kind.gz || exit 1; \
-	    size=$$(stat -c %s $(VIEWS_DIR)/dmap.$$kind.gz); \
-	    if [ $$size -lt $(VIEWS_SIZE_LIMIT) ]; then \
-	        cp $(VIEWS_DIR)/dmap.$$kind.gz $(VIEWS_COMMITTED)/; \
-	        echo "views: dmap.$$kind.gz is committed ($$size bytes)"; \
-	    else \
-	        rm -f $(VIEWS_COMMITTED)/dmap.$$kind.gz; \
-	        echo "views: dmap.$$kind.gz is left out ($$size bytes)"; \
-	    fi; \
-	done
-	@echo '# SHA-256 of the final GDS and SPEF, uncompressed, written by make views-commit' \
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEW_COMMITTED_FILES)) $(VIEWS_COMMITTED)/
+	@echo '# SHA-256 of the final GDS, SPEF and netlist, written by make views-commit' \
 	    > $(VIEWS_DIR)/SHA256SUMS
-	@for kind in gds spef; do \
+	@for kind in gds spef v; do \
 	    sum=$$(sha256sum < $(LAYOUT_DIR)/final.$$kind) || exit 1; \
 	    echo "$${sum%% *}  dmap.$$kind" >> $(VIEWS_DIR)/SHA256SUMS; \
 	done

@@ -113,7 +113,14 @@ check-release-1.1: $(ECO_LAYOUT)/final.gds
 	@cd $(ECO_LAYOUT) && sha256sum --check --strict $(CURDIR)/$(RELEASE_1_1_SUM) \
 	    || { echo "check-release-1.1: FAIL $(ECO_LAYOUT)/final.gds differs from release 1.1"; exit 1; }
 
-.PHONY: check-release-1.1
+# The GDS, parasitics and netlist of release 1.2, as views-commit
+# recorded them
+check-release-1.2: $(V12_LAYOUT)/final.gds
+	@grep -v '^#' views/SHA256SUMS | sed 's/  dmap\./  final./' \
+	    | (cd $(V12_LAYOUT) && sha256sum --check --strict) \
+	    || { echo "check-release-1.2: FAIL $(V12_LAYOUT) differs from release 1.2"; exit 1; }
+
+.PHONY: check-release-1.1 check-release-1.2
 
 # ==================================================================
 # Equivalence of the release 1.2 layout

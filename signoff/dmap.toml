@@ -52,10 +52,6 @@ committed = "views/dmap_shift_ff.lib"
 built     = "build/$layout/views/dmap_shift_ff.lib"
 
 [[rebuilt]]
-committed = "views/dmap.v"
-built     = "build/$layout/views/dmap.v"
-
-[[rebuilt]]
 committed = "views/dmap_func.sdc"
 built     = "build/$layout/views/dmap_func.sdc"
 
