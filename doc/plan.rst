@@ -670,7 +670,7 @@ mirrored so that their pins face east. The look-ahead (north) and history
 (copy 0 north with lane 0, copy 1 south), and the accumulator at 50 um,
 north beside lane 0. The west edges then leave channels of 11.6 um between
 columns. Each macro keeps a 2 um halo, and cells are kept 4 um off its pin
-edge, where the router staggers the vias of 203 pins at the minimum M4
+edge, where the router staggers the vias of 210 pins at the minimum M4
 pitch. A column also moves east by placement sites until no M5 track runs
 through the 24 nm strip of its pins, since such a track drew a via onto
 every pin and left spacing faults (run record 03).
@@ -765,9 +765,15 @@ latency is constant. The workload run is an unbroken stream and prints
 The compact outline carries the release 1.2 logic in a die about 11% smaller
 than the frozen one, as a design of its own (``dmap_compact``, release 1.2c).
 Its RTL, registers, timing targets and pin order are those of release 1.2.
-Only the outline, the macro columns, the grid and the spare cells follow
-from the smaller core. Its figures are its own targets and change nothing in
-release 1.2, which keeps its 56%.
+The outline, the macro columns, the grid and the spare cells follow from the
+smaller core.
+
+The requirements give the frozen outline a starting utilization of 56%. The
+compact outline is held instead to its own die-area goal of at most
+14,000 um2, which the limits of ``dmap_compact`` state, and that goal sets its
+start near 64%. The 64% is the compact's own floorplan target. Release 1.2
+keeps its outline and its 56%, and the floorplan check holds each layout to
+its own figure.
 
 15.1 Size
 ---------
@@ -801,18 +807,42 @@ Core height  Die (um)         Core (um)         Die (um2)    Start
 
 The middle outline is the only one at or under 14,000 um2 that starts near
 64%, and it is the compact outline. The core runs from (3.510, 2.160) to
-(126.090, 105.840), 2,270 sites by 384 rows, and holds 12,709 um2. The
-starting utilization target is 64%, taken after cloning as for release 1.0.
-Spare cells (42 um2), port buffers, the clock tree and repair are expected to
-end it near 68%.
+(126.090, 105.840), 2,270 sites by 384 rows, and holds 12,709 um2.
+
+The release 1.0 layout shows what the flow adds after cloning. The table
+gives its area by class, counted as above, and the compact's end figure with
+the same additions and the spare cells.
+
+======================= =============== ==================
+Class                   Release 1.0     Compact outline
+======================= =============== ==================
+after cloning           8,069 (56.19%)  8,137 (64.0%)
+logic, resized          -60             -60
+port buffers            28              28
+repair buffers          202             202
+clock tree              115             115
+hold buffers            217             217
+spare cells             none            42
+final                   8,570 (59.68%)  8,681 (68.3%)
+======================= =============== ==================
+
+The compact is expected to end near 68%. Resizing, buffer removal and the
+port buffers nearly cancel, and hold buffers are the largest and least
+certain class. The repair classes are kept at their release 1.0 size, and a
+layout that ends above 70% is read for the cause before it goes on.
 
 15.2 Pins
 ---------
 
-Pins keep the edges, order and layers of release 1.2, with ``clk`` at the
-south centre and the 4 um corner keep-outs. The east and west edges are
-6.48 um shorter and the south edge 7.78 um shorter. The table gives the
-pitch that each edge needs, with pins alternating between two layers.
+Pins keep the edges, order and layers of release 1.2, with 4 um corner
+keep-outs. ``clk`` sits at the south centre with 3 um kept clear on each side.
+The south edge holds the scan pins of chains 0 to 7, ``test_mode``,
+``scan_en`` and ``rst_n`` west of ``clk`` (19 pins), and the control port
+(``cfg_clk``, ``cfg_rst_n``, ``cfg_req``, ``cfg_write``, ``cfg_ack``, 8 address,
+32 write and 32 read data bits) with the scan pins of chains 8 to 15 east of
+it (93 pins). The east and west edges are 6.48 um shorter and the south edge
+7.78 um shorter than on the frozen outline. The table gives the pitch that
+each edge needs, with pins alternating between two layers.
 
 ====== ===== ============ ======== ================ ==============
 Edge   Pins  Span (um)    Pitch    Same layer       Layer minimum
@@ -823,8 +853,9 @@ south  19    57.8 (west)  3.21     6.42 (M5, M7)    0.048, 0.064
 south  93    57.8 (east)  0.63     1.26 (M5, M7)    0.048, 0.064
 ====== ===== ============ ======== ================ ==============
 
-The densest edge is the east one, at 29 times the M4 track pitch between pins
-of one layer, so every pin keeps free tracks on both sides.
+The east half of the south edge is the densest, at 26 times the M5 track
+pitch between pins of one layer, and the east edge follows at 29 times the
+M4 pitch. Every pin keeps free tracks on both sides.
 
 15.3 Macros
 -----------
@@ -832,78 +863,113 @@ of one layer, so every pin keeps free tracks on both sides.
 The data flow is unchanged (symbols enter from the west, the look-ahead,
 history and table copies feed the lanes, LLRs leave to the east), so the
 macros keep their arrangement. They stand upright and mirrored with pins
-east, flush with the north or south core edge, in columns 10, 30 and 50 um
-from the west core edge. Each keeps its 2 um halo and the 4 um keep-out on
-its pin edge, which the via staggering of 203 pins still needs.
+east, flush with the north or south core edge, with the column pitch of
+20 um. Each keeps its 2 um halo and the 4 um keep-out on its pin edge, which
+the via staggering of its 210 signal pins still needs.
+
+The core loses 1,651 um2, and three quarters of it would come out of the
+region east of the last column's keep-out, where the lanes are placed. The
+columns therefore move 4 um west, to 6, 26 and 46 um from the west core edge,
+which gives 415 um2 back to that region. The strip west of the first column
+keeps 4 um of rows beside the symbol pins, enough for the 65 port buffers and
+the input registers.
 
 The table compares the area that the macros take, with halo and keep-out,
-on both outlines.
+and the density that the lanes (69.8% of the cells, 4,699 um2) would reach
+if they were placed east of the last column alone.
 
-=============================== ================= =================
-Item                            Frozen outline    Compact outline
-=============================== ================= =================
-core (um2)                      14,360            12,709
-macros with halo and keep-out   2,556 (17.8%)     2,556 (20.1%)
-free area (um2)                 11,804            10,153
-cells after cloning (um2)       6,732             6,732
-cell density in the free area   57.0%             66.3%
-gap between north and south     43.0 um           36.5 um
-=============================== ================= =================
+=============================== ============= ============= =============
+Item                            Frozen        Compact,      Compact,
+                                              columns 10    columns 6
+=============================== ============= ============= =============
+core (um2)                      14,360        12,709        12,709
+macros with halo and keep-out   2,556 (17.8%) 2,556 (20.1%) 2,556 (20.1%)
+free area (um2)                 11,804        10,153        10,153
+cell density in the free area   57.0%         66.3%         66.3%
+region east of the columns      7,490         6,244         6,658
+lane density in that region     62.7%         75.3%         70.6%
+gap between north and south     43.0 um       36.5 um       36.5 um
+=============================== ============= ============= =============
 
 The channels between columns stay 11.64 um wide, with 5.6 um of rows between
 one macro's keep-out and the next one's halo. A column pitch of 18 um would
-free 4 um of width but leave 3.6 um of rows in each channel, too narrow for
-the read and write logic that sits there beside the macro pins. The east
-core edge moves 7.8 um closer to the macros, so the lanes lose that strip,
-and the gap between the north and south macros of columns 0 and 1 narrows
-by 6.5 um.
+free 4 um more for the lanes but leave 3.6 um of rows in each channel, too
+narrow for the read and write logic that sits there beside the macro pins.
 
 15.4 Power grid
 ---------------
 
-Release 1.2 reads 2.32% of static drop at 59.9 mW, with its worst point at
-an SRAM clock buffer next to the north edge, midway between two M9 pairs.
-Cells under a pair read about 0.8%, so about 1.5 points come from the
-lateral path along the M8 straps and rails, which grows with the power
-density and the square of the distance to the next pair. The same power on a
-free area 14% smaller raises the density by a factor of 1.16.
+The static drop of release 1.2 (2.32% at 59.9 mW, sign-off run S11) was read
+by location before the compact's pitch was chosen. Its worst points are the
+five SRAM clock buffers (BUFx12f, each driving both clock pins of one SRAM),
+at 2.27% to 2.33% beside the north and south core edges, while the cells
+around them read about 0.6%. Cells in the middle of the core read at most
+0.68% under an M9 pair, 1.47% 9 um from one, and 1.74% in the east strip
+beyond the last pair.
 
-============= ============= ================= =============
-Strap pitch   Local part    Lateral part      Estimate
-============= ============= ================= =============
-20 um         0.93%         1.74%             2.7%
-10 um         0.93%         0.44%             1.4%
-============= ============= ================= =============
+The drop of a lane cell grows with the power density, and the lane region
+shrinks by a factor of 1.07 with the columns moved west (1.20 without), so a
+factor of 1.25 covers the region and the growth to the end utilization. The
+SRAM clock buffers keep their load, their macro grid and their place beside
+the macros, so their drop grows only with that of their neighbours.
 
-The pitch stays 20 um. The estimate keeps 0.3 points under the 3% limit, and
+=========================== ============ ============== ==============
+Point                       Release 1.2  Factor         Compact
+=========================== ============ ============== ==============
+lane cell, 9 um from a pair 1.47%        1.25           1.84%
+lane cell, east strip       1.74%        1.25           2.18%
+SRAM clock buffer           2.33%        1 + 0.25 x 0.6 2.48%
+=========================== ============ ============== ==============
+
+The pitch stays 20 um. The estimate keeps 0.5 points under the 3% limit, and
 a 10 um pitch would double the via stacks that cross M2 to M7 in a core whose
 routing is the main risk. The pitch must divide the 20 um column pitch,
-since each SRAM needs a pair over it for its macro grid. The pairs fall at
-12.08 um from the west core edge and every 20 um, and the last pair ends
-6.3 um short of the east core edge, so the added VDD strap 2 um inside that
-edge now stands close to it. A first layout that reads over 2.85% moves to
-the 10 um pitch.
+since each SRAM needs a pair over it for its macro grid. Each pair (VDD,
+1 um gap, VSS, 4.2 um wide) is centred on a column, so the pairs start 8.08
+um from the west core edge and every 20 um after it. The last pair ends
+10.3 um short of the east core edge. The added VDD strap 2 um inside that
+edge feeds VDD there, and the VSS rails of the east strip reach the last
+pair over 10.3 um, as cells midway between two pairs do.
+
+The limit is the specification's, measured by sign-off on the routed layout
+with the supplies on the M9 pins and the workload's activity, for each rail.
+If the first routed compact reads over 2.85% on either rail, the pitch moves
+to 10 um. The drop that the DSP top level adds above the M9 pins is not in
+that figure.
 
 15.5 Spare cells
 ----------------
 
 The compact gets 36 groups of the release 1.1 mix (two each of INVx2, BUFx2,
 NAND2x1 and NOR2x1, one each of AOI22x1, OAI22x1, AND2x2 and OR2x2, and two
-tie-low cells), 504 cells in all. The groups stand on a 6 x 6 grid over the
-core, 20.4 um apart east-west and 17.3 um north-south. They are added after
-register cloning and before legalization, so that the placer settles the
-logic around them. A group whose grid point falls on a macro, its halo or
-its keep-out moves to the nearest free point. Their inputs stay on the tie
+tie-low cells), 504 cells and 42 um2 in all. The groups stand on a 6 x 6 grid
+over the core, 20.4 um apart east-west and 17.3 um north-south. They are
+added after register cloning and before legalization, so that the placer
+settles the logic around them. A group whose grid point falls on a macro,
+its halo or its keep-out moves north or south, toward the core centre, to
+the first free row past that box, so that it lands in the gap between the
+north and south macros and never in a channel. Their inputs stay on the tie
 cells, and repair leaves them as they are.
 
 15.6 Placement and congestion
 -----------------------------
 
 The metric adders and minimum trees of the eight dimensions are the
-congestion risk, and the scale and prior registers, which feed every
-dimension of a lane, are the fanout risk. Cloning from placed timing keeps
-the second at 24 sinks as in release 1.0. The placement density and the
-settings of the frozen flow are kept for the first layout, which is judged
-at global route by its overflow, the congestion map and the worst paths. If
-the adder trees overflow, their cells get placement padding, which spreads
-them over the free area.
+congestion risk. The scale and prior registers feed every dimension of a
+lane, and cloning from placed timing splits any register past 24 sinks or
+with more than 8 sinks on a failing path, so the length of their wires
+matters more than their count.
+
+Global placement keeps the target density of 0.70 of the frozen flow, above
+the 66.3% that the cells fill of the free area. The first layout is judged
+at global route, and it goes on to detailed routing only when these hold:
+
+* no overflow on M2 to M7 after the router's congestion iterations,
+* setup at SS after repair on global routes within 30 ps of zero, and hold
+  at FF met,
+* the lane stages within their 50 ps band.
+
+If the adder trees overflow, the placement padding of their cells and the
+macro columns are the next steps, and the grid's pitch comes third. Each
+step is taken from the congestion map, the worst paths and the layout
+picture of the run before it.
