@@ -91,6 +91,7 @@ include model/model.mk
 include scripts/checks/checks.mk
 include flow/clip_eco.mk
 include flow/version_eco.mk
+include flow/compact.mk
 
 # ==================================================================
 # Sign-off
@@ -100,14 +101,31 @@ SIGNOFF        := signoff
 SIGNOFF_CONFIG := signoff/dmap.toml
 SIGNOFF_JOBS   ?= 8
 
-# Releases 1.0 and 1.1 are rebuilt first and must match their recorded
-# GDS. The whole run then judges the release 1.2 layout, and the
-# project's own checks measure the targets that the command does not.
-signoff: layout eco-layout v12-layout
-	$(MAKE) check-release-1.0
-	$(MAKE) check-release-1.1
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
-	$(MAKE) -k v12-checks
+# Releases 1.0, 1.1 and 1.2 are rebuilt first and must match their
+# recorded files. The whole run then judges the release 1.2 layout, and
+# the project's own checks measure the targets that the command does not.
+# The compact outline follows with its own layout, run and checks. Every
+# step runs, its time and result go to SIGNOFF_STEPS, and the target
+# fails if any step did.
+SIGNOFF_STEPS := $(BUILD)/signoff_steps.txt
+
+# $(call timed_step,NAME,COMMAND)
+timed_step = start=$$(date +%s); $(2); status=$$?; \
+    printf '%-18s %6d s  %s\n' $(1) $$(( $$(date +%s) - start )) \
+        $$(if [ $$status -eq 0 ]; then echo pass; else echo FAIL; fi) | tee -a $(SIGNOFF_STEPS)
+
+signoff:
+	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_STEPS)
+	@$(call timed_step,release-1.0,$(MAKE) layout check-release-1.0)
+	@$(call timed_step,release-1.1,$(MAKE) eco-layout check-release-1.1)
+	@$(call timed_step,release-1.2,$(MAKE) v12-layout check-release-1.2)
+	@$(call timed_step,signoff-1.2,$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS))
+	@$(call timed_step,checks-1.2,$(MAKE) -k v12-checks)
+	@$(call timed_step,compact-layout,$(MAKE) compact-layout check-release-1.2c)
+	@$(call timed_step,signoff-compact,$(SIGNOFF) run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS))
+	@$(call timed_step,checks-compact,$(MAKE) -k compact-checks compact-equiv)
+	@echo "signoff: steps and times in $(SIGNOFF_STEPS)"
+	@! grep -q 'FAIL$$' $(SIGNOFF_STEPS)
 
 RELEASE_1_0_SUM := eco/dmap_1_0.sha256
 
@@ -122,11 +140,12 @@ check-release-1.0: $(LAYOUT_DIR)/final.gds
 # Three groups run side by side under make -j3: the function of release
 # 1.2 (bench, coverage and the whole mutant draw); two further mutant
 # draws, from the clip counts with the control port and from the control
-# block with the VERSION decode; and the release 1.0 flow through
-# placement, equivalence of its placed netlist, the early sign-off and the
-# floorplan targets. The patched sources are made once, ahead of all
-# three groups. The ECO layouts need the routed release 1.0 database, so
-# they are built and proved by make signoff, not here.
+# block with the VERSION decode; and the layouts through placement, first
+# release 1.0 and then the compact outline, each with the equivalence of
+# its placed netlist, the early sign-off and its floorplan targets. The
+# patched sources are made once, ahead of all three groups. The ECO
+# layouts need the routed release 1.0 database, so they are built and
+# proved by make signoff, not here.
 CI_FUNCTION_JOBS ?= 4
 CI_MUTANT_JOBS   ?= 4
 
@@ -150,6 +169,8 @@ ci-layout: v12-src
 	$(MAKE) v12-model-test
 	$(MAKE) layout-place
 	$(MAKE) ci-early check-floorplan check-floorplan-selftest ci-equiv
+	$(MAKE) compact-place
+	$(MAKE) compact-early compact-check-floorplan compact-equiv-place
 
 eco-model-test: eco-src
 	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO_SRC)/tests/test_model.py
