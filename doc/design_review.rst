@@ -355,3 +355,101 @@ listed below with the test or run that covers it.
        each of them.
      - ``version_connections.txt`` of the layout; run record 15,
        Section 1; frozen figures of S11.
+
+4 Review of the compact job
+===========================
+
+The plan section of the compact outline (release 1.2c) was reviewed before
+its first layout by a reviewer who had not written it and had only the
+requirements and the plan, with the kit's LEF and Liberty for figures. The
+reviewer worked cases with numbers through the area, the pins, the macro
+channels, the drop estimate and the congestion plan. The plan was fixed
+before the first layout, and each finding is listed with the test or run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - CR-1
+     - high
+     - The requirements give the outline a start of 56%, and the section
+       set 64% as the compact's own target without saying where that
+       figure comes from.
+     - The plan states that the compact is held to its own die-area goal
+       (at most 14,000 um2, in the limits of ``dmap_compact``), which sets
+       its start near 64%, while release 1.2 keeps its outline and 56%.
+       The floorplan check reads each layout's own target.
+     - ``make compact-check-floorplan`` (64%) and ``make check-floorplan``
+       (56%) in CI; own utilization checks of both layouts.
+   * - CR-2
+     - high
+     - Three quarters of the lost core area comes out of the region east
+       of the columns, where the lanes sit, so their density there rises
+       from 62.7% to 75.3% at the start while the 66.3% average hides it.
+     - The macro columns move 4 um west (6, 26 and 46 um), which gives
+       415 um2 back and brings the figure to 70.6%. The plan gives the
+       lane-region density for each outline.
+     - Congestion map and overflow of the first compact layout at global
+       route (run record 17).
+   * - CR-3
+     - high
+     - The drop estimate scaled the whole-core figure by the average
+       shrink, left out the growth to the end utilization, and its
+       fallback named no stage, activity or rail.
+     - The release 1.2 drop was read by location. The worst points are the
+       SRAM clock buffers, which keep their load and grid, and lane cells
+       are scaled by 1.25 for the region and the growth (2.2% at most).
+       The fallback applies to sign-off's static drop on the routed layout
+       with workload activity, each rail, and the top's own drop is named
+       as outside the figure.
+     - Sign-off ``ir`` of the compact record run (run record 17).
+   * - CR-4
+     - medium
+     - The congestion plan gave no placement density and no pass figures,
+       padding the adder trees would not fit the lane region, and the
+       fanout rule never binds the prior bits.
+     - The density (0.70) and the pass figures at global route are stated
+       (no overflow, setup within 30 ps, hold met, stage band). The steps
+       after a miss are the padding and the columns, then the grid pitch,
+       each from the run before.
+     - Global-route figures of each compact layout in the run table.
+   * - CR-5
+     - medium
+     - The end figure of 68% was not derived, and clock tree and hold
+       buffers were not counted.
+     - A table of area by class from the release 1.0 layout, scaled to the
+       compact (68.3% at the end), with a 70% reading point.
+     - Own utilization check of the compact (final figure), run record 17.
+   * - CR-6
+     - low
+     - The strap positions did not agree with Section 12, and the east
+       strip's VSS feed was not stated.
+     - Each pair is centred on a column, its start and the gap to the east
+       edge are given for the moved columns, and the feed of each rail in
+       the east strip is stated.
+     - Sign-off ``grid`` and ``ir`` of the compact record run.
+   * - CR-7
+     - low
+     - The east half of the south edge is denser than the east edge, the
+       clearance around ``clk`` was not stated, and the south pin split
+       could not be checked.
+     - The south pin groups and the 3 um clearance are listed, and the
+       densest edge is named.
+     - ``make compact-check-floorplan`` (pin sides and order); sign-off
+       ``placement`` and ``drc``.
+   * - CR-8
+     - low
+     - Ten of the 36 spare grid points fall on macros or keep-outs, and
+       moving them to the nearest side fills the macro channels. The plan
+       gave 203 macro pins where the LEF has 210.
+     - Displaced groups move north or south into the gap between the
+       north and south macros, never into a channel. The pin count is
+       corrected in Sections 12.2 and 15.3.
+     - ``spare_groups.txt`` of the compact layout and its spare map in the
+       integration notes.
