@@ -87,10 +87,18 @@ compact-pictures: $(COMPACT_DIR)/final.png $(COMPACT_DIR)/final.def flow/density
 	cp $(COMPACT_DIR)/final.png doc/dmap_compact_layout.png
 	$(PYTHON_EXE) flow/density_picture.py $(COMPACT_DIR)/final.def doc/dmap_compact_density.png $(LAYOUT_LEFS)
 
+# The spare cells as placed in the final layout, for the spare map
+$(COMPACT_DIR)/spare_cells.txt: $(COMPACT_DIR)/8_final.odb
+	awk 'BEGIN { printf "%-24s %-24s %10s %10s\n", "instance", "cell", "x_um", "y_um" } \
+	    $$1 == "-" && $$2 ~ /^spare_g/ { for (i = 3; i < NF; i++) if ($$i == "PLACED" || $$i == "FIXED") \
+	        printf "%-24s %-24s %10.3f %10.3f\n", $$2, $$3, $$(i + 2) / 1000, $$(i + 3) / 1000 }' \
+	    $(COMPACT_DIR)/final.def > $@
+	@test $$(wc -l < $@) -eq 505 || { echo "$@: expected 504 spare cells"; exit 1; }
+
 compact-place:  $(COMPACT_DIR)/4_place.odb $(COMPACT_DIR)/4_place.png
 compact-cts:    $(COMPACT_DIR)/5_cts.odb
 compact-route:  $(COMPACT_DIR)/6_route.odb
-compact-layout: $(COMPACT_DIR)/final.gds $(COMPACT_DIR)/4_place.png compact-views
+compact-layout: $(COMPACT_DIR)/final.gds $(COMPACT_DIR)/4_place.png $(COMPACT_DIR)/spare_cells.txt compact-views
 
 .PHONY: compact-views compact-views-commit compact-pictures compact-place compact-cts compact-route compact-layout
 
@@ -166,3 +174,29 @@ check-release-1.2c: $(COMPACT_DIR)/final.gds
 	    || { echo "check-release-1.2c: FAIL $(COMPACT_DIR) differs from release 1.2c"; exit 1; }
 
 .PHONY: check-release-1.2c
+
+# ==================================================================
+# DRC windows of the compact layout
+# ==================================================================
+
+# Named draws of sign-off's DRC check on the compact layout, one folder
+# each, run with make -j3 compact-drc-draws. Every window that holds a
+# port pin or an SRAM pin must be reached by one of them or by the record
+# run's own draw.
+COMPACT_DRC_SEEDS   := $(shell seq 401 412)
+COMPACT_DRC_FOLDERS := $(foreach seed,$(COMPACT_DRC_SEEDS),$(BUILD)/signoff-compact-drc-$(seed))
+
+$(BUILD)/signoff-compact-drc-%/drc.done: $(COMPACT_DIR)/final.gds
+	$(SIGNOFF) run $(COMPACT_CONFIG) --only drc --seed $* -j 4 --out $(BUILD)/signoff-compact-drc-$* \
+	    > $(BUILD)/signoff-compact-drc-$*.log 2>&1 || { tail -n 5 $(BUILD)/signoff-compact-drc-$*.log; exit 1; }
+	tail -n 1 $(BUILD)/signoff-compact-drc-$*.log > $@
+
+compact-drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py --list --pins $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+	    $(COMPACT_DIR)/final.def $(DRC_FOLDERS)
+
+compact-drc-draws: $(addsuffix /drc.done,$(COMPACT_DRC_FOLDERS))
+	$(MAKE) compact-drc-windows \
+	    DRC_FOLDERS="$(BUILD)/signoff/dmap_compact/drc $(addsuffix /drc,$(COMPACT_DRC_FOLDERS))"
+
+.PHONY: compact-drc-windows compact-drc-draws

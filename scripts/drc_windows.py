@@ -2,7 +2,7 @@
 # ------------------------------------------------------------------
 # drc_windows.py   DRC windows covered by sign-off draws
 # ------------------------------------------------------------------
-"""Usage: drc_windows.py [--list] [--eco CELLS NETS] DEF FOLDER [FOLDER ...]
+"""Usage: drc_windows.py [--list] [--eco CELLS NETS | --pins MACRO_LEF] DEF FOLDER [FOLDER ...]
 
 Each FOLDER is the drc folder of one sign-off run. The deck runs on
 windows cut from the GDS, one file each, with every shape that touches the
@@ -11,7 +11,9 @@ and V1 shapes, since straps, rails and the tap added for the latch-up rule
 reach past it. With --list each folder's windows are printed too. With
 --eco, the windows that hold a cell of the CELLS list (instance, cell,
 x and y in um, a header line first) or a wire of a net named in NETS are
-given, and those that no draw reached.
+given, and those that no draw reached. With --pins, the windows that hold
+a port pin or a pin of a macro of MACRO_LEF are given with what they hold,
+and the report fails while any of them has not been checked.
 """
 
 import math
@@ -102,13 +104,69 @@ def eco_windows(def_path, cells_path, nets_path, grid):
     return windows
 
 
+def pin_windows(def_path, lef_path, grid):
+    """Windows that hold a port pin or a macro pin, with their contents"""
+    text = pathlib.Path(def_path).read_text()
+    scale = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)[1])
+    held = {}
+
+    # Port pins at their placed points
+    pins = text[text.index("\nPINS "):text.index("\nEND PINS")]
+    for block in pins.split("\n    - ")[1:]:
+        name = block.split(None, 1)[0]
+        place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", block)
+        if not place:
+            sys.exit(f"FAIL: port pin {name} has no placed point in {def_path}")
+        if re.search(r"\+ USE (POWER|GROUND)", block):
+            continue
+        window = window_at(int(place[1]) / scale, int(place[2]) / scale, grid)
+        held.setdefault(window, set()).add("port " + re.sub(r"\[\d+\]$", "", name))
+
+    # Signal pins of each macro of the LEF, placed as in the DEF
+    lef = pathlib.Path(lef_path).read_text()
+    macros = {}
+    for macro in re.finditer(r"^MACRO (\S+)(.*?)^END \1", lef, re.M | re.S):
+        size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", macro[2])
+        rects = []
+        for pin in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1", macro[2], re.M | re.S):
+            if re.search(r"USE (POWER|GROUND)", pin[2]):
+                continue
+            for rect in re.findall(r"RECT ([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)", pin[2]):
+                x0, y0, x1, y1 = map(float, rect)
+                rects.append(((x0 + x1) / 2, (y0 + y1) / 2))
+        macros[macro[1]] = (float(size[1]), float(size[2]), rects)
+    if not macros:
+        sys.exit(f"FAIL: no macro in {lef_path}")
+    components = text[text.index("\nCOMPONENTS "):text.index("\nEND COMPONENTS")]
+    placed = 0
+    for name, master, x, y, orient in re.findall(
+            r"^\s+- (\S+) (\S+) .*?\+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", components, re.M):
+        if master not in macros:
+            continue
+        width, height, rects = macros[master]
+        x, y = int(x) / scale, int(y) / scale
+        if orient not in ("N", "MY", "FN"):
+            sys.exit(f"FAIL: macro {name} is {orient}, which the report does not place")
+        for px, py in rects:
+            px = x + (width - px if orient in ("MY", "FN") else px)
+            held.setdefault(window_at(px, y + py, grid), set()).add("pins of " + name)
+        placed += 1
+    if not placed:
+        sys.exit(f"FAIL: no macro of {lef_path} is placed in {def_path}")
+    return held
+
+
 def main(arguments):
     listing = arguments[:1] == ["--list"]
     arguments = arguments[listing:]
     eco = None
+    pins = None
     if arguments[:1] == ["--eco"]:
         eco = arguments[1:3]
         arguments = arguments[3:]
+    elif arguments[:1] == ["--pins"]:
+        pins = arguments[1]
+        arguments = arguments[2:]
     if len(arguments) < 2:
         sys.exit(__doc__)
     x0, y0, x1, y1 = outline(arguments[0])
@@ -141,6 +199,18 @@ def main(arguments):
         unreached = sorted(changed - covered)
         print(f"windows with ECO cells or rerouted nets: {len(changed)}, reached by a draw: {len(changed & covered)}")
         print("ECO windows not yet checked: " + (" ".join(f"({i},{j})" for i, j in unreached) or "none"))
+    if pins:
+        held = pin_windows(arguments[0], pins, grid)
+        unreached = sorted(set(held) - covered)
+        print(f"windows with port or macro pins: {len(held)}, reached by a draw: {len(set(held) & covered)}")
+        for window in unreached:
+            print(f"pin window not yet checked: ({window[0]},{window[1]}) " + ", ".join(sorted(held[window])))
+        others = sorted(set(missing) - set(held))
+        print("other windows not yet checked: " + (" ".join(f"({i},{j})" for i, j in others) or "none"))
+        if unreached:
+            return 1
+        print("every window with a port or macro pin was checked at least once")
+        return 0
     if missing:
         print("not yet checked: " + " ".join(f"({i},{j})" for i, j in missing))
         return 1

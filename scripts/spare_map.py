@@ -12,6 +12,7 @@ rewired; the table then also gives the gates that each group has left.
 """
 
 import hashlib
+import os
 import re
 import sys
 from collections import defaultdict
@@ -45,7 +46,7 @@ def main(path, used_path=None):
         sys.exit(f"FAIL: {path} lists no spare cell")
 
     digest = hashlib.sha256(text.encode()).hexdigest()[:12]
-    source = "eco_cells.txt"
+    source = os.path.basename(path)
     if used is not None:
         used_digest = hashlib.sha256(open(used_path, "rb").read()).hexdigest()[:12]
         source += f" (sha256 {digest}) and the rewired spares (sha256 {used_digest})"

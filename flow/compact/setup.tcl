@@ -21,6 +21,15 @@ set target_utilization  0.64
 set macro_first_column  6.0
 
 # ==================================================================
+# Register cloning
+# ==================================================================
+
+# Repair on the denser core added up to 6 sinks to a product register
+# after cloning (19 to 25 on the first layout), so registers are split
+# from 16 sinks on.
+set clone_sink_margin   8
+
+# ==================================================================
 # Spare cells
 # ==================================================================
 
