@@ -180,15 +180,17 @@ check-release-1.2c: $(COMPACT_DIR)/final.gds
 # ==================================================================
 
 # Named draws of sign-off's DRC check on the compact layout, one folder
-# each, run with make -j3 compact-drc-draws. Every window that holds a
+# each, run with make -j3 compact-drc-draws. Only the window cuts of a
+# draw are kept, since its copy of the layout takes 130 MB. Every window that holds a
 # port pin or an SRAM pin must be reached by one of them or by the record
 # run's own draw.
-COMPACT_DRC_SEEDS   := $(shell seq 401 412)
+COMPACT_DRC_SEEDS   := $(shell seq 401 420)
 COMPACT_DRC_FOLDERS := $(foreach seed,$(COMPACT_DRC_SEEDS),$(BUILD)/signoff-compact-drc-$(seed))
 
 $(BUILD)/signoff-compact-drc-%/drc.done: $(COMPACT_DIR)/final.gds
 	$(SIGNOFF) run $(COMPACT_CONFIG) --only drc --seed $* -j 4 --out $(BUILD)/signoff-compact-drc-$* \
 	    > $(BUILD)/signoff-compact-drc-$*.log 2>&1 || { tail -n 5 $(BUILD)/signoff-compact-drc-$*.log; exit 1; }
+	rm -rf $(BUILD)/signoff-compact-drc-$*/layout $(BUILD)/signoff-compact-drc-$*/routing
 	tail -n 1 $(BUILD)/signoff-compact-drc-$*.log > $@
 
 compact-drc-windows:
