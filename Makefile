@@ -2,9 +2,10 @@
 # Makefile   DMAP build from RTL to final layout
 # ------------------------------------------------------------------
 
-# Release 1.0 from its RTL, the release 1.1 ECO on its database, and the
-# release 1.2 metal-only ECO on that
-all: layout eco-layout v12-layout
+# Release 1.0 from its RTL, the release 1.1 ECO on its database, the
+# release 1.2 metal-only ECO on that, and release 1.2c in the compact
+# outline from the release 1.2 synthesis
+all: layout eco-layout v12-layout compact-layout
 
 BUILD  := build
 STAMPS := $(BUILD)/stamps

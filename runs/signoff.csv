@@ -16,16 +16,16 @@ dmap,timed_endpoints,34230
 dmap,wire_length_um,231459
 dmap_compact,bench_lane_mbaud,1062.7
 dmap_compact,bench_latency_cycles,139
-dmap_compact,cell_area_um2,7293.88
+dmap_compact,cell_area_um2,7314.22
 dmap_compact,core_area_um2,12709.1
 dmap_compact,die_area_um2,13996.8
-dmap_compact,excepted_endpoints,3768
+dmap_compact,excepted_endpoints,3798
 dmap_compact,exceptions,27
-dmap_compact,hold_slack_ns,0.006891
+dmap_compact,hold_slack_ns,0.009886
 dmap_compact,max_delays_ns,14.941
 dmap_compact,period_ns,0.941
-dmap_compact,power_mw,60.0146
-dmap_compact,setup_slack_ns,0.017416
+dmap_compact,power_mw,59.6025
+dmap_compact,setup_slack_ns,0.028975
 dmap_compact,synth_cells,41575
-dmap_compact,timed_endpoints,34214
-dmap_compact,wire_length_um,227386
+dmap_compact,timed_endpoints,34574
+dmap_compact,wire_length_um,225136

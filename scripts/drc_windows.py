@@ -6,9 +6,10 @@
 
 Each FOLDER is the drc folder of one sign-off run. The deck runs on
 windows cut from the GDS, one file each, with every shape that touches the
-window kept whole. A cut is taken for the window that holds most of its V0
-and V1 shapes, since straps, rails and the tap added for the latch-up rule
-reach past it. With --list each folder's windows are printed too. With
+window kept whole. A cut is taken for the window at the middle of the span
+of its small shapes (under 1 um), trimmed by 2% at each end, since straps,
+rails and the taps added for the latch-up rule reach past it, and a window
+over an SRAM holds no cell of its own. With --list each folder's windows are printed too. With
 --eco, the windows that hold a cell of the CELLS list (instance, cell,
 x and y in um, a header line first) or a wire of a net named in NETS are
 given, and those that no draw reached. With --pins, the windows that hold
@@ -24,7 +25,8 @@ import sys
 import klayout.db as db
 
 WINDOW_UM = 10.0
-VIA_LAYERS = (18, 21)
+SMALL_UM = 1.0
+TRIM = 0.02
 
 
 def outline(def_path):
@@ -39,26 +41,27 @@ def outline(def_path):
 
 
 def window_of(gds, grid):
-    x0, y0, width, height, columns, lines = grid
     layout = db.Layout()
     layout.read(str(gds))
     top = layout.top_cell()
-    counts = {}
+    xs, ys = [], []
     for index in layout.layer_indexes():
-        info = layout.get_info(index)
-        if info.layer not in VIA_LAYERS or info.datatype != 0:
-            continue
         shapes = top.begin_shapes_rec(index)
         while not shapes.at_end():
             box = shapes.shape().bbox().transformed(shapes.trans()).to_dtype(layout.dbu)
-            column = math.floor((box.center().x - x0) / width)
-            line = math.floor((box.center().y - y0) / height)
-            if 0 <= column < columns and 0 <= line < lines:
-                counts[column, line] = counts.get((column, line), 0) + 1
+            if max(box.width(), box.height()) < SMALL_UM:
+                xs.append(box.center().x)
+                ys.append(box.center().y)
             shapes.next()
-    if not counts:
-        sys.exit(f"FAIL: {gds} holds no via inside the die")
-    return max(counts, key=counts.get)
+    x0, y0, width, height, columns, lines = grid
+    inside = [(x, y) for x, y in zip(xs, ys) if x0 <= x < x0 + columns * width and y0 <= y < y0 + lines * height]
+    if not inside:
+        sys.exit(f"FAIL: {gds} holds no small shape inside the die")
+    xs = sorted(x for x, _ in inside)
+    ys = sorted(y for _, y in inside)
+    low = int(TRIM * len(xs))
+    high = len(xs) - 1 - low
+    return window_at((xs[low] + xs[high]) / 2, (ys[low] + ys[high]) / 2, grid)
 
 
 def window_at(x, y, grid):

@@ -290,7 +290,7 @@ DRC_WINDOWS_SELFTEST := build/drc_windows_selftest
 drc-windows:
 	$(PYTHON_EXE) scripts/drc_windows.py --list $(CHECK_DEF) $(DRC_FOLDERS)
 
-# Must fail on a drc folder whose only cut holds no via
+# Must fail on a drc folder whose only cut holds no shape
 drc-windows-selftest:
 	@mkdir -p $(DRC_WINDOWS_SELFTEST)/drc
 	@$(PYTHON_EXE) -c 'import klayout.db as db, sys; l = db.Layout(); l.create_cell("dmap"); l.write(sys.argv[1])' \
@@ -298,7 +298,7 @@ drc-windows-selftest:
 	@if $(PYTHON_EXE) scripts/drc_windows.py $(CHECK_DEF) $(DRC_WINDOWS_SELFTEST)/drc \
 	        > $(DRC_WINDOWS_SELFTEST)/report.log 2>&1; then \
 	    echo "drc-windows-selftest: FAIL an empty cut was taken"; exit 1; fi
-	@grep -q 'FAIL: .*window0.gds holds no via inside the die' $(DRC_WINDOWS_SELFTEST)/report.log
+	@grep -q 'FAIL: .*window0.gds holds no small shape inside the die' $(DRC_WINDOWS_SELFTEST)/report.log
 	@echo "drc-windows-selftest: PASS the report failed on an empty cut"
 
 .PHONY: drc-windows drc-windows-selftest

@@ -10,15 +10,18 @@ decision-directed error. The block is hardened flat in ASAP7 with about
 the clipped LLRs of each lane, read through the control port, as an ECO on
 the release 1.0 layout, with spare cells for later metal-only fixes.
 Release 1.2 adds a read-only VERSION register by rewiring eight of those
-spares, with no cell added, moved or changed.
+spares, with no cell added, moved or changed. Release 1.2c is the same
+release 1.2 logic laid out again in a die 11% smaller (13,997 um2 against
+15,727 um2), for a DSP that places 64 slices.
 
-<img src="doc/dmap_layout.png" width="400" alt="DMAP release 1.2 layout: SRAM columns in the west, lanes in the east">
-<img src="doc/dmap_density.png" width="400" alt="Logic cell density of the release 1.2 layout, fill not counted">
+<img src="doc/dmap_layout.png" width="300" alt="DMAP release 1.2 layout: SRAM columns in the west, lanes in the east">
 
-The second picture gives the share of each 2.16 um bin's free row area that
-logic cells take, with fill, tap and decap cells not counted. Hatched boxes
-are the SRAMs, red strips placement blockages, and dark purple marks rows
-that hold only fill, which the layout picture draws as dark patches.
+The picture is the release 1.2 layout. Its cell density is in
+[doc/dmap_density.png](doc/dmap_density.png), and the layout and density
+of release 1.2c in [doc/dmap_compact_layout.png](doc/dmap_compact_layout.png)
+and [doc/dmap_compact_density.png](doc/dmap_compact_density.png). A density
+picture gives the share of each 2.16 um bin's free row area that logic cells
+take, with fill, tap and decap cells not counted.
 
 ## Targets and results
 
@@ -59,23 +62,84 @@ Release 1.2 is signed off on its metal-only ECO layout: the whole sign-off
 run S11 on commit 42aeca9 ended in `SIGNOFF PASS`, with the `[frozen]`
 table of `signoff/dmap.toml` holding the base layers of every release 1.1
 cell, fill included, the pins, their order, the outline and the layers M8,
-M9, V7 and V8. Every own check passed on the same layout (C11). The layout
-pictures are of this layout.
+M9, V7 and V8. Every own check passed on the same layout (C11).
+
+Release 1.2c, the compact outline, is signed off as `dmap_compact`: the
+whole sign-off run S13 on commit e42e5fd ended in `SIGNOFF PASS` with a die
+of 13,997 um2 against the goal of at most 14,000 um2, and every own check
+and the equivalence proof passed on the same layout (C12). Its targets are
+in the section on release 1.2c below.
 
 Open items and estimates, each also a project row in `signoff/pending`:
 
 - The SRAM timing and power rest on the kit's typical-only view, so those
   figures are estimates, and the GDS holds the SRAM as an empty cell that
   the integrator fills.
-- One DRC window, (3,2) over the southern table copy, holds cells of the
-  release 1.1 ECO and was reached neither by the 25 draws on release 1.1
-  nor by the 40 on release 1.2 (run record 16).
+- One DRC window of release 1.2, (3,2) over the southern table copy, holds
+  cells of the release 1.1 ECO and was not found among the 25 draws on
+  release 1.1 or the 40 on release 1.2 (run record 16). Those draws were
+  mapped to windows by their V0 and V1 shapes, which miss windows that an
+  SRAM fills (run record 17), so it may have been drawn.
+- DRC_COMPACT_LINE
 - The gating bench does not check a preload abandoned by a control reset, a
   table access repeated after a main reset, or shifting at the scan clock
   rate with `test_mode` high.
 - Clip count bits 23 to 31 are out of reach of a bench run in CI time, so
   a mutant that holds one of them at zero would survive; the design's bench
   reaches bits 16 to 22.
+
+## Release 1.2c
+
+Release 1.2c is the release 1.2 RTL (`make v12-src`), synthesized as for
+release 1.2 and laid out again in the compact outline of 129.600 x 108.000
+um, whose size, pin pitch, macro columns, grid and spares the plan derives
+(DMAP specification, Section 15). It reads VERSION `0x00000102`, has the
+same pins in the same order on the same edges, and its cell is also named
+`dmap`. The two outlines are told apart by the abstract's size and the pin
+positions (integration notes, Section 13). The flow is a second block on
+the unchanged stage scripts: `flow/compact/setup.tcl` holds its settings,
+`flow/compact/spares.tcl` adds 36 spare groups (504 cells) after register
+cloning, and `flow/compact.mk` gives its make rules. Its own targets come
+from `signoff/dmap_compact.limits.toml` and the plan.
+
+The table gives each target against the measurement on the release 1.2c
+layout (17b, commit e42e5fd). S13 is the whole sign-off run on that commit,
+C12 the own checks (`make compact-checks`) on the S13 parasitics, D4 the
+named DRC draws, F the floorplan check that CI runs.
+
+| Target | Limit | Measured | Source | Status |
+|---|---|---|---|---|
+| Die area | <= 14,000 um2 | 129.600 x 108.000 um (13,997 um2), core 122.580 x 103.680 um | S13 | met |
+| Setup at SS, 941 ps, 5% OCV, 28 ps uncertainty | slack >= 0 | +29.0 ps | S13 | met |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +9.9 ps | S13 | met |
+| Port budgets: sym 420 ps, llr 380 ps, cfg 2 ns | sdc check | pass | S13 | met |
+| Lane throughput | >= 1,062.5 MBd | 1,062.7 MBd | S13 | met |
+| Latency, fixed | <= 148 cycles | 139 | S13 | met |
+| Static IR drop per rail, 1.2 mW per SRAM | <= 3% | 2.46% (17.2 mV), estimate 2.5% at a 20 um pitch | S13 | met |
+| Signals on M1 to M7, grid on M8 and M9 | routing and grid checks | pass | S13 | met |
+| Outline 1.2:1, start near 64% after cloning | 64% within 1 point | 62.65% for the floorplan's netlist, 64.59% after register cloning; placed start 64.92%, final 68.60% | F, C12 | met |
+| Size | about 50,000 cells | 49,956 placed (504 spares), 41,575 synthesized | S13 | met |
+| SLVT share | <= 28% | 21.49% | C12 | met |
+| Register fanout after cloning from placed timing | <= 24 sinks | worst 18 | C12 | met |
+| LLR-lane stage balance at SS | band <= 50 ps | 28.1 ps | C12 | met |
+| Port registers against mean clock arrival | within 30 ps | pass at SS and FF | C12 | met |
+| Scan: 16 chains shift | flush of every chain | 16 chains, 8,328 flops | C12 | met |
+| No control output unknown after a reset | four-state run | pass on RTL and final netlist | C12 | met |
+| Hand-off timing models against flat timing | within 8 ps | worst 4.2 ps (shift SS) | C12 | met |
+| Equivalence, final netlist against synthesis and RTL | proved | S13 equiv and rtl pass; `make compact-equiv` EQUIVALENT | S13, own | met |
+| DRC and LVS | no marker beyond stock | DRC_COMPACT_CELL | S13, D4 | DRC_COMPACT_STATUS |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 100.0% and 99.4%; 100% of both draws | S13 | met |
+
+The first compact layout (17a) passed sign-off as well (S12), but its
+final netlist had a product register with 25 sinks, because repair on the
+denser core copied gates in its fan-out after cloning. The compact now
+splits registers from 16 sinks on (run record 17). RELEASE_LINE
+
+`make compact-layout` builds release 1.2c into `build/dmap_compact` from
+the release 1.2 synthesis, `make compact-checks` and `make compact-equiv`
+check it, `make check-release-1.2c` holds its GDS, SPEF and netlist to
+`views_compact/SHA256SUMS`, and `make -j3 compact-drc-draws` runs its named
+DRC draws. Its views are in `views_compact/`.
 
 ## Release 1.2
 
@@ -132,13 +196,14 @@ bar 14), as in release 1.1. `make signoff` in a new clone with an empty
 9a74872e, SPEF 228e08b1), ended in `SIGNOFF PASS` and passed all own
 checks. Run record 16 gives these runs.
 
-`make ci` builds and proves the release 1.0 layout through placement and
-runs the function checks of release 1.2 (bench, coverage, the whole mutant
-draw, and mutant draws from the clip logic with the control port and from
-the control block with the VERSION decode) in three groups side by side.
-It passed from a clean clone with an empty HOME in 653 s (CI5 on commit
-0a43f4c, run record 16) and in 697 s on commit 7b9b8c2 (CI6), against 20 to 21 minutes for release 1.1, with
-the threads pinned on its own command line only. The ECO layouts need the
+At release 1.2, `make ci` built and proved the release 1.0 layout through
+placement and ran the function checks of release 1.2 (bench, coverage, the
+whole mutant draw, and mutant draws from the clip logic with the control
+port and from the control block with the VERSION decode) in three groups
+side by side. It passed from a clean clone with an empty HOME in 653 s (CI5
+on commit 0a43f4c, run record 16) and in 697 s on commit 7b9b8c2 (CI6),
+against 20 to 21 minutes for release 1.1, with the threads pinned on its
+own command line only. The ECO layouts need the
 routed release 1.0 database, so `make signoff` builds and proves them:
 `make v12-equiv` takes the release 1.2 final netlist against the release
 1.2 synthesis, with the release 1.0 clone hints and the unused spares
@@ -195,9 +260,14 @@ release 1.0 views can be rebuilt with `make views` into `build/dmap/views`.
 
 | Command | What it does |
 |---|---|
-| `make` | release 1.0 from synthesis to GDS (`build/dmap/final.*`), the release 1.1 ECO on it (`build/dmap_1_1/final.*`), and the release 1.2 metal-only ECO on that (`build/dmap_1_2/final.*`) with its views |
-| `make signoff` | the release 1.0 and 1.1 digest checks, the whole sign-off run on the release 1.2 layout, then the own checks on it |
-| `make -j3 ci LAYOUT_THREADS=4 CI_FUNCTION_JOBS=6 CI_MUTANT_JOBS=4` | the continuous-integration test, as `.ci/run` calls it: sign-off function checks of release 1.2 (bench, coverage, mutants), mutant draws from the clip logic and from the control block with the VERSION decode, and beside them the model tests, the release 1.0 flow through placement with the early sign-off and the floorplan check, and equivalence of its placed netlist, with its register clones, against the RTL |
+| `make` | release 1.0 from synthesis to GDS (`build/dmap/final.*`), the release 1.1 ECO on it (`build/dmap_1_1/final.*`), the release 1.2 metal-only ECO on that (`build/dmap_1_2/final.*`), and release 1.2c in the compact outline (`build/dmap_compact/final.*`), each with its views |
+| `make signoff` | rebuilds releases 1.0, 1.1 and 1.2 and holds them to their recorded digests, runs the whole sign-off and the own checks of release 1.2, then builds release 1.2c, holds it to its digests, runs its whole sign-off, its own checks and its equivalence proof; each step's time and result go to `build/signoff_steps.txt` |
+| `make -j3 ci LAYOUT_THREADS=4 CI_FUNCTION_JOBS=6 CI_MUTANT_JOBS=4` | the continuous-integration test, as `.ci/run` calls it: sign-off function checks of release 1.2 (bench, coverage, mutants), mutant draws from the clip logic and from the control block with the VERSION decode, and beside them the model tests, then the release 1.0 flow and the compact flow through placement, each with the early sign-off, its floorplan check and the equivalence of its placed netlist, with its register clones, against the RTL |
+| `make compact-layout`, `make compact-views-commit`, `make compact-pictures` | release 1.2c, its views and their copy into `views_compact/`, and its pictures in `doc/` |
+| `make compact-checks`, `make compact-equiv`, `make check-release-1.2c` | the own checks, the equivalence proof and the digest check of release 1.2c |
+| `make compact-place`, `make compact-early`, `make compact-check-floorplan`, `make compact-equiv-place` | the compact flow through placement and the checks that CI runs on it |
+| `make -j3 compact-drc-draws` | the named DRC draws on release 1.2c and the report of the windows with port and SRAM pins |
+| `make check-release-1.2` | holds the rebuilt release 1.2 GDS, SPEF and netlist to `views/SHA256SUMS` |
 | `make v12-src`, `make v12-synth`, `make v12-model-test` | the patched release 1.2 sources, their synthesis and the model tests |
 | `make v12-layout`, `make v12-views`, `make v12-views-commit` | the release 1.2 layout and its hand-off views, and their copy into `views/` |
 | `make v12-checks`, `make v12-equiv`, `make v12-bench` | the own checks, the equivalence proof and the four-state benches of the release 1.2 layout and sources |
@@ -234,13 +304,14 @@ steps each one runs are listed in `tools/README.rst`.
 |---|---|
 | `doc/` | specification, interface description, design review, integration notes, layout pictures |
 | `views/` | hand-off views of the release 1.2 layout |
+| `views_compact/` | hand-off views of the release 1.2c layout (compact outline) |
 | `rtl/` | Verilog of release 1.0, one module per file |
 | `eco/` | the release 1.1 and 1.2 patches, their design descriptions, the release 1.1 ECO logic and the GDS digests of releases 1.0 and 1.1 |
 | `models/` | simulation models of the SRAM and of the library cells used in the RTL |
 | `model/`, `tests/` | bit-exact reference model and the test cases it generates |
 | `tb/` | self-checking testbench and the benches of the own checks |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
-| `flow/` | layout scripts by stage and their make rules, the ECO stages of releases 1.1 and 1.2 |
+| `flow/` | layout scripts by stage and their make rules, the ECO stages of releases 1.1 and 1.2, and the settings and spare stage of the compact outline (`flow/compact/`) |
 | `scripts/` | floorplan check, the own sign-off checks, the DRC window map, the spare map and the wiring comparison |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `tools/` | everything that names the team's tools |
