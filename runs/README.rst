@@ -78,10 +78,19 @@ M2    ef88401 mutants          \-        \-      \-        \-       \-       \- 
 R3    1b7157f sign-off         +20.1     0       +9.6      \-       0 deck   7,278        release run: SIGNOFF PASS (31)
 B1    7fb3244 bench            \-        \-      \-        \-       \-       \-           make v12-bench, four states: 16 runs pass
 CI6   7b9b8c2 CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone: pass, 697 s
+17a   3d92c00 final            +12.2     0       +10.5     0        0        8,776        compact, first layout, 69% design area
+S12   3d92c00 sign-off         +17.4     0       +6.9      \-       0 deck   7,294        SIGNOFF PASS, compact 17a
+C12a  3d92c00 own checks       \-        \-      \-        \-       \-       \-           fanout FAIL (25 sinks); 7 pass
+17b   e42e5fd final            +19.0     0       +9.8      0        0        8,796        compact, registers split from 16 sinks
+S13a  e42e5fd sign-off         \-        \-      \-        \-       \-       \-           disk full: rtl ERROR, gatesim FAIL
+S13   e42e5fd sign-off         +29.0     0       +9.9      \-       0 deck   7,314        SIGNOFF PASS, compact 17b
+C12   e42e5fd own checks       \-        \-      \-        \-       \-       \-           all 8 pass on the S13 layout
 ===== ======= ================ ========= ======= ========= ======== ======== ============ ==========================
 
-The sign-off figures of the newest recorded run are in ``signoff.csv``,
-which sign-off compares against within 2%.
+The sign-off figures of the newest recorded run of each design (``dmap``
+and ``dmap_compact``) are in ``signoff.csv``, which sign-off compares
+against within 2%. Flow rows give the design area with the macros, sign-off
+rows the standard-cell area.
 
 2 Records
 =========
@@ -107,4 +116,5 @@ Record                   Subject
 14_release_1_1.rst       release run and clean rebuild of release 1.1
 15_version_eco.rst       metal-only VERSION ECO on the release 1.1 layout
 16_release_1_2.rst       sign-off, DRC draws, mutant draws and CI of release 1.2
+17_compact.rst           compact outline: layouts, sign-off, DRC windows, CI
 ======================== ==================================================
