@@ -150,14 +150,27 @@ check-release-1.0: $(LAYOUT_DIR)/final.gds
 CI_FUNCTION_JOBS ?= 4
 CI_MUTANT_JOBS   ?= 4
 
+# Every step's time goes to CI_STEPS, and a failing step still fails CI.
+CI_STEPS := $(BUILD)/ci_steps.txt
+
+# $(call ci_step,NAME,COMMAND)
+ci_step = start=$$(date +%s); $(2); status=$$?; \
+    printf '%-28s %6d s  %s\n' $(1) $$(( $$(date +%s) - start )) \
+        $$(if [ $$status -eq 0 ]; then echo pass; else echo FAIL; fi) >> $(CI_STEPS); \
+    exit $$status
+
 ci: ci-function ci-draws ci-layout
+	@cat $(CI_STEPS)
 
-ci-function: v12-src
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) --out $(BUILD)/signoff/ci
+ci-start:
+	@mkdir -p $(BUILD) && rm -f $(CI_STEPS)
 
-ci-draws: v12-src
-	$(MAKE) ci-clip-mutants
-	$(MAKE) ci-version-mutants
+ci-function: ci-start v12-src
+	@$(call ci_step,ci-function,$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(CI_FUNCTION_JOBS) --out $(BUILD)/signoff/ci)
+
+ci-draws: ci-start v12-src
+	@$(call ci_step,ci-clip-mutants,$(MAKE) ci-clip-mutants)
+	@$(call ci_step,ci-version-mutants,$(MAKE) ci-version-mutants)
 
 ci-clip-mutants: v12-src
 	$(SIGNOFF) run signoff/dmap_clip.toml --only mutants -j $(CI_MUTANT_JOBS) --out $(BUILD)/signoff/ci-clip
@@ -165,13 +178,17 @@ ci-clip-mutants: v12-src
 ci-version-mutants: v12-src
 	$(SIGNOFF) run signoff/dmap_version.toml --only mutants -j $(CI_MUTANT_JOBS) --out $(BUILD)/signoff/ci-version
 
-ci-layout: v12-src
-	$(MAKE) model-test
-	$(MAKE) v12-model-test
-	$(MAKE) layout-place
-	$(MAKE) ci-early check-floorplan check-floorplan-selftest ci-equiv
-	$(MAKE) compact-place
-	$(MAKE) compact-early compact-check-floorplan compact-equiv-place
+ci-layout: ci-start v12-src
+	@$(call ci_step,model-tests,$(MAKE) model-test v12-model-test)
+	@$(call ci_step,layout-place,$(MAKE) layout-place)
+	@$(call ci_step,ci-early,$(MAKE) ci-early)
+	@$(call ci_step,check-floorplan,$(MAKE) check-floorplan check-floorplan-selftest)
+	@$(call ci_step,ci-equiv,$(MAKE) ci-equiv)
+	@$(call ci_step,v12-synth,$(MAKE) v12-synth)
+	@$(call ci_step,compact-place,$(MAKE) compact-place)
+	@$(call ci_step,compact-early,$(MAKE) compact-early)
+	@$(call ci_step,compact-check-floorplan,$(MAKE) compact-check-floorplan)
+	@$(call ci_step,compact-equiv-place,$(MAKE) compact-equiv-place)
 
 eco-model-test: eco-src
 	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO_SRC)/tests/test_model.py
@@ -201,5 +218,5 @@ $(BUILD)/eq_place/dmap.eq.pass: $(STAMPS)/equiv_place.stamp
 	$(run_equivalence_layout)
 	touch $@
 
-.PHONY: all synth equiv bench signoff ci ci-function ci-draws ci-clip-mutants ci-version-mutants ci-layout \
+.PHONY: all synth equiv bench signoff ci ci-start ci-function ci-draws ci-clip-mutants ci-version-mutants ci-layout \
         eco-model-test check-release-1.0 ci-early ci-equiv FORCE
