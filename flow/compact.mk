@@ -184,7 +184,7 @@ check-release-1.2c: $(COMPACT_DIR)/final.gds
 # draw are kept, since its copy of the layout takes 130 MB. Every window that holds a
 # port pin or an SRAM pin must be reached by one of them or by the record
 # run's own draw.
-COMPACT_DRC_SEEDS   := $(shell seq 401 440)
+COMPACT_DRC_SEEDS   := $(shell seq 401 460)
 COMPACT_DRC_FOLDERS := $(foreach seed,$(COMPACT_DRC_SEEDS),$(BUILD)/signoff-compact-drc-$(seed))
 
 $(BUILD)/signoff-compact-drc-%/drc.done: $(COMPACT_DIR)/final.gds

@@ -142,3 +142,101 @@ to 36 windows, and the window of each cut changed only where an SRAM fills
 it. The draws on release 1.2 were mapped by the old rule, and their folders
 have been removed, so window (3,2) of release 1.2, which no draw reached
 by that rule, may have been drawn.
+
+The named draws D4 (seeds 401 to 460, ``make -j3 compact-drc-draws``) all
+passed with no judged marker. With the record run's draw they reached 140
+of the 143 windows and 48 of the 51 with port or SRAM pins.
+``17_drc_windows.txt`` beside this record lists the windows of each draw.
+
+=========== ================= =================
+Draws       Windows checked   Pin windows
+=========== ================= =================
+S13         36                7
+S13, 18     133               41
+S13, 40     136               44
+S13, 60     140               48
+=========== ================= =================
+
+The last twenty draws added four windows, all over SRAMs, and the draws
+favour windows with cells. Three windows with SRAM pins were never drawn
+and stay in the project row ``compact_drc_pin_windows``.
+
+=========== ==================================================================
+Window      Holds
+=========== ==================================================================
+(1,1)       pins of the history SRAM (``u_energy.u_history.u_macro``)
+(3,0)       pins of table copy 1 and the scan_in and scan_out pins west of it
+(5,9)       pins of the accumulator SRAM (``u_adapt.u_accum.u_macro``)
+=========== ==================================================================
+
+5 Release run
+=============
+
+The release run R4 (``signoff run signoff/dmap_compact.toml --release``) on
+commit 2970850 ended in ``SIGNOFF PASS`` with 30 checks passed, the record
+check among them (17 of 17 figures within their band of S13). At a release
+only the design's own bench counts, and four control mutants of the draw
+survive it (16 of 20, bar 14): the reset input of the clock-gate wrapper
+inverted or held at 1 (mutants 94, 98 and 106) and ``u_adapt.carry_en``
+held at 1 (103). The gating bench, which sign-off runs beside the design's
+bench, catches them outside a release, as on release 1.2.
+
+6 Continuous integration
+========================
+
+CI now builds the compact through placement beside release 1.0, with the
+early sign-off, the floorplan check against the compact's 64% and the
+equivalence of its placed netlist. ``make ci`` writes the time and result
+of each step to ``build/ci_steps.txt``. CI7 (``.ci/run`` in a new clone of
+commit 08e4d7c, empty HOME) passed in 905 s while the release run R4 and
+two DRC draws loaded the machine. The layout steps run one after another in
+one group, beside the function group and the two mutant draws.
+
+=========================== ========= ===================================
+Step                        Time (s)  Group
+=========================== ========= ===================================
+model-tests                 2         layout
+layout-place                68        layout (release 1.0)
+ci-early                    133       layout
+check-floorplan             11        layout, with its self-test
+ci-equiv                    27        layout
+v12-synth                   14        layout
+compact-place               53        layout
+compact-early               133       layout
+compact-check-floorplan     6         layout
+compact-equiv-place         24        layout
+ci-clip-mutants             412       draws
+ci-version-mutants          395       draws
+ci-function                 873       function
+=========================== ========= ===================================
+
+The function group (bench, coverage and the whole mutant draw) is the
+longest, so the compact steps (230 s) add nothing to the total.
+
+7 Clean rebuild
+===============
+
+``make signoff`` in a new clone of commit 08e4d7c, with an empty ``build/``
+and an empty HOME (C4), passed every step in 4,850 s. It rebuilt releases
+1.0 and 1.1 to their recorded GDS and release 1.2 to the GDS, SPEF and
+netlist of ``views/SHA256SUMS``, judged release 1.2 (``SIGNOFF PASS``, 30
+passed) and ran its own checks, then built release 1.2c from the release
+1.2 synthesis to the digests of ``views_compact/SHA256SUMS``, judged it
+(``SIGNOFF PASS``, 29 passed), ran its own checks and proved it equivalent.
+The lock check had nothing to compare in a clone outside the project
+folder. The step times below are those that ``make signoff`` wrote to
+``build/signoff_steps.txt``.
+
+=================== ========= =========================================
+Step                Time (s)  Result
+=================== ========= =========================================
+release-1.0         143       pass, GDS baa96010
+release-1.1         87        pass, GDS c154af28
+release-1.2         86        pass, GDS 4011e56a, SPEF and netlist
+signoff-1.2         1,638     SIGNOFF PASS, 30 passed
+checks-1.2          381       all 8 pass
+compact-layout      117       pass, GDS a7f0c5dc, SPEF and netlist
+signoff-compact     1,965     SIGNOFF PASS, 29 passed
+checks-compact      432       all 8 pass, equivalence proved
+total               4,850
+=================== ========= =========================================

@@ -85,6 +85,10 @@ C12a  3d92c00 own checks       \-        \-      \-        \-       \-       \- 
 S13a  e42e5fd sign-off         \-        \-      \-        \-       \-       \-           disk full: rtl ERROR, gatesim FAIL
 S13   e42e5fd sign-off         +29.0     0       +9.9      \-       0 deck   7,314        SIGNOFF PASS, compact 17b
 C12   e42e5fd own checks       \-        \-      \-        \-       \-       \-           all 8 pass on the S13 layout
+R4    2970850 sign-off         +29.0     0       +9.9      \-       0 deck   7,314        release run, compact: SIGNOFF PASS (30)
+CI7   08e4d7c CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone, loaded: pass, 905 s
+C4    08e4d7c sign-off         +29.0     0       +9.9      \-       0 deck   7,314        clean make signoff, both designs: PASS, 4,850 s
+D4    e42e5fd drc draws        \-        \-      \-        \-       0 deck   \-           60 named seeds: 140 of 143 windows, 48 of 51 pin windows
 ===== ======= ================ ========= ======= ========= ======== ======== ============ ==========================
 
 The sign-off figures of the newest recorded run of each design (``dmap``

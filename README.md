@@ -80,7 +80,11 @@ Open items and estimates, each also a project row in `signoff/pending`:
   release 1.1 or the 40 on release 1.2 (run record 16). Those draws were
   mapped to windows by their V0 and V1 shapes, which miss windows that an
   SRAM fills (run record 17), so it may have been drawn.
-- DRC_COMPACT_LINE
+- Three DRC windows of release 1.2c that hold SRAM pins, (1,1), (3,0) and
+  (5,9), were not drawn by the record run and 60 named draws, which reached
+  the other 48 windows with port or SRAM pins and 140 of the 143 windows
+  (run record 17). The draws favour windows with cells, and these three lie
+  over SRAMs.
 - The gating bench does not check a preload abandoned by a control reset, a
   table access repeated after a main reset, or shifting at the scan clock
   rate with `test_mode` high.
@@ -127,13 +131,24 @@ named DRC draws, F the floorplan check that CI runs.
 | No control output unknown after a reset | four-state run | pass on RTL and final netlist | C12 | met |
 | Hand-off timing models against flat timing | within 8 ps | worst 4.2 ps (shift SS) | C12 | met |
 | Equivalence, final netlist against synthesis and RTL | proved | S13 equiv and rtl pass; `make compact-equiv` EQUIVALENT | S13, own | met |
-| DRC and LVS | no marker beyond stock | DRC_COMPACT_CELL | S13, D4 | DRC_COMPACT_STATUS |
+| DRC and LVS | no marker beyond stock | 0 judged markers in 61 draws; 140 of 143 windows, 48 of the 51 with port or SRAM pins | S13, D4 | met on the windows checked; three SRAM pin windows open |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 100.0% and 99.4%; 100% of both draws | S13 | met |
 
 The first compact layout (17a) passed sign-off as well (S12), but its
 final netlist had a product register with 25 sinks, because repair on the
 denser core copied gates in its fan-out after cloning. The compact now
-splits registers from 16 sinks on (run record 17). RELEASE_LINE
+splits registers from 16 sinks on (run record 17).
+
+The release run R4 (`signoff run signoff/dmap_compact.toml --release`) on
+commit 2970850 ended in `SIGNOFF PASS` (30 passed, the record check
+included). As on release 1.2, four control mutants survive the design's own
+bench at a release (16 of 20, bar 14). `make signoff` in a new clone with
+an empty `build/` and an empty HOME (C4, commit 08e4d7c) rebuilt releases
+1.0, 1.1 and 1.2 to their digests, judged release 1.2, then built release
+1.2c to its digests (GDS a7f0c5dc), judged it, and passed every own check
+of both, in 4,850 s. CI (CI7, commit 08e4d7c) builds the compact through
+placement beside release 1.0 and passed in 905 s from a clean clone with
+an empty HOME, with every step timed in `build/ci_steps.txt`.
 
 `make compact-layout` builds release 1.2c into `build/dmap_compact` from
 the release 1.2 synthesis, `make compact-checks` and `make compact-equiv`
