@@ -110,10 +110,14 @@ SIGNOFF_JOBS   ?= 8
 # fails if any step did.
 SIGNOFF_STEPS := $(BUILD)/signoff_steps.txt
 
+# $(call record_step,FILE,NAME,COMMAND) runs COMMAND, adds its time and
+# result to FILE and leaves its exit status in status
+record_step = start=$$(date +%s); $(3); status=$$?; \
+    printf '%-28s %6d s  %s\n' $(2) $$(( $$(date +%s) - start )) \
+        $$(if [ $$status -eq 0 ]; then echo pass; else echo FAIL; fi) >> $(1)
+
 # $(call timed_step,NAME,COMMAND)
-timed_step = start=$$(date +%s); $(2); status=$$?; \
-    printf '%-18s %6d s  %s\n' $(1) $$(( $$(date +%s) - start )) \
-        $$(if [ $$status -eq 0 ]; then echo pass; else echo FAIL; fi) | tee -a $(SIGNOFF_STEPS)
+timed_step = $(call record_step,$(SIGNOFF_STEPS),$(1),$(2)); tail -n 1 $(SIGNOFF_STEPS)
 
 signoff:
 	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_STEPS)
@@ -154,10 +158,7 @@ CI_MUTANT_JOBS   ?= 4
 CI_STEPS := $(BUILD)/ci_steps.txt
 
 # $(call ci_step,NAME,COMMAND)
-ci_step = start=$$(date +%s); $(2); status=$$?; \
-    printf '%-28s %6d s  %s\n' $(1) $$(( $$(date +%s) - start )) \
-        $$(if [ $$status -eq 0 ]; then echo pass; else echo FAIL; fi) >> $(CI_STEPS); \
-    exit $$status
+ci_step = $(call record_step,$(CI_STEPS),$(1),$(2)); exit $$status
 
 ci: ci-function ci-draws ci-layout
 	@cat $(CI_STEPS)

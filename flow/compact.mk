@@ -169,9 +169,7 @@ compact-checks: v12-src
 # The GDS, parasitics and netlist of release 1.2c, as views-commit
 # recorded them
 check-release-1.2c: $(COMPACT_DIR)/final.gds
-	@grep -v '^#' views_compact/SHA256SUMS | sed 's/  dmap\./  final./' \
-	    | (cd $(COMPACT_DIR) && sha256sum --check --strict) \
-	    || { echo "check-release-1.2c: FAIL $(COMPACT_DIR) differs from release 1.2c"; exit 1; }
+	@$(call check_digests,views_compact/SHA256SUMS,$(COMPACT_DIR),check-release-1.2c)
 
 .PHONY: check-release-1.2c
 
@@ -180,10 +178,10 @@ check-release-1.2c: $(COMPACT_DIR)/final.gds
 # ==================================================================
 
 # Named draws of sign-off's DRC check on the compact layout, one folder
-# each, run with make -j3 compact-drc-draws. Only the window cuts of a
-# draw are kept, since its copy of the layout takes 130 MB. Every window that holds a
+# each, run with make -j3 compact-drc-draws. Every window that holds a
 # port pin or an SRAM pin must be reached by one of them or by the record
-# run's own draw.
+# run's own draw. Only the window cuts of a draw are kept, since its copy
+# of the layout takes 130 MB.
 COMPACT_DRC_SEEDS   := $(shell seq 401 460)
 COMPACT_DRC_FOLDERS := $(foreach seed,$(COMPACT_DRC_SEEDS),$(BUILD)/signoff-compact-drc-$(seed))
 

@@ -171,6 +171,12 @@ views-commit: views $(if $(VIEWS_AFTER),$(LAYOUT_DIR)/final.gds)
 	cp $(VIEWS_DIR)/SHA256SUMS $(VIEWS_COMMITTED)/SHA256SUMS
 	@cat $(VIEWS_COMMITTED)/SHA256SUMS
 
+# $(call check_digests,SUMS,FOLDER,NAME) holds the GDS, SPEF and netlist
+# of FOLDER to the SHA256SUMS that views-commit wrote for them.
+check_digests = grep -v '^\#' $(1) | sed 's/  dmap\./  final./' \
+    | (cd $(2) && sha256sum --check --strict) \
+    || { echo "$(3): FAIL $(2) differs from its record in $(1)"; exit 1; }
+
 # ==================================================================
 # Pictures
 # ==================================================================

@@ -116,9 +116,7 @@ check-release-1.1: $(ECO_LAYOUT)/final.gds
 # The GDS, parasitics and netlist of release 1.2, as views-commit
 # recorded them
 check-release-1.2: $(V12_LAYOUT)/final.gds
-	@grep -v '^#' views/SHA256SUMS | sed 's/  dmap\./  final./' \
-	    | (cd $(V12_LAYOUT) && sha256sum --check --strict) \
-	    || { echo "check-release-1.2: FAIL $(V12_LAYOUT) differs from release 1.2"; exit 1; }
+	@$(call check_digests,views/SHA256SUMS,$(V12_LAYOUT),check-release-1.2)
 
 .PHONY: check-release-1.1 check-release-1.2
 

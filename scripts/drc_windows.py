@@ -9,8 +9,8 @@ windows cut from the GDS, one file each, with every shape that touches the
 window kept whole. A cut is taken for the window at the middle of the span
 of its small shapes (under 1 um), trimmed by 2% at each end, since straps,
 rails and the taps added for the latch-up rule reach past it, and a window
-over an SRAM holds no cell of its own. With --list each folder's windows are printed too. With
---eco, the windows that hold a cell of the CELLS list (instance, cell,
+over an SRAM holds no cell of its own. With --list each folder's windows
+are printed too. With --eco, the windows that hold a cell of the CELLS list (instance, cell,
 x and y in um, a header line first) or a wire of a net named in NETS are
 given, and those that no draw reached. With --pins, the windows that hold
 a port pin or a pin of a macro of MACRO_LEF are given with what they hold,
@@ -41,6 +41,7 @@ def outline(def_path):
 
 
 def window_of(gds, grid):
+    x0, y0, width, height, columns, lines = grid
     layout = db.Layout()
     layout.read(str(gds))
     top = layout.top_cell()
@@ -49,16 +50,16 @@ def window_of(gds, grid):
         shapes = top.begin_shapes_rec(index)
         while not shapes.at_end():
             box = shapes.shape().bbox().transformed(shapes.trans()).to_dtype(layout.dbu)
-            if max(box.width(), box.height()) < SMALL_UM:
-                xs.append(box.center().x)
-                ys.append(box.center().y)
+            x, y = box.center().x, box.center().y
+            if (max(box.width(), box.height()) < SMALL_UM and
+                    x0 <= x < x0 + columns * width and y0 <= y < y0 + lines * height):
+                xs.append(x)
+                ys.append(y)
             shapes.next()
-    x0, y0, width, height, columns, lines = grid
-    inside = [(x, y) for x, y in zip(xs, ys) if x0 <= x < x0 + columns * width and y0 <= y < y0 + lines * height]
-    if not inside:
+    if not xs:
         sys.exit(f"FAIL: {gds} holds no small shape inside the die")
-    xs = sorted(x for x, _ in inside)
-    ys = sorted(y for _, y in inside)
+    xs.sort()
+    ys.sort()
     low = int(TRIM * len(xs))
     high = len(xs) - 1 - low
     return window_at((xs[low] + xs[high]) / 2, (ys[low] + ys[high]) / 2, grid)
