@@ -119,6 +119,23 @@ utilization (sign-off)          69.1%        69.2%
 die area                        13,997 um2   13,997 um2
 =============================== ============ ============
 
+Lines of the S13 report (``build/signoff/dmap_compact``):
+
+::
+
+    PASS  placement    4 of 4 items passed, 26 s
+    PASS  grid         7 of 7 items passed, 32 s
+    PASS  slack        42 of 42 items passed, 165 s
+    PASS  lvs          7 of 7 items passed, 167 s
+    PASS  routing      6 of 6 items passed, 480 s
+    PASS  bench        16 of 16 items passed, 1307 s
+    PASS  coverage     3 of 3 items passed, 1366 s
+    PASS  drc          3 of 3 items passed, 1377 s
+    PASS  equiv        6 of 6 items passed, 1433 s
+    PASS  mutants      2 of 2 items passed, 1588 s
+    PASS  ir           2 of 2 items passed, 1621 s
+    SIGNOFF PASS dmap_compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
 The drop of 2.46% is close to the plan's estimate for the SRAM clock
 buffers (2.48%), and under the 2.85% at which the plan moves the straps to
 a 10 um pitch.
@@ -211,7 +228,10 @@ ci-function                 873       function
 =========================== ========= ===================================
 
 The function group (bench, coverage and the whole mutant draw) is the
-longest, so the compact steps (230 s) add nothing to the total.
+longest, so the compact steps (230 s) add nothing to the total. A first
+start of CI7 (CI7a) was stopped after a minute to add the step times.
+After the step timer of ``make signoff`` and CI became one macro, CI8 on
+commit 9e5bcc3 passed in 816 s on an unloaded machine.
 
 7 Clean rebuild
 ===============

@@ -78,7 +78,11 @@ M2    ef88401 mutants          \-        \-      \-        \-       \-       \- 
 R3    1b7157f sign-off         +20.1     0       +9.6      \-       0 deck   7,278        release run: SIGNOFF PASS (31)
 B1    7fb3244 bench            \-        \-      \-        \-       \-       \-           make v12-bench, four states: 16 runs pass
 CI6   7b9b8c2 CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone: pass, 697 s
+RB1   f86e4db sign-off part    \-        \-      \-        \-       \-       \-           release 1.2 --only rebuilt without dmap.v: 7 of 7
+P5    f86e4db sign-off part    \-        \-      \-        \-       \-       \-           --only design after the shared settings split: pass
 17a   3d92c00 final            +12.2     0       +10.5     0        0        8,776        compact, first layout, 69% design area
+E5    12451bb early            \-        \-      \-        \-       \-       \-           compact --early on 17a placement: pass
+T1    12451bb final            +19.0     0       +9.8      0        0        8,796        trial of clone margin 8 from 17a's global placement
 S12   3d92c00 sign-off         +17.4     0       +6.9      \-       0 deck   7,294        SIGNOFF PASS, compact 17a
 C12a  3d92c00 own checks       \-        \-      \-        \-       \-       \-           fanout FAIL (25 sinks); 7 pass
 17b   e42e5fd final            +19.0     0       +9.8      0        0        8,796        compact, registers split from 16 sinks
@@ -86,8 +90,10 @@ S13a  e42e5fd sign-off         \-        \-      \-        \-       \-       \- 
 S13   e42e5fd sign-off         +29.0     0       +9.9      \-       0 deck   7,314        SIGNOFF PASS, compact 17b
 C12   e42e5fd own checks       \-        \-      \-        \-       \-       \-           all 8 pass on the S13 layout
 R4    2970850 sign-off         +29.0     0       +9.9      \-       0 deck   7,314        release run, compact: SIGNOFF PASS (30)
+CI7a  9f34361 CI               \-        \-      \-        \-       \-       \-           stopped after a minute to add step times
 CI7   08e4d7c CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone, loaded: pass, 905 s
 C4    08e4d7c sign-off         +29.0     0       +9.9      \-       0 deck   7,314        clean make signoff, both designs: PASS, 4,850 s
+CI8   9e5bcc3 CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone, after the review mend: pass, 816 s
 D4    e42e5fd drc draws        \-        \-      \-        \-       0 deck   \-           60 named seeds: 140 of 143 windows, 48 of 51 pin windows
 ===== ======= ================ ========= ======= ========= ======== ======== ============ ==========================
 
