@@ -93,6 +93,10 @@ include scripts/checks/checks.mk
 include flow/clip_eco.mk
 include flow/version_eco.mk
 include flow/compact.mk
+include flow/fast_src.mk
+include tb/edge_bench.mk
+include tb/unit_benches.mk
+include flow/fast.mk
 
 # ==================================================================
 # Sign-off

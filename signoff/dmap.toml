@@ -4,6 +4,31 @@
 
 include = ["signoff/dmap.limits.toml", "signoff/dmap_common.toml"]
 
+# The RTL and bench are the release 1.2 copy that make v12-src writes.
+design = "eco/design_1_2.json"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dmap_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dmap_shift.sdc"]
+
+# ------------------------------------------------------------------
+# Clock gating bench
+# ------------------------------------------------------------------
+
+# Reads the clock gates inside the design, so it is not the design's bench
+[[extra_bench]]
+top      = "dmap_gating_tb"
+files    = ["build/eco12/src/tb/dmap_gating_tb.sv"]
+plusargs = ["+test=traffic", "+test=reset", "+test=scan"]
+
 # Release 1.2: VERSION by a metal-only ECO on the release 1.1 layout. A
 # trial layout is judged with -D layout=NAME.
 [vars]

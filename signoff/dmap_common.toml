@@ -1,9 +1,7 @@
 # ------------------------------------------------------------------
-# dmap_common.toml   Sign-off settings shared by both DMAP outlines
+# dmap_common.toml   Sign-off settings shared by every DMAP layout
 # ------------------------------------------------------------------
 
-# The RTL and bench are the release 1.2 copy that make v12-src writes.
-design   = "eco/design_1_2.json"
 patience = 3
 
 # ------------------------------------------------------------------
@@ -15,18 +13,6 @@ name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
 # ------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/dmap_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/dmap_shift.sdc"]
-
-# ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------
 
@@ -35,16 +21,6 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow after the floorplan"
-
-# ------------------------------------------------------------------
-# Clock gating bench
-# ------------------------------------------------------------------
-
-# Reads the clock gates inside the design, so it is not the design's bench
-[[extra_bench]]
-top      = "dmap_gating_tb"
-files    = ["build/eco12/src/tb/dmap_gating_tb.sv"]
-plusargs = ["+test=traffic", "+test=reset", "+test=scan"]
 
 # ------------------------------------------------------------------
 # Power
