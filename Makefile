@@ -123,8 +123,22 @@ record_step = start=$$(date +%s); $(3); status=$$?; \
 # $(call timed_step,NAME,COMMAND)
 timed_step = $(call record_step,$(SIGNOFF_STEPS),$(1),$(2)); tail -n 1 $(SIGNOFF_STEPS)
 
-signoff:
-	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_STEPS)
+# A clean make signoff left 6.1 GB under build/ (C4), and a whole run
+# writes and deletes more on its way, so the target stops at once when
+# less than SIGNOFF_DISK_GB is free there rather than failing midway.
+SIGNOFF_DISK_GB ?= 10
+
+signoff-disk:
+	@mkdir -p $(BUILD)
+	@free=$$(df -P -k $(BUILD)/. | awk 'NR == 2 { print int($$4 / 1048576) }'); \
+	if [ -z "$$free" ] || [ "$$free" -lt $(SIGNOFF_DISK_GB) ]; then \
+	    echo "signoff: STOP only $${free:-unknown} GB free under $(BUILD)/, a whole make signoff needs $(SIGNOFF_DISK_GB) GB; remove old trial folders first"; \
+	    exit 1; \
+	fi; \
+	echo "signoff: $$free GB free under $(BUILD)/"
+
+signoff: signoff-disk
+	@rm -f $(SIGNOFF_STEPS)
 	@$(call timed_step,release-1.0,$(MAKE) layout check-release-1.0)
 	@$(call timed_step,release-1.1,$(MAKE) eco-layout check-release-1.1)
 	@$(call timed_step,release-1.2,$(MAKE) v12-layout check-release-1.2)
@@ -223,5 +237,5 @@ $(BUILD)/eq_place/dmap.eq.pass: $(STAMPS)/equiv_place.stamp
 	$(run_equivalence_layout)
 	touch $@
 
-.PHONY: all synth equiv bench signoff ci ci-start ci-function ci-draws ci-clip-mutants ci-version-mutants ci-layout \
+.PHONY: all synth equiv bench signoff signoff-disk ci ci-start ci-function ci-draws ci-clip-mutants ci-version-mutants ci-layout \
         eco-model-test check-release-1.0 ci-early ci-equiv FORCE

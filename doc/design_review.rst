@@ -453,3 +453,69 @@ that covers it.
        corrected in Sections 12.2 and 15.3.
      - ``spare_groups.txt`` of the compact layout and its spare map in the
        integration notes.
+
+The compact job itself had been reviewed before the plan was written,
+against the requirements and the project as it then stood. Its five
+findings carry their own identifiers, CJ-1 to CJ-5, and are listed below
+with the run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - CJ-1
+     - high
+     - The own checks of release 1.2 read the release 1.0 placement, the
+       release 1.1 chain record, the release 1.0 clone list and the
+       default parasitics. Run on the compact as they stood, its
+       utilization check would pass on the wrong placement, and held to
+       56% both utilization checks fail at 64%.
+     - Every compact check reads the compact's own placement, chain
+       record, clone list and parasitics. The compact's start target is
+       64%, and release 1.0 keeps 56%.
+     - Own checks C12 (all 8 pass) on the S13 layout; floorplan check in
+       CI8.
+   * - CJ-2
+     - high
+     - Removing the committed release 1.2 netlist view left its
+       ``[[rebuilt]]`` entry behind, a check that can't run, so release
+       1.2 would fail sign-off, and a ``make signoff`` narrowed to the
+       digest check would not show it.
+     - The entry went with the view, release 1.2 was judged with
+       ``--only rebuilt`` first, and ``make signoff`` still runs the
+       whole release 1.2 sign-off and its own checks before the compact.
+     - RB1 (7 of 7); clean ``make signoff`` C4.
+   * - CJ-3
+     - medium
+     - 40 draws reached 151 of 168 windows on release 1.2 and missed edge
+       and SRAM windows, while on the compact every port pin lies in an
+       edge window and every SRAM column is placed again.
+     - Named seeds are drawn until every window with a port pin or an
+       SRAM pin edge is checked, and the unreached windows are listed
+       with their contents.
+     - D4 (140 of 143 windows, 48 of 51 pin windows). Three SRAM pin
+       windows were never drawn and stay open in the project row
+       ``compact_drc_pin_windows``.
+   * - CJ-4
+     - low
+     - The README must open with one small layout picture and a target
+       table, and comparison studies are out of scope, while the job
+       asked for four pictures and the compact's figures beside release
+       1.2's.
+     - The README opens with one picture, release 1.2c has a target table
+       of its own, and the other pictures are in ``doc/`` and linked.
+     - README at commit edf0a0e; ``make compact-pictures``.
+   * - CJ-5
+     - medium
+     - Letting shared scripts change as long as the digests held would
+       break the rule that a frozen design's scripts stay as they are.
+     - The scripts and inputs of releases 1.0 to 1.2 are unchanged. The
+       compact has its own settings and spare script and calls the
+       unchanged stage scripts, and make checks the three digests.
+     - Clean ``make signoff`` C4 (all three releases rebuilt to their
+       digests).
