@@ -86,6 +86,16 @@ if {abs($ratio - $die_aspect_ratio) > 0.005} {
     fail [format "die aspect ratio is %.4f, not %.1f" $ratio $die_aspect_ratio]
 }
 
+# The outline is frozen in the settings, to the database unit
+foreach {label box setting} [list die $die $die_area core $core $core_area] {
+    set placed [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+        { format %.3f [expr {double($value) / $dbu}] }]
+    set wanted [lmap value $setting { format %.3f $value }]
+    if {$placed ne $wanted} {
+        fail "$label is ($placed), not ($wanted) as set"
+    }
+}
+
 # ==================================================================
 # Macros
 # ==================================================================
