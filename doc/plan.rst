@@ -747,7 +747,7 @@ cfg to clk held data            one clk period (941 ps) by set_max_delay
 =============================== =================================================
 
 DMAP is a single flat level, so flat timing across a hierarchy does not
-apply.
+apply. The budgets of the 842 ps speed grade are given in Section 16.2.
 
 14 Verification
 ===============
@@ -973,3 +973,618 @@ If the adder trees overflow, the placement padding of their cells and the
 macro columns are the next steps, and the grid's pitch comes third. Each
 step is taken from the congestion map, the worst paths and the layout
 picture of the run before it.
+
+16 Speed grade
+==============
+
+The speed grade ``dmap_fast`` (release 1.2f) runs the release 1.2 function,
+cycle for cycle, with ``clk`` at 842 ps (1.1875 GHz) instead of 941 ps. A
+slice then carries 2.375 GBd, and the 64 slices of the DSP carry 152 GBd in
+place of 136 GBd. It is hardened in the release 1.0 outline with the same
+signal and supply pins, so that it drops in where release 1.2 sits. The die
+cannot grow, because the next 1.2:1 outline on the row grid (139.968 x
+116.640 um, 16,326 um2) is over the die-area goal of 15,727 um2.
+
+Its RTL is the release 1.2 RTL. Synthesis for 842 ps already closes the
+layout, which has passed the layout and timing groups of sign-off
+(Section 16.3). The logic changes of Sections 16.4 to 16.6 are made only
+for a unit that misses its pass figure (Section 16.11), and each keeps the
+schedule of Section 5.1.
+
+16.1 Design point
+-----------------
+
+The limits of the speed grade are listed below against those of release
+1.2. The port budgets keep their absolute values, because the wiring
+outside the block gets no faster with the clock.
+
+=========================== ================== ==================
+Figure                      Release 1.2        Speed grade
+=========================== ================== ==================
+main clock                  941 ps             842 ps
+setup, hold uncertainty     28 ps, 8 ps        28 ps, 8 ps
+sym_* input delay           420 ps             420 ps
+llr_* output delay          380 ps             380 ps
+cfg_* delays                2 ns of 4 ns       2 ns of 4 ns
+lane rate                   1,062.5 MBd        1,187.5 MBd
+latency                     139, at most 148   139, at most 148
+die                         15,727 um2         at most 15,727 um2
+static drop per rail        at most 3%         at most 3%
+SLVT share of cells         at most 28%        at most 28%
+=========================== ================== ==================
+
+The drop is taken with 1.2 mW for each SRAM, as in Section 12.3. The speed
+grade follows the four rules below, and they bind every change of
+Sections 16.4 to 16.6.
+
+1. No stage edge moves and none is added. The latency stays 139 cycles and
+   VERSION reads ``0x00000102``. Every register that applies a control field
+   stays at its release 1.2 edge (Section 9.1).
+2. The window loop keeps its synchronous clear from the main reset. Any gain
+   in the loop comes from a faster 26-bit adder, and the same holds for the
+   ``window0`` adder.
+3. A unit that keeps every register in place and meaning is proven
+   equivalent to its release 1.2 version with the equivalence checker, as
+   the releases were. Where registers move, the locked testbench, the three
+   new benches (control edges, scale unit and LLR dimension) and the model
+   are the proof.
+4. A multicycle or false path inside one clock needs a proof or a bench
+   assertion. None is proposed here.
+
+16.2 Budgets
+------------
+
+The budgets of Section 13 become those below at 842 ps.
+
+=============================== ===================================================
+Path                            Budget
+=============================== ===================================================
+sym_* to input register         842 - 420 - 28 = 394 ps
+output register to llr_*        842 - 380 - 28 = 434 ps
+cfg_* ports                     2 ns of the 4 ns period, in and out
+cfg to clk held data            one clk period (842 ps) by set_max_delay
+request into its synchronizer   one clk period (842 ps) by set_max_delay
+register to register            842 - 28 = 814 ps less clock-to-Q, setup and skew
+table read to scale register    SRAM read 240 ps with derate, forwarding mux
+window loop                     one 26-bit adder
+lane stages                     worst slacks at ``t + 135`` to ``t + 139``
+                                within one 50 ps band at SS
+=============================== ===================================================
+
+The block keeps 99 ps less of each port path, a fifth of the 493 ps input
+share at 941 ps. On the worst lane paths of the routed baseline, clock-to-Q
+takes 80 to 100 ps, setup 34 to 46 ps and clock skew, net of reconvergence,
+34 to 44 ps. That leaves 595 to 639 ps of logic and wire in the five
+stages, 99 ps less than the same cells would have at 941 ps.
+
+16.3 Baseline
+-------------
+
+Two layouts were timed at 842 ps with the functional constraints of the
+speed grade and the path classes of run record 06, to which the clock gate
+enables and the scan inputs are added. The first is the routed release 1.2
+layout, whose netlist was synthesized for 941 ps, with the parasitics of its
+sign-off run. The second is the baseline. It is the release 1.2 RTL
+synthesized for 842 ps and laid out in the release 1.0 outline by the
+release flow, with the spare groups of the compact (Section 15.5). The
+baseline was timed once placed, with estimated parasitics and ideal clocks,
+and once routed, with the parasitics of sign-off run S14s. The table
+gives the worst setup slack at SS in ps, with the failing endpoints in
+brackets, and the worst hold slack at FF of the routed baseline.
+
+=========== ================== ============== ============== ============
+Class       Release 1.2 layout Baseline,      Baseline,      Hold at FF,
+                               placed         routed         routed
+=========== ================== ============== ============== ============
+product     -78.9 (147)        -4.3 (3)       +21.7          +20.7
+metric      -74.2 (324)        -12.2 (45)     +25.1          +23.1
+minimum     -77.0 (1,314)      +12.4          +28.6          +32.3
+difference  -76.3 (105)        +5.8           +24.5          +21.0
+output      -49.0 (66)         +28.7          +43.4          +29.5
+sram_read   +260.4             +316.0         +246.5         +176.8
+window_loop -43.5 (9)          -8.6 (7)       +28.4          +26.1
+adaptation  -78.6 (425)        -19.1 (3)      +24.8          +15.4
+sym_ports   +94.6              +293.7         +146.8         +20.2
+llr_ports   +142.5             +209.0         +234.6         +46.6
+control     +31.7              +151.4         +154.0         +9.7
+clock_gate  +17.2              +233.2         +94.8          +103.4
+scan_input  +132.7             +309.0         +145.4         +11.2
+all         -78.9 (2,424)      -19.1 (58)     +21.7          +9.7
+=========== ================== ============== ============== ============
+
+The release 1.2 netlist misses by 43.5 to 78.9 ps in seven classes, close
+to its 941 ps margins less 99 ps. The classes hold 2,390 of its 2,424
+failing endpoints, so at least 34 lie outside every class. Synthesis for
+842 ps recovers all of it. It gives 43,017 cells and 6,711.0 um2 with every
+flop at the scan flop's area, which is 1,437 cells and 152.9 um2 more than
+the release 1.2 synthesis, and its SLVT share rises from 17.9% to 18.7%.
+The placed baseline misses by up to 19.1 ps before the clock tree. Timing
+repair brings the flow's worst slack to +14.4 ps after global routing and
++15.5 ps after detailed routing, with 3,293 hold buffers and 2,365
+remapped cells. Sign-off on the routed baseline gives +21.7 ps at SS, on
+the path of the product row (``prior57_q`` of lane 0 to a ``level5``
+register), and +9.7 ps hold at FF, against +20.1 ps and +9.6 ps for release
+1.2 at 941 ps.
+
+The routed baseline was also timed by register group. The groups that the
+classes hide or leave out are listed below with their worst setup slack at
+SS. A figure that starts or ends at an SRAM is an estimate on the
+typical-only view.
+
+=========================== ============== ==================================
+Registers                   Edge           Setup (ps)
+=========================== ============== ==================================
+multiplier (product class)  t+135          +21.8, from ``align_data``
+bins of both lanes          t+132          +26.0, from ``bin_shift0``
+scale unit stages 1 to 8    u+142 to u+149 +24.9 (stage 8) to +33.1 (stage 5)
+window accumulator          p+3            +28.6
+held word at a table write  u+150          +116.9, from ``init_q``
+clip counts                 s+1            +44.2
+=========================== ============== ==================================
+
+The layout groups of sign-off ran on the routed baseline (commit 4d6fdd2)
+as sign-off run S14p, and the slack, clock and electrical groups as S14s.
+Every group that ran passed. The figures are listed below.
+
+=============================== ============================================
+Figure                          Routed baseline
+=============================== ============================================
+synthesized cells               43,017
+cell area                       7,479.7 um2
+wire length                     232,010 um
+setup at SS, hold at FF         +21.7 ps, +9.7 ps (S14s)
+power on the workload at TT     66.83 mW
+static drop, VDD                1.98% (13.8 mV)
+static drop, VSS                2.49% (17.4 mV)
+passed in S14p                  grid, routing, DRC, LVS, placement, macros,
+                                equivalence, crossings, SDC, constrained,
+                                exceptions
+=============================== ============================================
+
+The DRC deck ran on 36 of the die's 168 windows, and LVS traced metal to
+the cell pins without extracting devices. Power and drop rest on the
+typical-only SRAM views and the 1.2 mW assumed for each SRAM. The function
+groups of sign-off (bench, coverage, mutants, gate simulation) were not part
+of either run.
+
+The baseline therefore closes with the margin of the releases and no logic
+change. The gains that the 941 ps netlist would need (74.2 to 78.9 ps in
+the lane stages and the adaptation, 49.0 ps at the output and 43.5 ps in
+the window loop) are supplied by synthesis for 842 ps. The pass figures,
+and the steps that follow a miss, are given in Section 16.11.
+
+16.4 Lane stages
+----------------
+
+Every change of the lanes keeps the registers of Section 5.1 in place and
+meaning. Each changed lane unit is proven equivalent to its release 1.2
+version, and the LLR dimension bench runs on each changed dimension.
+
+The worst path of each lane stage on the routed baseline was read cell by
+cell. The adders on it are ripple chains of FAx1 carry outputs and MAJx2
+cells, 20 to 53 ps a cell, but the chain on the worst path is 11 to 14 cells
+long, not the width of the word. Below it, carry-save rows take the low bits
+of the level terms and metrics, and carry-skip gates (AO332, OA21) take
+those of the subtractor. The metric adder carries its bits from about 16 to
+22 in AOI22 and OAI22 pairs at about 20 ps a bit. A FAx1 carry at 20 ps slew
+and 1.44 fF takes 24.3 ps at SLVT, 29.4 ps at LVT and 37.2 ps at RVT (SS),
+so a cell gains about 17% from LVT and 35% from RVT. The table gives each
+path with its slower cells and what SLVT in their place would gain.
+
+=========== ================== ================ ============== ===========
+Stage       Worst endpoint     Carry cells      LVT, RVT delay SLVT gain
+=========== ================== ================ ============== ===========
+product     ``level5[20]``     14, mean 32.2 ps 257 ps, 0      up to 44 ps
+metric      ``metric4[22]``    12, mean 30.7 ps 0, 0           0
+minimum     ``min_zero1[9]``   none             108 ps, 0      up to 18 ps
+difference  ``delta0[27]``     11, mean 35.4 ps 241 ps, 0      up to 41 ps
+output      ``llr_data[30]``   none             27 ps, 420 ps  up to 150 ps
+=========== ================== ================ ============== ===========
+
+This Vt lever lets the sizer put SLVT cells on one stage. It keeps every
+register and its logic, so the flow's own equivalence proof covers it. The
+gain is an upper bound, because the paths just behind the worst one hold
+other cells. The SLVT share is 20.71% against the limit of 28%, which leaves
+about 3,770 of the 51,758 cells.
+
+The changes of each stage are listed below in the order in which they are
+made, with the expected gain at SS and the added area for all eight
+dimensions. Gains and areas are estimates.
+
+=========== ======= ============================================== ============ ==========
+Stage       Edge    Change                                         Gain         Area (um2)
+=========== ======= ============================================== ============ ==========
+product     t+135   Vt lever                                       up to 44 ps  0
+product     t+135   Booth recoding of ``s * r``, with carry-select 20 to 40 ps  35
+                    level-term adders (3 bits), as one step
+metric      t+136   carry-select final adders, bits 20 to 27       46 ps        178
+minimum     t+137   Vt lever                                       up to 18 ps  0
+minimum     t+137   all six pairs compared at once in each tree    200 ps       240
+difference  t+138   Vt lever                                       up to 41 ps  0
+difference  t+138   carry-select subtractors (3 bits)              43 ps        26
+output      t+139   Vt lever                                       up to 150 ps 0
+output      t+139   rounding carry beside a 6-bit increment        150 ps       about 0
+=========== ======= ============================================== ============ ==========
+
+A carry-select block adds the bits from its lowest bit to the top of the
+word twice, with carry in 0 and 1, and a buffered select (about 40 ps) takes
+the right sum on the carry into the block. The worst path then ends at the
+select, so the gain is read from the path as the arrival at the register
+less the arrival of the carry into the block and 40 ps. On the difference
+path the carry into the upper three bits arrives at 931.8 ps against
+1,027.1 ps at ``delta0[27]``, a gain of 43 ps. On the product path it
+arrives at 927.9 ps against 1,024.3 ps at ``level5[20]``, a gain of 56 ps.
+A block costs a full adder (0.204 um2) and a select (0.131 um2) per bit and
+a buffer, 1.1 um2 for three bits and 2.8 um2 for eight.
+
+The product stage loads ``product`` and ``level1`` to ``level7`` at
+``t + 135`` from the held word (``t + 134``), the symbols and the priors.
+Two paths set it, 0.1 ps apart. The level-term adder from a prior register
+(``prior57_q`` to ``level5``, +21.7 ps) is also the worst path of sign-off,
+and the multiplier from the symbol (``align_data`` to ``product``) reads
++21.8 ps. A change to one leaves the stage at the other, so the Booth
+recoding and the level-term carry-select are made together, and the stage
+gains what the multiplier gains. Radix-4 Booth recoding of the 8-bit
+symbol gives four partial products (0, s or 2s, with either sign) in place
+of eight. A negative digit adds a one at the lowest bit of its row. The
+ones of digits 0 to 2 fit in the free low bits of the row above, but the
+one of digit 3 makes column 6 five bits deep, so the tree needs three
+full-adder levels in place of four. One level is saved (FAx1 A to SN, 54 to
+62 ps at SS LVT), and the Booth encoder with its buffered select takes the
+place of an AND gate, so the multiplier gains 20 to 40 ps. The area stays
+about 30 um2 per dimension. Each lane has its own copy of the prior
+registers, which can be placed beside that lane's level adders. A register
+stage for the priors would move the edge at which a prior write takes effect
+and is not allowed.
+
+The metric stage loads ``metric0`` to ``metric7`` at ``t + 136``. Each
+metric keeps its carry-save row of ``c``, ``8 sr`` and ``sr``. Its worst
+path ends at bit 22 of the 28-bit final adder, below the upper three bits,
+so a three-bit block would gain nothing. The block therefore starts at bit
+20, whose carry arrives at 927.7 ps against 1,028.2 ps at ``metric4[22]``,
+and gains 46 ps. The path is all SLVT, so the stage has no Vt lever.
+
+The minimum stage loads the six minima at ``t + 137`` through two levels of
+compare and select, and the second level waits for the first select. In the
+changed form each tree of four metrics compares all six pairs of its metrics
+at once and takes the least with a one-hot select. The six trees share pairs
+with one another, and a dimension needs 24 comparators in place of 14. Ties
+are broken by level index: a metric wins when it is less than every metric
+of a lower level in its tree and not greater than every metric of a higher
+level. Exactly one metric then wins, also when metrics are equal. With
+``r = 0`` and equal priors (Section 4.1), ``M_3`` equals ``M_4`` in the tree
+of levels 0, 3, 4 and 7, and level 3 wins. This case is added to the LLR
+dimension bench. The least of four values does not depend on the order of
+comparison, so the minima are unchanged. The change costs 240 um2
+(1.67 points), because the stage is built of comparators, and no cheaper
+change of its logic gains enough.
+
+The difference stage loads ``delta0`` to ``delta2`` at ``t + 138`` through
+one 29-bit subtractor each, which gets the carry-select on its upper three
+bits.
+
+The output stage loads ``llr_data`` at ``t + 139``. Its worst path is mostly
+RVT, which gives it the largest Vt lever of the lane. In the changed form
+the rounding carry into bit 12 is found from the low 12 bits of the
+difference alone (bit 11 for a positive difference, bit 11 and any of bits
+10 to 0 for a negative one). The six LLR bits are bits 17 to 12 plus that
+carry, and the saturation to 31 and -31 is found from bits 28 to 12 and the
+carry beside the increment. The result equals the rounding of Section 4 for
+every difference, and the area stays about the same. The output stage has
+the most slack of the lane, and it is changed only if it falls below its
+pass figure.
+
+16.5 Adaptation
+---------------
+
+The worst path of the adaptation class (+24.8 ps, an estimate on the
+typical-only SRAM view) runs at ``u + 140`` from the accumulator word
+through the forwarding select into the error sum of one dimension, and ends
+at its top bit (``update_word[27]``). It passes six FAx1 carries on bits 0
+to 6, where the 7-bit error enters, and then 102 ps of AND gates that
+increment bits 7 to 13. The fire test is not on it. The scale unit divides
+in eight stages at ``u + 142`` to ``u + 149``, two restoring steps a stage,
+and its worst path in every stage runs through both steps in series. Stage
+8 is the worst (+24.9 ps) and stage 5 the best (+33.1 ps).
+
+The changes are listed below. The update changes are made in the order of
+the table, and the fire test changes only if its own path misses. The
+changes of the scale unit are chosen by the stage that misses. The unrolled
+pair of steps serves every stage and comes first, and the start override is
+made only when stage 1 alone misses.
+
+============================== ============ ============== ============ ==========
+Change                         Registers    Edge           Gain         Area (um2)
+============================== ============ ============== ============ ==========
+Vt lever on the update         update word  u+140          up to 48 ps  0
+select of the increment on     update word  u+140          60 ps        6.5
+bits 7 to 13 of the sums
+fire test without increment    update word  u+140          40 ps        about 0
+unrolled pair of steps         stages 1-8   u+142 to u+149 130 ps       255
+start override of stage 1      stage 1      u+142          30 ps        about 0
+============================== ============ ============== ============ ==========
+
+The update path holds 280 ps of LVT cells after the SRAM, which bounds its
+Vt lever. In the second change bits 7 to 13 of each sum are formed both as
+they are and incremented, and the carry out of bit 6 selects one, which
+replaces the AND gates with a 40 ps select.
+
+The release 1.2 step takes a 14-bit remainder ``r`` and divisor ``d``, forms
+``t = (2r - d) mod 2^15`` and sets its quotient bit where bit 14 of ``t`` is
+clear. The unrolled stage forms three trials from ``r`` at once, all
+modulo 2^15:
+
+``t1 = 2r - d``, ``ta = 4r - d`` and ``tb = 4r - 3d`` (through a carry-save
+row).
+
+The first quotient bit ``q1`` is the complement of bit 14 of ``t1``. The
+second is the complement of bit 14 of ``tb`` where ``q1`` is set, and of
+``ta`` where it is clear. The new remainder is ``tb``, ``2 t1``, ``ta`` or
+``4r``, modulo 2^14, as selected by the two bits. This is the pair of
+release 1.2 steps rewritten, not a radix-4 choice of the largest digit, so
+it keeps the 15-bit truncation and equals the release 1.2 stage for every
+value of its registers, including a remainder above its divisor. Both forms
+were compared in Python over all 2^28 pairs of 14-bit remainder and divisor
+with no difference, and the equivalence checker proves it register for
+register. The second subtractor leaves the path, and a carry-save row and a
+four-way select join it. A stage of two steps carried 390 ps of adders in
+run record 06, so the gain is about 130 ps. Each stage and dimension gains
+one subtractor, one carry-save row and 14 selects.
+
+Stage 1 can also select its start remainder (``sum`` or ``count``) on
+``written_saturate`` ahead of the first step. Where the sum is at most the
+count, two restoring steps from a remainder equal to the divisor give the
+quotient bits 11 and the divisor back. Stage 1 can therefore step from the
+count and replace its result with that pair at the end, where the select is
+settled.
+
+The fire test can be taken from the count before its increment, as
+``count >= 2^rate - 1`` with a mask decoded from the rate register, which
+keeps the rate field at its edge. A count of 255 must not fire, because the
+8-bit increment wraps there. That count does not occur in operation, but the
+equivalence check compares it.
+
+Every register of the adaptation stays in place and meaning, and the unit is
+proven equivalent to its release 1.2 version. The scale unit bench runs on
+the changed unit as well.
+
+16.6 Window loop and bins
+-------------------------
+
+The window loop loads ``accumulator`` at ``p + 3`` from its own value and
+``difference_sum``, and ``window0`` at the same edge from ``accumulator`` and
+``difference0``. The baseline gives +28.6 ps and +28.4 ps. The worst path
+(``accumulator[0]`` to ``window0[24]``) ripples through 16 carry cells at
+30.2 ps on average and ends in 110 ps of XOR and OR gates on the top bits.
+If the loop falls under its pass figure, both 26-bit adders become
+carry-select adders on their upper four bits. The last carry arrives at
+947.7 ps against 1,057.3 ps at the register, which gives about 70 ps for
+2.8 um2. The path holds only 39 ps of LVT cells, so the loop has no Vt
+lever worth taking. The synchronous clear from the main reset stays as a
+gate on the sum after the adder, where it is now.
+
+The bins load at ``t + 132`` (``p + 4``) from the window, the registered
+shift copies and the offset, through the shifter, a 27-bit subtraction and
+the clamp. The baseline gives +26.0 ps. The bins have their own pass figure
+(Section 16.11). If they miss, the Vt lever is taken first and the
+subtraction then takes a three-bit carry-select. Its path was not read cell
+by cell, so its gain is taken as that of the difference stage, 43 ps, for
+2.2 um2. The shift and offset registers stay one edge ahead of the bins, as
+Section 9.1 requires.
+
+16.7 Other paths
+----------------
+
+The paths below need no change at 842 ps. The figures are those of the
+routed baseline.
+
+=================== ========= ========= ============================================
+Path                Setup     Hold      Note
+=================== ========= ========= ============================================
+table read          +246.5    +176.8    estimate on the typical-only SRAM view
+held-data crossing  +154.0    \-        ``port_addr`` to ``read_word_q``, 842 ps
+control port        \-        +9.7      ``cfg_wdata`` to its input register
+clock gate enables  +94.8     +103.4    ``init_q`` to the enable of ``u_scale_gate``
+scan inputs         +145.4    +11.2     ``scan_in`` with the symbol port budget
+symbol ports        +146.8    +20.2
+LLR ports           +234.6    +46.6
+=================== ========= ========= ============================================
+
+The table read keeps one SRAM read and a select in its stage (``t + 133`` to
+``t + 134``). Its spare time rests on the typical-only SRAM view, and no
+logic is moved into that stage. The clock gates sit at the top of their
+banks' subtrees and see the clock up to 171.6 ps before the last register of
+the tree, which their enable paths pay. With +94.8 ps left, the gates stay
+where the tree builder puts them. The held word at a table write and the
+clip counts have no logic change planned, and only the Vt lever applies to
+them.
+
+16.8 Size
+---------
+
+The cell area is counted as the two checks count it. The floorplan check
+takes the start after register cloning, with every flop at the scan flop's
+area, which is the figure of Sections 12.2 and 15.1. The utilization check
+(DMAP project checks, Section 2.3) takes the placed start from the placed
+layout and the end from the final layout, with taps, filler and decap left
+out. The table gives release 1.0 and the baseline by class, and adds the
+changes of Sections 16.4 to 16.6 in two sets. The first set is the
+carry-select adders and the increment select of the update (250.5 um2), and
+the second adds the all-pairs minimum and the unrolled scale unit
+(495 um2).
+
+=========================== ============== ============== ============== ==============
+Class (um2)                 Release 1.0    Baseline       First set      Both sets
+=========================== ============== ============== ============== ==============
+start after cloning         8,069.0        8,363.3        8,613.8        9,108.8
+                            (56.19%)       (58.24%)       (59.98%)       (63.43%)
+logic, placement            -160.1         -233.6         -233.6         -233.6
+spare cells                 0              +42.0          +42.0          +42.0
+buffers of placement        +201.9         +234.0         +234.0         +234.0
+placed start                8,110.8        8,405.6        8,656.1        9,151.1
+                            (56.48%)       (58.53%)       (60.28%)       (63.73%)
+logic, after repair         +98.5          +57.8          +57.8          +57.8
+buffers of repair           +29.4          +29.5          +29.5          +29.5
+clock tree                  +114.9         +126.1         +126.1         +126.1
+hold buffers                +216.9         +265.2         +265.2         +265.2
+end                         8,570.6        8,884.2        9,134.7        9,629.7
+                            (59.68%)       (61.87%)       (63.61%)       (67.06%)
+=========================== ============== ============== ============== ==============
+
+The baseline starts 2.05 points above release 1.0 on either counting. On the
+placed counting, 1.54 points are the larger logic of the synthesis for
+842 ps, 0.22 points more placement buffers and 0.29 points the spare cells.
+Its repair adds 3.33 points against 3.20, mostly in hold buffers (48.3 um2
+more). Release 1.2 keeps the start of release 1.0 and ends at 60.46% with
+its spare and ECO cells. Sign-off prints 62.44% for the final baseline on a
+counting of its own, which the checks do not use. The sets are taken to need the same repair
+as the baseline, although their shorter paths should need less remapping.
+Even with both sets the end stays under the 68.3% planned for the compact
+outline (Section 15.1).
+
+The start of the speed grade is a target with a tolerance, not a maximum.
+Its settings give a target of 58%, above the 56% of the frozen outline
+because the outline cannot grow. The floorplan check holds the start after
+cloning to that target within one point (57% to 59%), and the utilization
+check holds the placed start to one point below and two points above it
+(57% to 60%). The baseline reads 58.24% and 58.53%. A change set raises the
+target to its own start after cloning, rounded to a whole point, and the
+settings change with the set: 60% with the first set and 63% with both.
+The SLVT share is 21.42% placed and 20.71% at the end, against 18.28% for
+release 1.2 and the limit of 28%.
+
+16.9 Power and static drop
+--------------------------
+
+Sign-off run S14p measured the baseline at 1.1875 GHz on the workload at
+TT. The sets are estimates, with the dynamic power and leakage of the cells
+scaled by cell area (1.034 for the first set and 1.100 for both) and the
+SRAMs unchanged.
+
+=========================== ============ ============== ==============
+Part                        Baseline     First set      Both sets
+=========================== ============ ============== ==============
+SRAM views, dynamic         32.02 mW     32.02 mW       32.02 mW
+SRAM views, leakage         0.64 mW      0.64 mW        0.64 mW
+SRAMs, assumed              6.00 mW      6.00 mW        6.00 mW
+cells, dynamic              28.07 mW     29.01 mW       30.87 mW
+cells, leakage              0.09 mW      0.10 mW        0.10 mW
+total                       66.83 mW     67.77 mW       69.63 mW
+=========================== ============ ============== ==============
+
+The estimate from release 1.2 had been 66.93 mW. The Vt lever adds
+leakage only, and the cells leak 0.09 mW in all.
+
+Both rails are worst at the rail pins of the SRAM clock buffer
+``clkbuf_sram_46182`` (BUFx12f at 46.4, 34.3 um), as in release 1.2 (DMAP
+hard macro: integration, Section 8). A static drop is linear in the
+currents, and scaling every current by the cell factor bounds the drop of
+the sets. The figures below are for 1.1875 GHz with the strap pitch of
+20 um.
+
+==== ================= ============== ==============
+Rail Baseline (S14p)   First set      Both sets
+==== ================= ============== ==============
+VDD  1.98% (13.8 mV)   2.04%          2.17%
+VSS  2.49% (17.4 mV)   2.57%          2.74%
+==== ================= ============== ==============
+
+The estimates from release 1.2 had been 2.22% and 2.72%. The strap pitch
+stays 20 um. The M9 straps are the supply pins (DMAP hard macro:
+integration, Section 2.2), and the speed grade must keep them to drop in
+where release 1.2 sits. If a routed layout reads over 2.85% on either rail,
+M8 strap pieces are added around the worst point. Splitting the buffer
+would give no relief, because the two clock pins of an SRAM lie 0.144 um
+apart on one edge and the load current stays at the same place. A smaller
+drive saves only the buffer's internal current (6.6 uW of its 36.0 uW on the
+baseline), so it is the second step. Neither step changes a pin.
+
+16.10 Clock tree
+----------------
+
+The tree is built as in Section 12.4. Its figures from sign-off on release
+1.2 and on the routed baseline (S14s) are listed below with the targets.
+The early arrival at the clock gates is the tree builder's figure.
+
+================================ ============= ============ ==============
+Figure                           Release 1.2   Baseline     Target
+================================ ============= ============ ==============
+mean latency at SS               259.9 ps      282.7 ps     at most 300 ps
+clock skew                       27.6 ps       25.8 ps      at most 30 ps
+port registers from the mean     7.4 ps        16.3 ps      at most 30 ps
+clock gate ahead of its banks    \-            171.6 ps     \-
+================================ ============= ============ ==============
+
+The bound of 30 ps at the port registers stays, because the port budgets
+keep their absolute values. The builder keeps its skew bound of 30 ps. The
+latency is held at 300 ps, because the 5% derate acts on the part of the
+tree that launch and capture do not share, and that part grows with the
+latency.
+
+Useful skew is not used in the planned changes. The tight stages are
+neighbours (the five lane stages lie within 21.7 ps and the eight scale
+stages within 8.2 ps), and skew would only move slack from one stage to the
+next. The one exception is the last step for the product stage. If it still
+misses after its changes, the registers that launch its worst paths are
+clocked up to 20 ps early: the prior copies of both lanes (``prior13_q`` and
+``prior57_q``) and the last ``align_data`` stage. The paths into them can
+pay for it. The priors load from the held control data under the one-period
+bound (+154.0 ps in the control class), and the last ``align_data`` stage
+loads from the stage before it through no logic. The 20 ps come out of the
+hold margin of the paths they launch (+20.7 ps at FF in the product stage),
+and hold buffers repair any other path that falls short. These registers
+are a stated exception to the 30 ps skew target and are left out of the
+skew figure. None of them is a port register, so the port bound is
+unchanged.
+
+16.11 Order of work
+-------------------
+
+The pass figure of every class of Section 16.3 is +15 ps at SS after
+detailed routing, in the path report. The releases were signed off at +17.6
+to +20.1 ps, and +15 ps is just under the least margin that any of them
+kept. The register groups of Section 16.3 (bins, scale unit stages, window
+accumulator, held word at a table write and clip counts) are held to the
+same figure, and so is the "all" row, which covers every endpoint outside
+the classes. At global route, after repair, the figure is +10 ps for each of
+them (the baseline reaches +14.4 ps). The work runs in the order below.
+
+1. The baseline has passed sign-off runs S14s and S14p. The rest of
+   sign-off and the project checks (stage band, SLVT share, clock arrival,
+   utilization against the 58% target) run on it. If every figure passes,
+   the baseline is the speed grade and no unit is changed.
+2. Each class or group under its pass figure takes the next step of its unit
+   in the order of Sections 16.4 to 16.6. A step is taken alone when its
+   gain brings the class to +20 ps or more, and otherwise the step after it
+   is taken with it. Each logic change is proven equivalent and run through
+   the locked testbench, the three new benches and the model before the next
+   one is made.
+3. The netlist is synthesized for 842 ps, placed and routed globally, and
+   judged at global route.
+4. It goes on to detailed routing, repair and sign-off only when these hold
+   at global route:
+
+   * no gcell edge over its track count on M2 to M7 after the router's
+     congestion iterations (the baseline leaves four edges over the adjusted
+     capacity, each with free tracks),
+   * setup at SS after repair at least +10 ps in every class and group and
+     in the "all" row, and hold at FF met,
+   * the five lane stages within 35 ps of one another, which keeps 15 ps of
+     the 50 ps band for detailed routing.
+
+A change can leave its stage far above the others (the all-pairs minimum
+gains 200 ps). Such a stage keeps its change and is given back to the
+sizer, with area recovery and LVT or RVT cells in place of SLVT on that
+stage alone, until it lies within 35 ps of the least lane stage. The
+minimum path holds 506 ps of SLVT cells, which RVT would slow by about
+35%, enough to return the 200 ps. Where the sizer cannot return enough, the
+change is cut down to the failing bits or trees.
+
+Only the product stage has a step after its last change, the skew
+exception of Section 16.10. For every other unit, a class or group that
+still misses after its last step has no further change within the four
+rules of Section 16.1, because the remaining gain would need a moved or
+added stage edge. Such a layout misses the speed grade at 842 ps. It is
+recorded with its slack, and 842 ps is not claimed for it. Overflow is met
+first by padding the adder cells and then by the macro columns, as in
+Section 15.6. A drop over 2.85% is met as Section 16.9 states.
