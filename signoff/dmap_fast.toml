@@ -31,6 +31,35 @@ files    = ["build/fast/src/tb/dmap_gating_tb.sv"]
 plusargs = ["+test=traffic", "+test=reset", "+test=scan"]
 
 # ------------------------------------------------------------------
+# Benches for restructured logic
+# ------------------------------------------------------------------
+
+# Each field written under traffic and held to its release 1.2 edge. The
+# cases come from make edge-bench-cases.
+[[extra_bench]]
+top      = "dmap_edge_tb"
+files    = ["tb/dmap_edge_tb.sv"]
+defines  = { EDGE_CASES = "\"build/edge_bench/cases/\"" }
+plusargs = ["+test=bin_shift", "+test=bin_offset", "+test=prior_1", "+test=prior_3",
+            "+test=prior_5", "+test=prior_7", "+test=rate", "+test=freeze_accumulate",
+            "+test=freeze_table", "+test=preload"]
+
+# Unit benches, sampled here. make unit-benches runs every input. They
+# build their unit from the RTL, so no mutant of the flattened design
+# reaches them.
+[[extra_bench]]
+top      = "dmap_scale_tb"
+files    = ["tb/dmap_scale_tb.sv"]
+plusargs = ["+test=sampled +seed=1"]
+
+# The cases come from make llr-dim-cases
+[[extra_bench]]
+top      = "dmap_llr_dim_tb"
+files    = ["tb/dmap_llr_dim_tb.sv"]
+defines  = { DMAP_LLR_DIM_CASES = "\"build/unit_bench/llr_dim/\"" }
+plusargs = ["+test=sampled +seed=1"]
+
+# ------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------
 
