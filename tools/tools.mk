@@ -111,10 +111,13 @@ endef
 # ==================================================================
 
 # $(call four_state_runs,TOP,FILES,RUNS,LOG PREFIX) runs one bench in four
-# states, one process per run, and sets failed when a run does not pass.
+# states, one process per run, at BENCH_PERIOD_NS, and sets failed when a
+# run does not pass.
+BENCH_PERIOD_NS ?= 0.941
+
 four_state_runs = for run in $(3); do \
 	    $(SIM) sim $(2) --top $(1) --timescale 1ps/100fs \
-	        +test=$$run +period_ns=0.941 > $(BENCH_DIR)/$(4)$$run.log 2>&1; \
+	        +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$(4)$$run.log 2>&1; \
 	    status=$$?; \
 	    last=$$(tail -n 1 $(BENCH_DIR)/$(4)$$run.log); \
 	    printf '%-16s %s\n' $(4)$$run "$$last"; \
