@@ -160,15 +160,18 @@ check-release-1.0: $(LAYOUT_DIR)/final.gds
 # Continuous integration
 # ==================================================================
 
-# Three groups run side by side under make -j3: the function of release
-# 1.2 (bench, coverage and the whole mutant draw); two further mutant
-# draws, from the clip counts with the control port and from the control
-# block with the VERSION decode; and the layouts through placement, first
-# release 1.0 and then the compact outline, each with the equivalence of
-# its placed netlist, the early sign-off and its floorplan targets. The
-# patched sources are made once, ahead of all three groups. The ECO
-# layouts need the routed release 1.0 database, so they are built and
-# proved by make signoff, not here.
+# Three groups run side by side under make -j3. The function group judges
+# the speed grade's sources at 842 ps (the release 1.2 RTL with its own
+# bench patch and the three benches for restructured logic): lock, bench,
+# coverage and the whole mutant draw. The second group runs the two mutant
+# draws of release 1.2 (clip counts with the control port, and the control
+# block with the VERSION decode) and the long bench runs with their
+# fault copies. The layout group places release 1.0, the compact outline
+# and the speed grade, each with the equivalence of its placed netlist,
+# the early sign-off and its floorplan targets. The release 1.2 function
+# group left CI with the speed grade: its sources are locked and make
+# signoff judges it whole. The ECO layouts need the routed release 1.0
+# database, so they are built and proved by make signoff, not here.
 CI_FUNCTION_JOBS ?= 4
 CI_MUTANT_JOBS   ?= 4
 
@@ -184,12 +187,20 @@ ci: ci-function ci-draws ci-layout
 ci-start:
 	@mkdir -p $(BUILD) && rm -f $(CI_STEPS)
 
+# Sign-off builds nothing, so the patched sources and the cases of the
+# new benches are made first.
 ci-function: ci-start v12-src
-	@$(call ci_step,ci-function,$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(CI_FUNCTION_JOBS) --out $(BUILD)/signoff/ci)
+	@$(call ci_step,fast-sources,$(MAKE) fast-src edge-bench-cases llr-dim-cases)
+	@$(call ci_step,ci-function,$(SIGNOFF) run $(FAST_CONFIG) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(CI_FUNCTION_JOBS) --out $(BUILD)/signoff/ci)
 
 ci-draws: ci-start v12-src
 	@$(call ci_step,ci-clip-mutants,$(MAKE) ci-clip-mutants)
 	@$(call ci_step,ci-version-mutants,$(MAKE) ci-version-mutants)
+	@$(call ci_step,fast-bench-periods,$(MAKE) fast-bench-periods)
+	@$(call ci_step,fast-bench-faults,$(MAKE) fast-bench-faults)
+	@$(call ci_step,edge-bench-sweep,$(MAKE) edge-bench-sweep)
+	@$(call ci_step,edge-bench-faults,$(MAKE) edge-bench-faults)
+	@$(call ci_step,unit-benches,$(MAKE) unit-benches unit-bench-faults)
 
 ci-clip-mutants: v12-src
 	$(SIGNOFF) run signoff/dmap_clip.toml --only mutants -j $(CI_MUTANT_JOBS) --out $(BUILD)/signoff/ci-clip
@@ -208,6 +219,11 @@ ci-layout: ci-start v12-src
 	@$(call ci_step,compact-early,$(MAKE) compact-early)
 	@$(call ci_step,compact-check-floorplan,$(MAKE) compact-check-floorplan)
 	@$(call ci_step,compact-equiv-place,$(MAKE) compact-equiv-place)
+	@$(call ci_step,fast-synth,$(MAKE) fast-synth)
+	@$(call ci_step,fast-place,$(MAKE) fast-place)
+	@$(call ci_step,fast-early,$(MAKE) fast-early)
+	@$(call ci_step,fast-check-floorplan,$(MAKE) fast-check-floorplan fast-selftest)
+	@$(call ci_step,fast-equiv-place,$(MAKE) fast-equiv-place)
 
 eco-model-test: eco-src
 	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO_SRC)/tests/test_model.py

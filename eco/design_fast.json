@@ -48,7 +48,7 @@
     ],
     "inc": [],
     "data": [
-      "build/eco12/src/tests/cases"
+      "build/fast/src/tests/cases"
     ],
     "seconds": 8,
     "plusargs": [
@@ -66,7 +66,7 @@
       "+test=lookup"
     ],
     "defines": {
-      "DMAP_CASES": "\"build/eco12/src/tests/cases/\""
+      "DMAP_CASES": "\"build/fast/src/tests/cases/\""
     }
   },
   "spec": "doc/plan.rst",
