@@ -3,9 +3,10 @@
 # ------------------------------------------------------------------
 
 # Release 1.0 from its RTL, the release 1.1 ECO on its database, the
-# release 1.2 metal-only ECO on that, and release 1.2c in the compact
-# outline from the release 1.2 synthesis
-all: layout eco-layout v12-layout compact-layout
+# release 1.2 metal-only ECO on that, release 1.2c in the compact outline
+# from the release 1.2 synthesis, and the 842 ps baseline of the speed
+# grade from its own synthesis of the release 1.2 RTL
+all: layout eco-layout v12-layout compact-layout fast-layout
 
 BUILD  := build
 STAMPS := $(BUILD)/stamps

@@ -158,8 +158,8 @@ $(FAST_EQUIV_DIR)/dmap.eq.pass: $(FAST_STAMPS)/equiv_place.stamp
 # and on the routed release 1.2 layout. The placed layout has estimated
 # parasitics and ideal clocks. The routed layouts take the parasitics of
 # their sign-off runs.
-FAST_PARASITICS_SS ?= $(BUILD)/signoff/dmap_fast/parasitics/SS.spef
-FAST_PARASITICS_FF ?= $(BUILD)/signoff/dmap_fast/parasitics/FF.spef
+FAST_PARASITICS_SS ?= $(BUILD)/signoff/fast-slack/parasitics/SS.spef
+FAST_PARASITICS_FF ?= $(BUILD)/signoff/fast-slack/parasitics/FF.spef
 V12_PARASITICS_SS  ?= $(BUILD)/signoff/dmap/parasitics/SS.spef
 V12_PARASITICS_FF  ?= $(BUILD)/signoff/dmap/parasitics/FF.spef
 
@@ -169,6 +169,23 @@ fast_paths = $(MAKE) paths PATHS_FULL=1 PATHS_DIR=$(1) CHECK_DEF=$(2) \
 
 fast-paths-place: $(FAST_DIR)/4_place.odb
 	$(call fast_paths,$(BUILD)/fast_paths_place,$(FAST_DIR)/4_place.def,estimate,estimate) PATHS_IDEAL_CLOCKS=1
+
+# Sign-off's timing and layout groups on the routed baseline, each in a
+# folder of its own. The function groups wait for the speed grade's
+# sources (make fast-function).
+fast-slack: $(FAST_DIR)/final.gds
+	$(SIGNOFF) run $(FAST_CONFIG) --only slack,clocks,electrical -j 4 --out $(BUILD)/signoff/fast-slack
+
+fast-layout-signoff: $(FAST_DIR)/final.gds
+	$(SIGNOFF) run $(FAST_CONFIG) --only size,equiv,structure,crossings,placement,macros,grid,routing,antenna,power,ir,drc,lvs,sdc,constrained,exceptions \
+	    -j 4 --out $(BUILD)/signoff/fast-layout
+
+fast-function: fast-src edge-bench-cases llr-dim-cases
+	$(SIGNOFF) run $(FAST_CONFIG) --only design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/fast-function
+
+fast-baseline: fast-layout fast-slack fast-layout-signoff fast-paths-place fast-paths fast-paths-1.2
+
+.PHONY: fast-slack fast-layout-signoff fast-function fast-baseline
 
 fast-paths: $(FAST_DIR)/8_final.odb
 	$(call fast_paths,$(BUILD)/fast_paths_final,$(FAST_DIR)/final.def,$(FAST_PARASITICS_SS),$(FAST_PARASITICS_FF))
