@@ -519,3 +519,205 @@ with the run that covers each.
        unchanged stage scripts, and make checks the three digests.
      - Clean ``make signoff`` C4 (all three releases rebuilt to their
        digests).
+
+5 Review of the speed-grade job
+===============================
+
+The speed grade runs the release 1.2 function, cycle for cycle, with the
+main clock at 842 ps, in the release 1.0 outline (``dmap_fast``). Its job
+was reviewed once by reading it against the requirements, the plan, the
+project at commit edf0a0e, the locked model and bench and the new limits,
+and the first finding was then tried: sign-off's bench group on the release
+1.2 sources at 0.842 ns failed the ``lookup`` run on its guard. The work was
+therefore split. This groundwork makes the bench hold at 842 ps, adds
+benches for restructured logic, and measures the baseline and plans the
+change. The restructuring follows once this bench is locked again. Each
+finding is listed below with the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SR-1
+     - high
+     - The release 1.2 bench fails at 842 ps on a correct design. The
+       time-out edge ``w + 256`` lies 258 clk periods after the cfg_clk
+       edge that raised the request, 54 cfg_clk periods plus 1,236 ps, so
+       ``w + 256`` and ``w + 257`` always share one cfg_clk period and the
+       guard of ``lookup`` fails. At 941 ps the gap is 475 ps.
+     - The time-out trials choose their readback's start edge from the
+       period, so that they hold at any period from 0.8 to 1.0 ns with the
+       guard kept. The change is a bench patch of the speed grade, and
+       releases 1.2 and 1.2c keep their bench.
+     - SG1 (the symptom), SG2 (pass at 941, 842, 800 and 1,000 ps), SG3 (both
+       time-out mutants fail at 941 and 842 ps), F1.
+   * - SR-2
+     - high
+     - The locked cases leave every checked output unchanged when an
+       access moves by up to 60 cycles and fire the scale unit at counts
+       2, 4, 8 and 128 only, so a design that applies the priors one edge
+       late, or a scale recurrence that picks a wrong quotient digit for
+       rare remainders, passes every locked run.
+     - Three benches beside the locked ones: control edges against the
+       model at the measured write edge, every legal scale-unit input and
+       every LLR-dimension input with corner scales and priors. Each is
+       seen to fail on faults of its kind.
+     - SG4 (control edges and its faults), SG5 (unit benches, 12 faults),
+       F1.
+   * - SR-3
+     - medium
+     - The job's figures were stale. The table read stage has about 260 ps
+       to spare at 842 ps on the closing layout, an estimate on the
+       typical-only view, and the class report left out the clock-gate
+       enable and scan-input paths.
+     - The baseline covers every class of run record 6 plus clock-gate
+       enables and scan inputs, on the placed and routed 842 ps synthesis
+       and on the routed release 1.2 layout, with failing endpoint counts.
+       The SRAM figures are marked as estimates.
+     - SG6, SG7, SG8 and S14s (run record 18, Section 5).
+   * - SR-4
+     - medium
+     - Keeping the release 1.0 outline unless the plan shows that it can't
+       close has no legal outcome, because the next 1.2:1 outline on the
+       row grid (139.968 x 116.640 um, 16,326 um2) is over the goal of
+       15,727 um2 and no longer drops in.
+     - The outline and pins are exactly those of release 1.0. The
+       floorplan check now holds die and core to the settings, so a layout
+       in another outline fails.
+     - ``make fast-check-floorplan`` (pass) and ``make fast-selftest``
+       (the compact placement held to these settings fails).
+   * - SR-5
+     - medium
+     - The forcing that the job wanted out of the window loop sits two
+       stages ahead of it. The only other term in the accumulator's D path
+       is the main-reset clear that the specification requires, and
+       removing it breaks the bins after a reset.
+     - The loop keeps its synchronous clear. Its gain, where one is
+       needed, comes from a faster 26-bit adder, and the same holds for
+       the ``window0`` adder (specification, Sections 16.1 and 16.6).
+     - ``mreset`` and ``both`` runs at 842 ps in SG2 and F1.
+
+The plan section of the speed grade (specification, Section 16) was then
+reviewed by a reviewer who had not written it and had only the
+requirements, the plan and the limits, with the kit's LEF and Liberty for
+figures. The reviewer recomputed the budgets and gains and worked cases
+through the sizing rules, the scale unit's arithmetic, the utilization and
+the drop. The section was fixed before this job landed. Each finding is
+listed below. Its cover is the plan itself or the bench named, because no
+logic has changed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SP-1
+     - high
+     - Each change was sized to bring its class to between +20 and +50 ps,
+       but the gains were 50 to 200 ps and a change was triggered below
+       +15 ps. A metric stage at +14 ps went to +64 ps, broke the 35 ps
+       band, lost its change and had no next step.
+     - A step is taken alone if it brings its class to +20 ps, else with
+       the next step. A stage more than 35 ps above the slowest lane stage
+       keeps its change and goes back to the sizer (area recovery, LVT or
+       RVT) or has the change cut to the failing bits. A miss after a
+       unit's last step is recorded as a miss at 842 ps.
+     - Section 16.11.
+   * - SP-2
+     - medium
+     - At 30 ps per bit a 29-bit ripple subtractor alone takes 870 ps,
+       more than the period, so the carry-select gains did not follow from
+       the stated delays.
+     - Per-bit delays and adder structure are read from the baseline's
+       worst paths (FAx1 and MAJx2 chains of 11 to 14 cells, 31 to 35 ps
+       each). The gains are restated from arrival times, and the Vt lever
+       is listed per stage.
+     - Sections 16.4 and 16.6.
+   * - SP-3
+     - medium
+     - A radix-4 step kept at 15 bits gives a wrong digit for d = 16,000
+       and r = 15,000, and one at full width differs from release 1.2 in
+       states that the register-matched equivalence check compares.
+     - The stage is an exact unrolling of the two 15-bit restoring steps
+       (trials ``2r - d``, ``4r - d`` and ``4r - 3d``, all modulo
+       2^15), which matches release 1.2 for every register value.
+     - Section 16.5; equivalence check and the scale unit bench when the
+       change is made.
+   * - SP-4
+     - medium
+     - The useful-skew fallback clocked the held-word registers early,
+       but the product stage's worst paths start at ``prior57_q`` and
+       ``align_data``, and a 40 ps offset broke the 30 ps skew target and
+       the stage's hold.
+     - The fallback names the launching registers (the lanes' prior copies
+       and the last ``align_data`` stage), limits the offset to 20 ps
+       within the +20.7 ps hold margin, and states it as an exception to
+       the skew target.
+     - Section 16.10.
+   * - SP-5
+     - medium
+     - A start figure of 58.5% held as a maximum fails the baseline
+       (58.53%) and every change set.
+     - The start is a target of 58% within 1 point after cloning, the
+       check's own tolerance, and moves to 60% or 63% when a change set is
+       taken.
+     - Section 16.8; ``make fast-check-floorplan`` (58.24%).
+   * - SP-6
+     - medium
+     - Groups outside every class (the bins, clip counts, held word at a
+       table write) had no trigger and passed the global-route gate, and
+       at least 34 failing endpoints of release 1.2 at 842 ps lie outside
+       every class.
+     - Each group has its own pass figure, and the gate at global route
+       also holds the figure over all paths.
+     - Sections 16.3, 16.6, 16.7 and 16.11.
+   * - SP-7
+     - low
+     - The first change of a unit could miss the path that sets its class
+       (Booth recoding against the ``prior57_q`` path, the stage-1 start
+       override against stage 8).
+     - The changes of each unit are ordered by the path that sets its
+       class.
+     - Sections 16.4 and 16.5.
+   * - SP-8
+     - low
+     - With signed Booth digits, column 6 holds five bits, so the tree
+       needs three full-adder levels, not two.
+     - Restated with three levels and a gain of 20 to 40 ps.
+     - Section 16.4.
+   * - SP-9
+     - low
+     - With ``r = 0`` and equal priors, ``M_3 = M_4`` in one tree, and a
+       one-hot select with strict comparisons reads zero.
+     - Ties are broken by level index.
+     - Section 16.4; the LLR dimension bench runs ``r = 0`` under equal
+       priors (SG5).
+   * - SP-10
+     - low
+     - Sections 12.2, 15.1 and 16.8 counted the release 1.0 start
+       differently (56.19% and 56.48%).
+     - One table gives both countings and names the check that uses each.
+     - Section 16.8.
+   * - SP-11
+     - low
+     - Several figures disagreed with their sources (six classes for
+       seven, 1,442 cells for 1,437, one rail missing for both sets, the
+       logic time without skew).
+     - Corrected.
+     - Sections 16.2, 16.3 and 16.9.
+   * - SP-12
+     - low
+     - Splitting the SRAM clock buffer gives no relief, because the two
+       clock pins lie 0.144 um apart and a static drop is linear in the
+       current.
+     - M8 strap pieces are the first remedy for a drop over 2.85%.
+     - Section 16.9.

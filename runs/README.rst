@@ -95,6 +95,17 @@ CI7   08e4d7c CI               \-        \-      \-        \-       \-       \- 
 C4    08e4d7c sign-off         +29.0     0       +9.9      \-       0 deck   7,314        clean make signoff, both designs: PASS, 4,850 s
 CI8   9e5bcc3 CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone, after the review mend: pass, 816 s
 D4    e42e5fd drc draws        \-        \-      \-        \-       0 deck   \-           60 named seeds: 140 of 143 windows, 48 of 51 pin windows
+SG1   1e09ba1 bench            \-        \-      \-        \-       \-       \-           release 1.2 bench at 842 ps: lookup FAIL on its guard
+SG2   1e09ba1 bench            \-        \-      \-        \-       \-       \-           speed grade bench: 16 of 16 at 842 ps; all runs at 941 and 842 ps
+SG3   1e09ba1 bench            \-        \-      \-        \-       \-       \-           both time-out mutants fail lookup at 941 and 842 ps
+SG4   cafa2db bench            \-        \-      \-        \-       \-       \-           control edge bench: 20 runs and 220-run sweep pass, 12 faults fail
+SG5   d174e2f bench            \-        \-      \-        \-       \-       \-           scale unit and LLR dimension benches pass, 12 faults fail
+SG6   4d6fdd2 placed           -19.1     \-      -10.4     \-       \-       8,406        842 ps baseline, 58 failing, ideal clocks; early pass
+SG7   4d6fdd2 final            +15.5     0       \-        0        0        8,884        842 ps baseline routed, 4 edges over adjusted capacity
+S14s  4d6fdd2 sign-off part    +21.7     0       +9.7      \-       \-       7,480        slack, clocks, electrical at 842 ps: pass
+S14p  4d6fdd2 sign-off part    \-        \-      \-        \-       0 deck   7,480        layout groups: 15 pass, 66.83 mW, IR 1.98% / 2.49%
+SG8   4d6fdd2 timing           -78.9     \-      +9.6      \-       \-       \-           release 1.2 layout at 842 ps: 2,424 failing endpoints
+F1    1e09ba1 sign-off part    \-        \-      \-        \-       \-       \-           speed grade function at 842 ps: design, bench, coverage, mutants pass
 ===== ======= ================ ========= ======= ========= ======== ======== ============ ==========================
 
 The sign-off figures of the newest recorded run of each design (``dmap``
@@ -127,4 +138,5 @@ Record                   Subject
 15_version_eco.rst       metal-only VERSION ECO on the release 1.1 layout
 16_release_1_2.rst       sign-off, DRC draws, mutant draws and CI of release 1.2
 17_compact.rst           compact outline: layouts, sign-off, DRC windows, CI
+18_speed_grade.rst       speed grade bench at 842 ps, new benches, baseline, plan
 ======================== ==================================================

@@ -1,0 +1,284 @@
+==============================================
+Run 18: speed grade bench, baseline and plan
+==============================================
+
+The speed grade ``dmap_fast`` runs the release 1.2 function with ``clk`` at
+842 ps in the release 1.0 outline. Before its logic is restructured, its
+bench must hold at 842 ps and catch what a restructuring can break. This
+record covers the bench at 842 ps, three benches for restructured logic,
+the function sign-off of the release 1.2 RTL at 842 ps, the baseline
+layout, and the plan (DMAP soft demapper: specification, Section 16) with
+its review. No RTL of any release changed.
+
+1 Bench at 842 ps
+=================
+
+Sign-off's bench group on the release 1.2 sources at 842 ps passed 15 of 16
+items. Every run passed (1,187.6 MBd, latency 139) except ``lookup``, which
+stopped at its guard (SG1)::
+
+    ERROR 24395733.5 ps: lookup: no cfg_clk edge between the time-out edge and the edge after it
+
+A readback starts three clk edges after the cfg_clk edge that raises the
+internal request, so the time-out edge ``w + 256`` is always 258 clk edges
+after a cfg_clk edge. Whether a cfg_clk edge falls between ``w + 256`` and
+``w + 257`` then depends on the period alone: it does at 941 ps (475.5 ps
+after ``w + 256``) and does not at 842, 800 or 1,000 ps. No choice of start
+edge changes that. A start during initialization would need a main reset,
+which clears BIN, and the readback would then never time out.
+
+The speed grade's bench patch (``eco/dmap_fast_bench.patch``, applied by
+``make fast-src`` to a copy of the release 1.2 sources) holds ``cfg_clk``
+low for longer in one cycle of each time-out trial, while the readback
+waits, so that an edge falls midway between ``w + 256`` and ``w + 257``. A
+second stretch after the trial's reads restores the phase. The guard stays,
+and no stretch is taken at 941 ps. A sweep of all twelve runs over 27
+periods from 0.80 to 1.00 ns found two more ties to 941 ps, both mended in
+the same patch. The reset pulses counted from a rounded ``$time`` and met a
+cfg_clk edge at 850 and 950 ps, and the test-mode releases in ``xreset``
+came within 120 ps of a clk edge below 0.83 ns. The four-state reset bench
+now takes ``+period_ns`` as well.
+
+The runs are listed below (SG2 and SG3, commit 1e09ba1).
+
+=================================== ====================== ==================================
+Run                                 Release 1.2 bench      Speed grade bench
+=================================== ====================== ==================================
+sign-off bench group, 842 ps        15 of 16               16 of 16, 5.9 s of runs
+both benches, four states, 941 ps   pass                   15 of 15 runs
+both benches, four states, 842 ps   lookup fails           15 of 15 runs
+lookup, 800 and 1,000 ps            fails                  pass
+time-out also at the read edge      fails at 941 ps        fails at 941 and 842 ps
+time-out one edge early             fails at 941 ps        fails at 941 and 842 ps
+reset bench in four states, 842 ps  \-                     pass on RTL and 1.2 netlist
+scan shift (10 ns)                  \-                     pass, 16 chains
+=================================== ====================== ==================================
+
+``make fast-bench-faults`` applies each time-out mutant to a copy of the
+sources and passes only when ``lookup`` fails with the expected message::
+
+    lookup_timeout_at_read   0.842 ns  fails: ERROR 24401733.5 ps: lookup: offset -116, cfg_ack at 736.5 ns of the trial, expected 740.5 ns (end at w + 257)
+    lookup_timeout_early     0.842 ns  fails: ERROR 24401733.5 ps: lookup: offset -116, served 0, expected 1 (end at w + 257)
+    release_1_2_bench        0.842 ns  fails: ERROR 24395733.5 ps: lookup: no cfg_clk edge between the time-out edge and the edge after it
+
+The target itself failed on a patch that changes only a comment. The first
+version of these targets built the bench with Verilator. The simulator runs
+all of it in seconds in four states, so the targets now use the simulator,
+and sign-off's own run (``make fast-bench``) stays the Verilator check.
+
+2 Control edge bench
+====================
+
+The locked cases change no checked output when an access moves by up to 60
+cycles, so they pass a field applied one edge late. ``dmap_edge_tb``
+writes each field under an unbroken stream (BIN shift and offset, each of
+the four priors, the rate, freeze for accumulation and for the table, and a
+table preload), finds the edge ``w`` of the write from the handshake, and
+holds the outputs to the model run with the write at ``w``. Two CLIP1 reads
+per run must return exactly the count of their own ``w``, which places that
+edge to the cycle. The generator refuses a case in which neighbouring edges
+give the same outputs. The results are listed below (SG4, commit cafa2db).
+
+============================== ================== ==================
+Item                           941 ps             842 ps
+============================== ================== ==================
+ten runs                       10 of 10 pass      10 of 10 pass
+sweep (8 phases, 3 shifts)     110 of 110 pass    110 of 110 pass
+faults, one edge late or early 12 of 12 fail      12 of 12 fail
+============================== ================== ==================
+
+The reference model lets a BIN write reach pairs with ``t + 131 >= w``,
+where the register effect table of the specification (Section 9.1) and the
+release 1.2 RTL give ``t + 130 >= w``, because of the settings register
+beside the quantizers. The locked cases never show it. The generator adds
+that register in a subclass of the model, and the locked model is
+unchanged. Run against the model as it stands, both BIN runs fail on
+release 1.2::
+
+    ERROR: bin_shift applied one edge late: outputs follow a write at edge 827
+
+Each field is changed once, in one direction and under one kind of traffic,
+and the preload wait behind adaptation writes, readback timing and accesses
+near resets are left to the locked bench.
+
+3 Scale unit and LLR dimension benches
+======================================
+
+``dmap_scale_tb`` drives ``dmap_adapt`` with its accumulator macro. Every
+(count, sum) pair that the specification allows (counts 2 to 128, sums 0 to
+127 x count, 1,048,512 pairs) passes the scale unit in rounds of 128
+firings back to back, against the formula of Section 8.2. Scenes ahead of
+the stream build accumulator words from samples and check the fire test at
+``2^rate - 1`` and ``2^rate`` for every rate and after a lowered rate, freeze
+at its accumulate and table edges with changes in flight, and the
+forwarding of pairs ``u - 1`` and ``u - 2``. ``dmap_llr_dim_tb`` passes all
+256 inputs of one LLR dimension under 24 scales and 16 prior sets against
+the model, with ties, halves and both limits counted. The runs are listed
+below (SG5, commit d174e2f).
+
+============================= ========== ======== ==========
+Run                           Inputs     Time (s) Result
+============================= ========== ======== ==========
+scale unit, exhaustive        1,048,512  2.8      BENCH PASS
+scale unit, sampled           8,573      0.2      BENCH PASS
+LLR dimension, exhaustive     98,304     0.3      BENCH PASS
+LLR dimension, sampled        3,584      0.04     BENCH PASS
+============================= ========== ======== ==========
+
+``make unit-bench-faults`` passed: the benches fail on all 12 hand-made
+faults. The locked top-level bench misses five of them: a wrong quotient
+for one rare pair, a narrow trial subtraction, a tie resolved the wrong way
+on label bit 2, and freeze taken at the wrong edge for the accumulator
+write or the table write. Sign-off takes the sampled runs as extra benches.
+It mutates a flattened copy of ``dmap``, while these benches build their
+unit from the RTL, so no sign-off mutant reaches them. They serve as the
+proof of a restructured unit, not as mutant catchers. A count of 255, rate
+0 and ``scan_en`` high are not driven at the unit.
+
+4 Function sign-off at 842 ps
+=============================
+
+F1 ran ``signoff run signoff/dmap_fast.toml --only
+design,bench,coverage,mutants`` on commit 1e09ba1, with the speed grade's
+bench and the three new benches as extra benches.
+
+It passed every group in 757 s at 8 jobs::
+
+    PASS  design       14 of 14 items passed, 23 s
+    PASS  bench        16 of 16 items passed, 354 s
+    PASS  coverage     3 of 3 items passed, 358 s
+    PASS  mutants      2 of 2 items passed, 754 s
+    figures: bench_latency_cycles=139 bench_lane_mbaud=1187.6
+
+Lines reached 100.0% and branches 99.4%, both by the design's own bench
+alone. The draw caught 30 of 30 mutants and 20 of 20 control mutants, and
+the design's own bench alone 30 of 30 and 16 of 20, the figures of release
+1.2 at 941 ps. No mutant was first caught by one of the three new benches,
+since the design and gating benches run before them.
+
+5 Baseline at 842 ps
+====================
+
+The baseline is the release 1.2 RTL synthesized against the 842 ps
+constraints and laid out as a third block on the unchanged stage scripts,
+in the release 1.0 outline and pins with the 504 spare cells of the compact
+(``make fast-baseline``, commit 4d6fdd2, 4 threads). Synthesis gave 43,017
+cells and 7,492.5 um2 against 41,580 and 7,339.1 um2 at 941 ps. The layout
+ran from floorplan to GDS in about 4 minutes and routed with no violation.
+The early sign-off on its placement passed (lock, placement, constrained,
+sdc, exceptions), the floorplan check read 58.24% after cloning, and the
+placed netlist was proved equivalent to its synthesis and that to the RTL.
+
+The routed release 1.2 layout, synthesized for 941 ps, was timed at 842 ps
+on its sign-off parasitics (SG8). The table gives the worst setup slack at
+SS by class of run record 6, plus the clock-gate enables and scan inputs,
+with failing endpoints in brackets, on that layout and on the baseline
+placed (estimated parasitics, ideal clocks, SG6) and routed (sign-off
+parasitics, SG7).
+
+=========== ================== ============== ============== ============
+Class       Release 1.2 layout Baseline,      Baseline,      Hold at FF,
+            (ps)               placed (ps)    routed (ps)    routed (ps)
+=========== ================== ============== ============== ============
+product     -78.9 (147)        -4.3 (3)       +21.7          +20.7
+metric      -74.2 (324)        -12.2 (45)     +25.1          +23.1
+minimum     -77.0 (1,314)      +12.4          +28.6          +32.3
+difference  -76.3 (105)        +5.8           +24.5          +21.0
+output      -49.0 (66)         +28.7          +43.4          +29.5
+sram_read   +260.4             +316.0         +246.5         +176.8
+window_loop -43.5 (9)          -8.6 (7)       +28.4          +26.1
+adaptation  -78.6 (425)        -19.1 (3)      +24.8          +15.4
+sym_ports   +94.6              +293.7         +146.8         +20.2
+llr_ports   +142.5             +209.0         +234.6         +46.6
+control     +31.7              +151.4         +154.0         +9.7
+clock_gate  +17.2              +233.2         +94.8          +103.4
+scan_input  +132.7             +309.0         +145.4         +11.2
+all         -78.9 (2,424)      -19.1 (58)     +21.7          +9.7
+=========== ================== ============== ============== ============
+
+Every class of the release 1.2 netlist moves by the 99 ps of the shorter
+period, so the gains it would need are 78.9 ps (product), 78.6
+(adaptation), 77.0 (minimum), 76.3 (difference), 74.2 (metric), 49.0
+(output) and 43.5 (window loop). The adaptation and output figures lie 2.4
+and 1.6 ps under the estimates taken from the release 1.0 layout. The
+table read keeps 260 ps, an estimate on the typical-only SRAM view. At
+least 34 of the 2,424 failing endpoints lie in no class.
+
+Synthesis for 842 ps recovers all of it. The routed baseline meets 842 ps
+with the margin of the releases and no change to logic or flow. Sign-off
+judged it in two runs on commit 4d6fdd2. S14s (``--only
+slack,clocks,electrical``) passed all three groups::
+
+    setup_slack_ns 0.021728   hold_slack_ns 0.009702   clock_skew_ns 0.025759   port_skew_ns 0.016322
+
+S14p (every layout group) passed 15 groups, with 66.83 mW on the workload
+at TT and a static drop of 1.98% on VDD and 2.49% on VSS. The baseline
+against release 1.2 is listed below.
+
+======================== ================= =================
+Figure                   Release 1.2 (S11) Baseline (S14)
+======================== ================= =================
+setup slack, SS          +20.1 ps          +21.7 ps
+hold slack, FF           +9.6 ps           +9.7 ps
+synthesized cells        41,575            43,017
+placed cells, final      49,643            51,758
+utilization, final       60.46%            61.87%
+SLVT share, final        18.3%             20.7%
+clock latency, SS        259.9 ps          282.7 ps
+clock skew               27.6 ps           25.8 ps
+power, TT workload       59.9 mW           66.83 mW
+static drop VDD, VSS     1.90%, 2.32%      1.98%, 2.49%
+======================== ================= =================
+
+The baseline was not judged whole. Its function groups wait for the
+speed grade's sources (F1 judges them on RTL), the final netlist was not
+proved equivalent, its chains were not flushed, and its own checks (stage
+band, fanout, clock arrival, timing models) were not run. Paths that touch
+an SRAM rest on the typical-only view.
+
+6 Plan and review
+=================
+
+Section 16 of the specification was written from these figures and
+reviewed by a reviewer who had only the requirements, the plan and the
+limits. The twelve findings SP-1 to SP-12 (one high, five medium, six low)
+are in design review Section 5, with the job's own findings SR-1 to SR-5.
+Each was fixed in the plan before this landed. The highest was the sizing
+rule: a change was sized to land its class between +20 and +50 ps, but the
+gains were 50 to 200 ps for a class that had dropped below +15 ps, so a
+changed stage broke the band and lost its change. The plan now gives the
+faster stage back to the sizer.
+
+Because the baseline closes, the plan makes the baseline's full sign-off
+the first step of the next job, and the unit changes apply only to a class
+that misses its pass figure.
+
+7 Review items of release 1.2c
+==============================
+
+The compact job's own five findings now carry CJ-1 to CJ-5 in design review
+Section 4, each with its run. ``make signoff`` stops at once when
+``build/`` has less than 10 GB free, since a clean run (C4) left 6.1 GB
+there::
+
+    signoff: STOP only 111 GB free under build/, a whole make signoff needs 500 GB; remove old trial folders first
+
+That line is the guard failing on a bar of 500 GB. The 60 DRC draw
+folders of run record 17 (17 GB), whose windows are recorded in
+``runs/17_drc_windows.txt``, and 25 older trial and scratch folders were
+removed.
+
+8 Continuous integration
+========================
+
+CI now judges the speed grade's function in place of release 1.2's: the
+function group runs ``signoff run signoff/dmap_fast.toml --only
+lock,design,bench,coverage,mutants`` after making the patched sources and
+the cases of the new benches. Release 1.2's sources are locked, and ``make
+signoff`` judges it whole. The second group keeps the two mutant draws of
+release 1.2 and adds the long bench runs with their faults
+(``fast-bench-periods``, ``fast-bench-faults``, ``edge-bench-sweep``,
+``edge-bench-faults``, ``unit-benches``, ``unit-bench-faults``). The layout
+group adds the speed grade's synthesis and placement, its early sign-off,
+its floorplan check with the self-test, and the equivalence of its placed
+netlist.

@@ -12,7 +12,10 @@ the release 1.0 layout, with spare cells for later metal-only fixes.
 Release 1.2 adds a read-only VERSION register by rewiring eight of those
 spares, with no cell added, moved or changed. Release 1.2c is the same
 release 1.2 logic laid out again in a die 11% smaller (13,997 um2 against
-15,727 um2), for a DSP that places 64 slices.
+15,727 um2), for a DSP that places 64 slices. A faster speed grade,
+`dmap_fast`, will run the release 1.2 function at 1.1875 GHz in the
+release 1.0 outline; its bench, its baseline and its plan are in place,
+and it is not yet a release.
 
 <img src="doc/dmap_layout.png" width="300" alt="DMAP release 1.2 layout: SRAM columns in the west, lanes in the east">
 
@@ -70,6 +73,11 @@ of 13,997 um2 against the goal of at most 14,000 um2, and every own check
 and the equivalence proof passed on the same layout (C12). Its targets are
 in the section on release 1.2c below.
 
+The speed grade (`dmap_fast`, section below) is not signed off. Its
+function at 842 ps passes sign-off's function groups on the release 1.2
+RTL (F1), and its 842 ps baseline layout passed sign-off's timing and
+layout groups (S14s, S14p), but no whole run has judged it.
+
 Open items and estimates, each also a project row in `signoff/pending`:
 
 - The SRAM timing and power rest on the kit's typical-only view, so those
@@ -91,6 +99,63 @@ Open items and estimates, each also a project row in `signoff/pending`:
 - Clip count bits 23 to 31 are out of reach of a bench run in CI time, so
   a mutant that holds one of them at zero would survive; the design's bench
   reaches bits 16 to 22.
+
+Weaknesses found while preparing the speed grade, not sign-off misses:
+
+- The reference model applies a BIN write to pairs with `t + 131 >= w`,
+  one pair more than the register effect table of the specification and
+  the RTL (`t + 130 >= w`). The locked cases never show it. The control
+  edge bench corrects it in its own generator, and the model is unchanged.
+- The scale unit and LLR dimension benches build their unit from the RTL,
+  while sign-off mutates a flattened copy of `dmap`, so no sign-off mutant
+  reaches them. The locked bench misses five of their twelve faults.
+- The control edge bench changes each field once, in one direction, and
+  leaves the preload wait behind adaptation writes, readback timing and
+  accesses near resets to the locked bench.
+
+## Speed grade (in preparation)
+
+The speed grade `dmap_fast` runs the release 1.2 function, cycle for cycle,
+with `clk` at 842 ps (1.1875 GHz) in exactly the release 1.0 outline and
+pins, so that 64 slices carry 152 GBd. Its limits are in
+`signoff/dmap_fast.limits.toml`, its configuration in
+`signoff/dmap_fast.toml`, and its plan in the specification, Section 16.
+This stage prepares the bench that will judge it, measures the baseline
+and plans the change. No RTL of any release changed (run record 18).
+
+- Bench: the release 1.2 bench failed its `lookup` run at 842 ps on a
+  guard tied to 941 ps. The speed grade's bench patch
+  (`eco/dmap_fast_bench.patch`, applied by `make fast-src`) stretches one
+  cfg_clk cycle in each time-out trial, and every run of the main and
+  gating benches now passes at 941 and 842 ps, and `lookup` at 0.8 and
+  1.0 ns. Both time-out mutants fail it at both periods.
+- New benches: a control edge bench (`tb/dmap_edge_tb.sv`, each field held
+  to its release 1.2 edge), a scale unit bench (every legal count and sum)
+  and an LLR dimension bench (every input with corner scales and priors).
+  Each fails on hand-made faults of its kind (`make edge-bench-faults
+  unit-bench-faults`). Sign-off runs them as extra benches.
+- Baseline: the release 1.2 RTL synthesized for 842 ps and laid out by the
+  unchanged flow (`make fast-baseline`) meets 842 ps at +21.7 ps setup and
+  +9.7 ps hold, while the release 1.2 netlist misses by 78.9 ps.
+
+The table gives the targets of the speed grade against the baseline. F1
+is the function sign-off of the release 1.2 RTL at 842 ps (commit
+1e09ba1), S14s and S14p the sign-off timing and layout groups on the
+baseline layout (commit 4d6fdd2), F the floorplan check.
+
+| Target | Limit | Measured | Source | Status |
+|---|---|---|---|---|
+| Setup at SS, 842 ps | slack >= 0 | +21.7 ps | S14s | met on the baseline |
+| Hold at SS and FF | slack >= 0 | +9.7 ps (FF) | S14s | met on the baseline |
+| Lane throughput | >= 1,187.5 MBd | 1,187.6 MBd | F1 | met |
+| Latency, fixed | <= 148 cycles | 139 | F1 | met |
+| Die area, release 1.0 outline | <= 15,727 um2 | 15,727 um2 | S14p | met |
+| Static IR drop per rail | <= 3% | 1.98% VDD, 2.49% VSS | S14p | met on the baseline |
+| Power, TT workload | reported | 66.83 mW | S14p | measured |
+| SLVT share | <= 28% | 20.7% | baseline layout | met |
+| Start utilization | 58% within 1 point | 58.24% | F | met |
+| Bench, coverage, mutants | 90% lines and branches; 85% and 70% | 16 of 16 bench items; 100.0% and 99.4%; 30 of 30 and 20 of 20 | F1 | met |
+| Whole sign-off | SIGNOFF PASS | not run | \- | open |
 
 ## Release 1.2c
 
@@ -276,9 +341,15 @@ release 1.0 views can be rebuilt with `make views` into `build/dmap/views`.
 
 | Command | What it does |
 |---|---|
-| `make` | release 1.0 from synthesis to GDS (`build/dmap/final.*`), the release 1.1 ECO on it (`build/dmap_1_1/final.*`), the release 1.2 metal-only ECO on that (`build/dmap_1_2/final.*`), and release 1.2c in the compact outline (`build/dmap_compact/final.*`), each with its views |
+| `make` | release 1.0 from synthesis to GDS (`build/dmap/final.*`), the release 1.1 ECO on it (`build/dmap_1_1/final.*`), the release 1.2 metal-only ECO on that (`build/dmap_1_2/final.*`), release 1.2c in the compact outline (`build/dmap_compact/final.*`), each with its views, and the speed grade's 842 ps baseline (`build/dmap_fast/final.*`) |
 | `make signoff` | rebuilds releases 1.0, 1.1 and 1.2 and holds them to their recorded digests, runs the whole sign-off and the own checks of release 1.2, then builds release 1.2c, holds it to its digests, runs its whole sign-off, its own checks and its equivalence proof; each step's time and result go to `build/signoff_steps.txt` |
-| `make -j3 ci LAYOUT_THREADS=4 CI_FUNCTION_JOBS=6 CI_MUTANT_JOBS=4` | the continuous-integration test, as `.ci/run` calls it: sign-off function checks of release 1.2 (bench, coverage, mutants), mutant draws from the clip logic and from the control block with the VERSION decode, and beside them the model tests, then the release 1.0 flow and the compact flow through placement, each with the early sign-off, its floorplan check and the equivalence of its placed netlist, with its register clones, against the RTL |
+| `make -j3 ci LAYOUT_THREADS=4 CI_FUNCTION_JOBS=6 CI_MUTANT_JOBS=4` | the continuous-integration test, as `.ci/run` calls it: sign-off function checks of the speed grade at 842 ps (bench with the three new benches, coverage, mutants); the mutant draws of release 1.2 from the clip logic and from the control block with the VERSION decode, the long bench runs and their faults; and the model tests, then the release 1.0, compact and speed grade flows through placement, each with the early sign-off, its floorplan check and the equivalence of its placed netlist, with its register clones, against the RTL |
+| `make fast-src`, `make fast-bench`, `make fast-bench-periods`, `make fast-bench-faults` | the speed grade's sources with its bench patch, sign-off's bench group at 842 ps, every run of both benches at 941 and 842 ps (and `lookup` at 0.8 and 1.0 ns) in four states, and the time-out mutants |
+| `make edge-bench`, `make edge-bench-sweep`, `make edge-bench-faults` | the control edge bench at both periods, its long sweep and its faults |
+| `make unit-benches`, `make unit-bench-faults` | the scale unit and LLR dimension benches, every input, and their faults |
+| `make fast-function` | sign-off's function groups of the speed grade at 842 ps |
+| `make fast-baseline` | the 842 ps baseline layout (`build/dmap_fast`), its sign-off timing and layout groups, and the path tables by class on it and on release 1.2 at 842 ps |
+| `make fast-place`, `make fast-early`, `make fast-check-floorplan`, `make fast-equiv-place` | the speed grade's flow through placement and the checks that CI runs on it |
 | `make compact-layout`, `make compact-views-commit`, `make compact-pictures` | release 1.2c, its views and their copy into `views_compact/`, and its pictures in `doc/` |
 | `make compact-checks`, `make compact-equiv`, `make check-release-1.2c` | the own checks, the equivalence proof and the digest check of release 1.2c |
 | `make compact-place`, `make compact-early`, `make compact-check-floorplan`, `make compact-equiv-place` | the compact flow through placement and the checks that CI runs on it |
@@ -322,12 +393,12 @@ steps each one runs are listed in `tools/README.rst`.
 | `views/` | hand-off views of the release 1.2 layout |
 | `views_compact/` | hand-off views of the release 1.2c layout (compact outline) |
 | `rtl/` | Verilog of release 1.0, one module per file |
-| `eco/` | the release 1.1 and 1.2 patches, their design descriptions, the release 1.1 ECO logic and the GDS digests of releases 1.0 and 1.1 |
+| `eco/` | the release 1.1 and 1.2 patches, the speed grade's bench patch, their design descriptions, the release 1.1 ECO logic and the GDS digests of releases 1.0 and 1.1 |
 | `models/` | simulation models of the SRAM and of the library cells used in the RTL |
-| `model/`, `tests/` | bit-exact reference model and the test cases it generates |
-| `tb/` | self-checking testbench and the benches of the own checks |
-| `constraints/` | one SDC per mode (`func`, `shift`) |
-| `flow/` | layout scripts by stage and their make rules, the ECO stages of releases 1.1 and 1.2, and the settings and spare stage of the compact outline (`flow/compact/`) |
+| `model/`, `tests/` | bit-exact reference model, the test cases it generates, the case generators of the new benches and the hand-made faults (`tests/faults/`) |
+| `tb/` | self-checking testbench, the benches of the own checks, and the control edge, scale unit and LLR dimension benches with their notes |
+| `constraints/` | one SDC per mode (`func`, `shift`), and the speed grade's functional SDC at 842 ps |
+| `flow/` | layout scripts by stage and their make rules, the ECO stages of releases 1.1 and 1.2, the settings and spare stage of the compact outline (`flow/compact/`), and the settings and make rules of the speed grade (`flow/fast/`, `flow/fast.mk`, `flow/fast_src.mk`) |
 | `scripts/` | floorplan check, the own sign-off checks, the DRC window map, the spare map and the wiring comparison |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `tools/` | everything that names the team's tools |
