@@ -282,3 +282,41 @@ release 1.2 and adds the long bench runs with their faults
 group adds the speed grade's synthesis and placement, its early sign-off,
 its floorplan check with the self-test, and the equivalence of its placed
 netlist.
+
+CI9 (``.ci/run`` in a new clone of commit d3343df, empty HOME) passed in
+974 s. The step times that ``make ci`` wrote to ``build/ci_steps.txt`` are
+listed below by group.
+
+=========================== ========= ==========
+Step                        Time (s)  Group
+=========================== ========= ==========
+fast-sources                19        function
+ci-function                 926       function
+ci-clip-mutants             394       draws
+ci-version-mutants          423       draws
+fast-bench-periods          10        draws
+fast-bench-faults           3         draws
+edge-bench-sweep            46        draws
+edge-bench-faults           3         draws
+unit-benches                6         draws
+model-tests                 3         layout
+layout-place                45        layout
+ci-early                    128       layout
+check-floorplan             13        layout
+ci-equiv                    21        layout
+v12-synth                   16        layout
+compact-place               35        layout
+compact-early               129       layout
+compact-check-floorplan     7         layout
+compact-equiv-place         25        layout
+fast-synth                  15        layout
+fast-place                  40        layout
+fast-early                  132       layout
+fast-check-floorplan        155       layout, with its self-test
+fast-equiv-place            23        layout
+=========================== ========= ==========
+
+The function group is the longest. Its mutant check took 925 s against
+about 870 s for release 1.2's, because each mutant also builds and runs the
+three new benches.
+

@@ -137,6 +137,10 @@ and plans the change. No RTL of any release changed (run record 18).
 - Baseline: the release 1.2 RTL synthesized for 842 ps and laid out by the
   unchanged flow (`make fast-baseline`) meets 842 ps at +21.7 ps setup and
   +9.7 ps hold, while the release 1.2 netlist misses by 78.9 ps.
+- CI judges the speed grade's function at 842 ps in place of release
+  1.2's, runs the long bench runs and their faults, and places the speed
+  grade. It passed from a clean clone with an empty HOME in 974 s (CI9,
+  commit d3343df).
 
 The table gives the targets of the speed grade against the baseline. F1
 is the function sign-off of the release 1.2 RTL at 842 ps (commit
