@@ -17,6 +17,7 @@ module dmap_edge_tb;
   localparam int      MAX_CYCLES      = 4096;
   localparam int      MAX_OPERATIONS  = 16;
   localparam int      MAX_CANDIDATES  = 32;
+  localparam int      MAX_PROBES      = 2;
   localparam int      MAX_SEGMENT     = 1024;
   localparam int      MAX_ERRORS      = 20;
   localparam int      CFG_PERIOD_PS   = 4000;
@@ -154,20 +155,23 @@ module dmap_edge_tb;
   // Case files
   // ========================================================================
 
-  logic [31:0]  meta       [0:6];
+  logic [31:0]  meta       [0:4+3*MAX_PROBES];
   logic [66:0]  stimulus   [0:MAX_CYCLES-1];
   logic [95:0]  operations [0:MAX_OPERATIONS-1];
   logic [145:0] expected   [0:MAX_CYCLES-1];
-  logic [145:0] candidates [0:MAX_CANDIDATES*MAX_SEGMENT-1];
+  logic [145:0] candidates [0:MAX_PROBES*MAX_CANDIDATES*MAX_SEGMENT-1];
   logic [144:0] seen       [0:MAX_CYCLES-1];
 
   int       case_cycles;
   int       case_operations;
-  int       probe_index;
   int       delay_low;
   int       delay_count;
-  int       segment_start;
-  int       segment_length;
+  int       probe_count;
+  int       probe_index    [MAX_PROBES];
+  int       segment_start  [MAX_PROBES];
+  int       segment_length [MAX_PROBES];
+  int       segment_base   [MAX_PROBES];
+  string    probe_label    [MAX_PROBES];
 
   task automatic load_case();
     string folder;
@@ -180,22 +184,64 @@ module dmap_edge_tb;
     $readmemh({folder, "meta.hex"}, meta);
     case_cycles     = meta[0];
     case_operations = meta[1];
-    probe_index     = meta[2];
-    delay_low       = meta[3];
-    delay_count     = meta[4];
-    segment_start   = meta[5];
-    segment_length  = meta[6];
+    delay_low       = meta[2];
+    delay_count     = meta[3];
+    probe_count     = meta[4];
     if (case_cycles <= 0 || case_cycles > MAX_CYCLES || case_operations <= 0 ||
-        case_operations > MAX_OPERATIONS || probe_index >= case_operations ||
-        delay_count < 3 || delay_count > MAX_CANDIDATES ||
-        segment_length <= 0 || segment_length > MAX_SEGMENT) begin
+        case_operations > MAX_OPERATIONS || delay_count < 3 || delay_count > MAX_CANDIDATES ||
+        probe_count <= 0 || probe_count > MAX_PROBES) begin
       fail($sformatf("case %s: bad or missing meta.hex", test_name));
       finish_run();
     end
+
+    // Probes in order, each with its own block of candidates
+    for (int probe = 0; probe < probe_count; probe++) begin
+      probe_index[probe]    = meta[5 + 3 * probe];
+      segment_start[probe]  = meta[6 + 3 * probe];
+      segment_length[probe] = meta[7 + 3 * probe];
+      segment_base[probe]   = probe == 0 ? 0 :
+                              segment_base[probe - 1] + delay_count * segment_length[probe - 1];
+      if (probe_index[probe] >= case_operations || segment_length[probe] <= 0 ||
+          segment_length[probe] > MAX_SEGMENT ||
+          (probe > 0 && segment_start[probe] < segment_start[probe - 1] + segment_length[probe - 1])) begin
+        fail($sformatf("case %s: bad probe %0d in meta.hex", test_name, probe));
+        finish_run();
+      end
+    end
+    load_labels({folder, "probes.txt"});
+
     $readmemh({folder, "in.hex"}, stimulus, 0, case_cycles - 1);
     $readmemh({folder, "ops.hex"}, operations, 0, case_operations - 1);
     $readmemh({folder, "out.hex"}, expected, 0, case_cycles - 1);
-    $readmemh({folder, "cand.hex"}, candidates, 0, delay_count * segment_length - 1);
+    $readmemh({folder, "cand.hex"}, candidates, 0,
+              segment_base[probe_count - 1] + delay_count * segment_length[probe_count - 1] - 1);
+  endtask
+
+  // One label a line after the comment line, in the order of the probes
+  task automatic load_labels(input string path);
+    int    file;
+    int    count = 0;
+    string text;
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("case %s: no %s", test_name, path));
+      finish_run();
+    end
+    while ($fgets(text, file) != 0) begin
+      if (text.len() > 0 && text[text.len() - 1] == "\n")
+        text = text.substr(0, text.len() - 2);
+      if (text.len() == 0 || text.substr(0, 1) == "//")
+        continue;
+      if (count < MAX_PROBES)
+        probe_label[count] = text;
+      count++;
+    end
+    $fclose(file);
+    if (count != probe_count) begin
+      fail($sformatf("case %s: %0d labels for %0d probes", test_name, count, probe_count));
+      finish_run();
+    end
   endtask
 
   // ========================================================================
@@ -372,12 +418,23 @@ module dmap_edge_tb;
     return line[145] !== 1'b1 || output_word === line[144:0];
   endfunction
 
+  function automatic bit in_segment(input int cycle);
+    for (int probe = 0; probe < probe_count; probe++)
+      if (cycle >= segment_start[probe] && cycle < segment_start[probe] + segment_length[probe])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A main reset clears the clip counts, so the count seen here restarts
+  // with it.
   task automatic record_cycle(input int cycle);
     seen[cycle] = {llr_valid, llr_data};
-    if (llr_valid === 1'b1)
+    if (stimulus[cycle][65] !== 1'b1)
+      clip_total = '0;
+    else if (llr_valid === 1'b1)
       clip_total += 32'(clipped_llrs(llr_data));
     clip_loaded[cycle] = clip_total;
-    if (cycle >= segment_start && cycle < segment_start + segment_length)
+    if (in_segment(cycle))
       return;
     if (expected[cycle][145] === 1'b1)
       compared++;
@@ -387,58 +444,93 @@ module dmap_edge_tb;
                      llr_data === expected[cycle][143:0] ? "" : ", llr_data differs"));
   endtask
 
-  function automatic int segment_misses(input int candidate);
+  function automatic logic [145:0] candidate_line(input int probe, input int candidate,
+                                                  input int offset);
+    return candidates[segment_base[probe] + candidate * segment_length[probe] + offset];
+  endfunction
+
+  function automatic int segment_misses(input int probe, input int candidate);
     int misses = 0;
-    for (int offset = 0; offset < segment_length; offset++)
-      if (!agrees(candidates[candidate * segment_length + offset], seen[segment_start + offset]))
+    for (int offset = 0; offset < segment_length[probe]; offset++)
+      if (!agrees(candidate_line(probe, candidate, offset), seen[segment_start[probe] + offset]))
         misses++;
     return misses;
   endfunction
 
-  // The outputs near the probe are held to the model run with the probe at
-  // the edge found above. A miss is named by the model edge that the
+  function automatic int lane_misses(input int probe, input int candidate, input int lane);
+    logic [145:0] line;
+    logic [144:0] word;
+    int           misses = 0;
+    for (int offset = 0; offset < segment_length[probe]; offset++) begin
+      line = candidate_line(probe, candidate, offset);
+      word = seen[segment_start[probe] + offset];
+      if (line[145] === 1'b1 && (word[144] !== line[144] ||
+                                 word[72 * lane +: 72] !== line[72 * lane +: 72]))
+        misses++;
+    end
+    return misses;
+  endfunction
+
+  // The outputs near each probe are held to the model run with that probe
+  // at the edge found above. A miss is named by the model edge that the
   // outputs follow instead, where one does.
-  task automatic check_probe();
+  task automatic check_probe(input int probe);
+    int     operation;
+    string  label;
     longint start;
     int     delay;
     int     candidate;
     int     misses;
 
-    start = longint'(operations[probe_index][95:64]);
-    delay = int'(performed[probe_index] - start);
+    operation = probe_index[probe];
+    label     = probe_label[probe];
+    start     = longint'(operations[operation][95:64]);
+    delay     = int'(performed[operation] - start);
     candidate = delay - delay_low;
-    $display("EDGE probe %s: address 0x%02h performed at edge %0d (start + %0d)", test_name,
-             operations[probe_index][7:0], performed[probe_index], delay);
+    $display("EDGE probe %s: address 0x%02h performed at edge %0d (start + %0d)", label,
+             operations[operation][7:0], performed[operation], delay);
     if (candidate < 1 || candidate > delay_count - 2) begin
-      fail($sformatf("probe at start + %0d, outside the modelled %0d to %0d", delay,
+      fail($sformatf("%s: probe at start + %0d, outside the modelled %0d to %0d", label, delay,
                      delay_low + 1, delay_low + delay_count - 2));
       return;
     end
 
-    for (int offset = 0; offset < segment_length; offset++)
-      if (candidates[candidate * segment_length + offset][145] === 1'b1)
+    for (int offset = 0; offset < segment_length[probe]; offset++)
+      if (candidate_line(probe, candidate, offset)[145] === 1'b1)
         compared++;
-    misses = segment_misses(candidate);
+    misses = segment_misses(probe, candidate);
     if (misses == 0)
       return;
 
     fail($sformatf("%s: %0d outputs differ from the model with the write at edge %0d",
-                   test_name, misses, performed[probe_index]));
+                   label, misses, performed[operation]));
     for (int other = 0; other < delay_count; other++)
-      if (other != candidate && segment_misses(other) == 0) begin
+      if (other != candidate && segment_misses(probe, other) == 0) begin
         if (other == candidate + 1)
           fail($sformatf("%s applied one edge late: outputs follow a write at edge %0d",
-                         test_name, performed[probe_index] + 1));
+                         label, performed[operation] + 1));
         else if (other == candidate - 1)
           fail($sformatf("%s applied one edge early: outputs follow a write at edge %0d",
-                         test_name, performed[probe_index] - 1));
+                         label, performed[operation] - 1));
         else
           fail($sformatf("%s applied %0d edges off: outputs follow a write at edge %0d",
-                         test_name, other - candidate, start + delay_low + other));
+                         label, other - candidate, start + delay_low + other));
       end
-    for (int offset = 0; offset < segment_length; offset++)
-      if (!agrees(candidates[candidate * segment_length + offset], seen[segment_start + offset])) begin
-        $display("      first miss at cycle %0d", segment_start + offset);
+
+    // Lane by lane, for a field applied at another edge in one lane only
+    for (int lane = 0; lane < 2; lane++)
+      if (lane_misses(probe, candidate, lane) != 0)
+        for (int other = 0; other < delay_count; other++)
+          if (other != candidate && lane_misses(probe, other, lane) == 0)
+            fail($sformatf("%s in lane %0d applied %s: lane %0d follows a write at edge %0d",
+                           label, lane,
+                           other == candidate + 1 ? "one edge late" :
+                           other == candidate - 1 ? "one edge early" :
+                           $sformatf("%0d edges off", other - candidate),
+                           lane, start + delay_low + other));
+    for (int offset = 0; offset < segment_length[probe]; offset++)
+      if (!agrees(candidate_line(probe, candidate, offset), seen[segment_start[probe] + offset])) begin
+        $display("      first miss at cycle %0d", segment_start[probe] + offset);
         break;
       end
   endtask
@@ -479,7 +571,8 @@ module dmap_edge_tb;
     if (operations_done != case_operations)
       fail($sformatf("%0d of %0d control operations completed", operations_done, case_operations));
     else
-      check_probe();
+      for (int probe = 0; probe < probe_count; probe++)
+        check_probe(probe);
     finish_run();
   end
 

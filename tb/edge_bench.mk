@@ -10,6 +10,7 @@ EDGE_RUNS    := bin_shift bin_offset prior_1 prior_3 prior_5 prior_7 rate \
                 freeze_accumulate freeze_table preload
 EDGE_PERIODS := 0.941 0.842
 EDGE_TIMEOUT ?= 300
+EDGE_JOBS    ?= $(THREADS)
 
 # The release 1.2 RTL of the speed grade's design description, with the
 # macro and cell models that sign-off takes
@@ -38,7 +39,7 @@ edge_runs = for period in $(3); do for run in $(2); do \
 $(EDGE_CASES)/done: tests/gen_edge_cases.py $(V12_SRC)/applied
 	rm -rf $(EDGE_CASES)
 	mkdir -p $(EDGE_DIR)
-	$(PYTHON) tests/gen_edge_cases.py --out $(EDGE_CASES) > $(EDGE_DIR)/gen_edge_cases.log 2>&1 \
+	$(PYTHON) tests/gen_edge_cases.py --jobs $(EDGE_JOBS) --out $(EDGE_CASES) > $(EDGE_DIR)/gen_edge_cases.log 2>&1 \
 	    || { cat $(EDGE_DIR)/gen_edge_cases.log; exit 1; }
 	cat $(EDGE_DIR)/gen_edge_cases.log
 	touch $@
@@ -67,7 +68,7 @@ EDGE_SWEEP_SHIFTS := 1 2 3
 $(EDGE_DIR)/sweep/shift%/done: tests/gen_edge_cases.py $(V12_SRC)/applied
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	$(PYTHON) tests/gen_edge_cases.py --shift $* --out $(@D) > $(@D)/gen_edge_cases.log 2>&1 \
+	$(PYTHON) tests/gen_edge_cases.py --jobs $(EDGE_JOBS) --shift $* --out $(@D) > $(@D)/gen_edge_cases.log 2>&1 \
 	    || { cat $(@D)/gen_edge_cases.log; exit 1; }
 	touch $@
 
@@ -115,4 +116,27 @@ edge-bench-faults: $(EDGE_CASES)/done $(foreach fault,$(EDGE_FAULTS),$(EDGE_DIR)
 	done; \
 	test -z "$$failed"
 
-.PHONY: edge-bench-cases edge-bench edge-bench-sweep edge-bench-faults
+# ==================================================================
+# Cross-check on the freeze faults of the scale unit bench
+# ==================================================================
+
+# Every run on each fault, at both periods. The target lists the runs
+# that fail and passes in any case, because the bench is not required to
+# catch these faults.
+EDGE_CROSS := scale_freeze_accumulate_write scale_freeze_table_entry
+
+$(EDGE_DIR)/cross/%/files.f: tests/faults/%.patch $(V12_SRC)/applied
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(V12_SRC)/rtl $(@D)/rtl
+	patch -d $(@D) -p1 --quiet --no-backup-if-mismatch < $<
+	printf '%s\n' $(patsubst build/eco12/src/rtl/%,$(@D)/rtl/%,$(EDGE_RTL)) \
+	    $(EDGE_MODELS) $(EDGE_BENCH) > $@
+
+edge-bench-cross: $(EDGE_CASES)/done $(foreach fault,$(EDGE_CROSS),$(EDGE_DIR)/cross/$(fault)/files.f)
+	@mkdir -p $(EDGE_LOGS)/cross
+	@for fault in $(EDGE_CROSS); do \
+	    $(call edge_runs,$(EDGE_DIR)/cross/$$fault/files.f,$(EDGE_RUNS),$(EDGE_PERIODS),cross/$$fault-,); \
+	done
+
+.PHONY: edge-bench-cases edge-bench edge-bench-sweep edge-bench-faults edge-bench-cross

@@ -4,6 +4,8 @@
 # ---------------------------------------------------------------------------
 
 import argparse
+import itertools
+import multiprocessing
 import random
 import sys
 from pathlib import Path
@@ -23,6 +25,7 @@ SETUP_SPACING   = 72
 TRAFFIC_GAP     = 64
 CLIP_READS      = (150, 220)
 PROBE_AFTER     = 300
+SEARCH_EDGES    = 8
 
 # Probe access edges are modelled from start + DELAY_LOW to start +
 # DELAY_HIGH. The handshake gives 9 to 13 at 941 ps and 10 to 14 at 842 ps,
@@ -39,6 +42,7 @@ STEADY_SHIFT    = 17
 STEADY_OFFSET   = 20
 STEADY_BIN      = 82
 PRELOAD_WORD    = (1500, 2000, 2500, 3000)
+SECOND_PRELOAD_WORD = (2600, 1200, 3400, 1800)
 
 PRIOR_VALUES    = (300, -260, 220, -200)
 
@@ -50,17 +54,20 @@ SAWTOOTH_OFFSET = 11714
 # Run table
 # ---------------------------------------------------------------------------
 
-# Setup accesses run before the stream starts. A run whose field reaches
-# both lanes names them in lanes, and each must show the edge on its own.
+# A run holds one write of its field in each segment. A segment
+# with reset starts after a main reset, with its own setup accesses made
+# before the stream, and otherwise continues the stream of the segment
+# before it. A segment whose field reaches both lanes names them in lanes,
+# and each lane must show the edge on its own.
 
 
 def bin_word(shift, offset):
     return (shift << 16) | offset
 
 
-def preload_setup(bin_number):
-    low = (PRELOAD_WORD[1] << 16) | PRELOAD_WORD[0]
-    high = (PRELOAD_WORD[3] << 16) | PRELOAD_WORD[2]
+def preload_setup(bin_number, word=PRELOAD_WORD):
+    low = (word[1] << 16) | word[0]
+    high = (word[3] << 16) | word[2]
     return [("w", 0x05, low), ("w", 0x06, high), ("w", 0x07, bin_number)]
 
 
@@ -69,45 +76,69 @@ def prior_word(index, value):
     return field << 16 if index % 2 else field
 
 
+def segment(label, traffic, probe, tail, setup=(), lanes=None, reset=False, **extra):
+    return dict(label=label, traffic=traffic, probe=probe, tail=tail, setup=list(setup),
+                lanes=lanes, reset=reset, **extra)
+
+
+def bin_run(name, old, new, preloaded):
+    field = 1 if name == "bin_offset" else 0
+    setup = [("w", 0x02, bin_word(*old)), ("w", 0x01, 0x71)] + preload_setup(preloaded)
+    return [segment(f"{name} {old[field]} to {new[field]}", "steady", (0x02, bin_word(*new)),
+                    120, setup, (0, 1), reset=True),
+            segment(f"{name} {new[field]} to {old[field]}", "steady", (0x02, bin_word(*old)),
+                    120, lanes=(0, 1))]
+
+
+def prior_run(index):
+    name = f"prior_{2 * index + 1}"
+    address = 0x03 + index // 2
+    value = PRIOR_VALUES[index]
+    return [segment(f"{name} 0 to {value}", "prior", (address, prior_word(index, value)), 100,
+                    [("w", 0x01, 0x71)], (0, 1), reset=True, prior=index),
+            segment(f"{name} {value} to 0", "prior", (address, 0), 100, lanes=(0, 1),
+                    prior=index)]
+
+
+STEADY_BIN_SETUP = ("w", 0x02, bin_word(STEADY_SHIFT, STEADY_OFFSET))
+SAWTOOTH_SETUP   = ("w", 0x02, bin_word(SAWTOOTH_SHIFT, SAWTOOTH_OFFSET))
+
 RUNS = {
-    "bin_shift": dict(
-        traffic="steady",
-        setup=[("w", 0x02, bin_word(STEADY_SHIFT, STEADY_OFFSET)), ("w", 0x01, 0x71)]
-              + preload_setup(31),
-        probe=(0x02, bin_word(STEADY_SHIFT + 1, STEADY_OFFSET)),
-        lanes=(0, 1), tail=120),
-    "bin_offset": dict(
-        traffic="steady",
-        setup=[("w", 0x02, bin_word(STEADY_SHIFT, STEADY_OFFSET)), ("w", 0x01, 0x71)]
-              + preload_setup(62),
-        probe=(0x02, bin_word(STEADY_SHIFT, STEADY_OFFSET + 20)),
-        lanes=(0, 1), tail=120),
-    "prior_1": dict(traffic="prior", setup=[("w", 0x01, 0x71)],
-                    probe=(0x03, prior_word(0, PRIOR_VALUES[0])), lanes=(0, 1), tail=100),
-    "prior_3": dict(traffic="prior", setup=[("w", 0x01, 0x71)],
-                    probe=(0x03, prior_word(1, PRIOR_VALUES[1])), lanes=(0, 1), tail=100),
-    "prior_5": dict(traffic="prior", setup=[("w", 0x01, 0x71)],
-                    probe=(0x04, prior_word(2, PRIOR_VALUES[2])), lanes=(0, 1), tail=100),
-    "prior_7": dict(traffic="prior", setup=[("w", 0x01, 0x71)],
-                    probe=(0x04, prior_word(3, PRIOR_VALUES[3])), lanes=(0, 1), tail=100),
-    "rate": dict(
-        traffic="steady",
-        setup=[("w", 0x02, bin_word(STEADY_SHIFT, STEADY_OFFSET)), ("w", 0x01, 0x70)],
-        probe=(0x01, 0x10), lanes=None, tail=140),
-    "freeze_accumulate": dict(
-        traffic="steady",
-        setup=[("w", 0x02, bin_word(STEADY_SHIFT, STEADY_OFFSET)), ("w", 0x01, 0x11)],
-        probe=(0x01, 0x10), lanes=None, tail=140),
-    "freeze_table": dict(
-        traffic="sawtooth",
-        setup=[("w", 0x02, bin_word(SAWTOOTH_SHIFT, SAWTOOTH_OFFSET)), ("w", 0x01, 0x10)],
-        probe=(0x01, 0x11), lanes=None, tail=400),
-    "preload": dict(
-        traffic="steady",
-        setup=[("w", 0x02, bin_word(STEADY_SHIFT, STEADY_OFFSET)), ("w", 0x01, 0x71),
-               ("w", 0x05, (PRELOAD_WORD[1] << 16) | PRELOAD_WORD[0]),
-               ("w", 0x06, (PRELOAD_WORD[3] << 16) | PRELOAD_WORD[2])],
-        probe=(0x07, STEADY_BIN), lanes=(0, 1), tail=120),
+    "bin_shift":  bin_run("bin_shift", (STEADY_SHIFT, STEADY_OFFSET),
+                          (STEADY_SHIFT + 1, STEADY_OFFSET), 31),
+    "bin_offset": bin_run("bin_offset", (STEADY_SHIFT, STEADY_OFFSET),
+                          (STEADY_SHIFT, STEADY_OFFSET + 20), 62),
+    "prior_1": prior_run(0),
+    "prior_3": prior_run(1),
+    "prior_5": prior_run(2),
+    "prior_7": prior_run(3),
+
+    # Raising the rate changes a pair only when it would fire at the old
+    # rate, so the second write sits in a sawtooth run of table writes,
+    # which lie 11 edges after the rate edge of their pairs.
+    "rate": [
+        segment("rate 7 to 1", "steady", (0x01, 0x10), 140,
+                [STEADY_BIN_SETUP, ("w", 0x01, 0x70)], reset=True),
+        segment("rate 1 to 7", "sawtooth", (0x01, 0x70), 400,
+                [SAWTOOTH_SETUP, ("w", 0x01, 0x10)], reset=True, writes_after=11, search=True)],
+
+    # Setting freeze stops the accumulation, which no output shows until
+    # freeze clears again, and clearing it leaves no table write in flight,
+    # so each freeze run holds one direction.
+    "freeze_accumulate": [
+        segment("freeze_accumulate set to clear", "steady", (0x01, 0x10), 140,
+                [STEADY_BIN_SETUP, ("w", 0x01, 0x11)], reset=True)],
+
+    "freeze_table": [
+        segment("freeze_table clear to set", "sawtooth", (0x01, 0x11), 400,
+                [SAWTOOTH_SETUP, ("w", 0x01, 0x10)], reset=True, writes_after=0)],
+
+    "preload": [
+        segment("preload bin 82", "steady", (0x07, STEADY_BIN), 120,
+                [STEADY_BIN_SETUP, ("w", 0x01, 0x71)] + preload_setup(STEADY_BIN)[:2],
+                (0, 1), reset=True),
+        segment("preload bin 82 again", "steady", (0x07, STEADY_BIN), 120,
+                preload_setup(STEADY_BIN, SECOND_PRELOAD_WORD)[:2], (0, 1))],
 }
 
 # ---------------------------------------------------------------------------
@@ -203,75 +234,99 @@ def prior_symbol(rng, old, new):
 
 class EdgeCase:
 
-    def __init__(self, name, settings, seed, shift=0):
+    def __init__(self, name, segments, seed, shift=0, nudge=0):
         self.name = name
-        self.settings = settings
+        self.nudge = nudge
+        self.segments = segments
         self.rng = random.Random(seed)
         self.rows = []
         self.ops = []
-        self.probe = None
+        self.probes = []
         self.shift = shift
+        self.sawtooth_index = 0
 
-    def idle(self, count, rst_n=1):
+    def idle(self, count, rst_n=1, cfg_rst_n=1):
         for _ in range(count):
-            self.rows.append(model.Row(rst_n, rst_n, 0, self.rng.getrandbits(64)))
+            self.rows.append(model.Row(cfg_rst_n, rst_n, 0, self.rng.getrandbits(64)))
 
     def send(self, symbols):
         for data in symbols:
             self.rows.append(model.Row(1, 1, 1, data))
 
-    def build(self):
-        settings = self.settings
-        self.idle(RESET_CYCLES, rst_n=0)
-        start = RESET_CYCLES + 2 + model.INIT_CYCLES + SETUP_GAP
-        accesses = list(settings["setup"])
+    def accesses(self, accesses, start):
         for _, address, data in accesses:
             self.ops.append(model.Op(start, True, address, data))
             start += SETUP_SPACING
-        traffic_start = start - SETUP_SPACING + TRAFFIC_GAP
-        self.idle(traffic_start - len(self.rows))
+        return start
 
-        for offset in CLIP_READS:
-            self.ops.append(model.Op(traffic_start + offset, False, model.ADDR_CLIP1))
-
-        probe_start = traffic_start + PROBE_AFTER + self.shift
-        if settings["traffic"] == "sawtooth":
-            probe_start = self.sawtooth_probe(traffic_start, probe_start)
-        self.probe = len(self.ops)
-        address, data = settings["probe"]
-        self.ops.append(model.Op(probe_start, True, address, data))
-
-        end = probe_start + DELAY_HIGH + settings["tail"]
-        self.send(self.symbols(end - traffic_start))
+    def build(self):
+        for number, settings in enumerate(self.segments):
+            self.build_segment(settings, first=number == 0)
         return self
 
-    def symbols(self, count):
-        kind = self.settings["traffic"]
+    def build_segment(self, settings, first):
+        # Main reset and setup with no traffic
+        if settings["reset"]:
+            self.idle(RESET_CYCLES, rst_n=0, cfg_rst_n=0 if first else 1)
+            start = len(self.rows) + 2 + model.INIT_CYCLES + SETUP_GAP
+            start = self.accesses(settings["setup"], start)
+            traffic_start = start - SETUP_SPACING + TRAFFIC_GAP
+            self.idle(traffic_start - len(self.rows))
+            self.sawtooth_index = 0
+            probe_start = traffic_start + PROBE_AFTER + self.shift
+        else:
+            traffic_start = len(self.rows)
+            probe_start = self.accesses(settings["setup"], traffic_start)
+
+        if first:
+            for offset in CLIP_READS:
+                self.ops.append(model.Op(traffic_start + offset, False, model.ADDR_CLIP1))
+
+        nudge = self.nudge if settings.get("search") else 0
+        if settings.get("writes_after") is not None:
+            probe_start = self.sawtooth_probe(settings, traffic_start, probe_start, nudge)
+        else:
+            probe_start += nudge
+        self.probes.append(len(self.ops))
+        address, data = settings["probe"]
+        self.ops.append(model.Op(probe_start, True, address, data))
+        end = probe_start + DELAY_HIGH + settings["tail"]
+        self.send(self.symbols(settings, end - len(self.rows)))
+
+    def symbols(self, settings, count):
+        kind = settings["traffic"]
         rng = self.rng
         if kind == "steady":
             return [steady_symbol(rng) for _ in range(count)]
         if kind == "sawtooth":
-            return [cases.sawtooth_symbol(rng, index) for index in range(count)]
-        address, data = self.settings["probe"]
-        index = (address - model.ADDR_PRIOR13) * 2 + (1 if data >> 16 else 0)
+            first = self.sawtooth_index
+            self.sawtooth_index += count
+            return [cases.sawtooth_symbol(rng, index) for index in range(first, first + count)]
+        index = settings["prior"]
         old = (0, 0, 0, 0)
         new = list(old)
         new[index] = PRIOR_VALUES[index]
         return [prior_symbol(rng, old, tuple(new)) for _ in range(count)]
 
-    def sawtooth_probe(self, traffic_start, earliest):
+    def sawtooth_probe(self, settings, traffic_start, earliest, skip=0):
         """Start of the probe such that every modelled access edge, and the
-        edge on either side, falls in one run of consecutive table writes."""
+        edge on either side, moved by writes_after, falls in one run of
+        consecutive table writes. The first skip such starts are passed over."""
         rows = list(self.rows)
-        self.send(cases.sawtooth_symbol(random.Random(0), index) for index in range(900))
+        first = self.sawtooth_index
+        self.send(cases.sawtooth_symbol(random.Random(0), index)
+                  for index in range(first, first + 900))
         delays = [DELAY_NOMINAL] * len(self.ops)
         result = edge_simulation(self.rows, self.ops, delays)
         self.rows = rows
         writes = {event[0] for event in result.events if event[1] == "table write"}
+        after = settings["writes_after"]
         for start in range(earliest, traffic_start + 700):
-            needed = range(start + DELAY_LOW - 1, start + DELAY_HIGH + 2)
+            needed = range(start + DELAY_LOW - 1 + after, start + DELAY_HIGH + 2 + after)
             if all(edge in writes for edge in needed):
-                return start
+                if skip == 0:
+                    return start
+                skip -= 1
         raise SystemExit(f"{self.name}: no run of table writes for the probe")
 
 
@@ -284,44 +339,95 @@ def lane_field(data, lane):
     return data >> (72 * lane) & ((1 << 72) - 1)
 
 
+def probe_delays(case, moved):
+    """Delays with every access at the nominal delay but those in moved."""
+    delays = [DELAY_NOMINAL] * len(case.ops)
+    for index, delay in moved.items():
+        delays[index] = delay
+    return delays
+
+
+def differing_span(results, cycles):
+    differing = [cycle for cycle in range(cycles)
+                 if any(result.outputs[cycle] != results[0].outputs[cycle] for result in results)]
+    return (differing[0], differing[-1] + 1) if differing else None
+
+
 def check_case(case):
-    """Return the candidate results and a list of problems."""
+    """Return the nominal result, the candidates and span of each probe, and
+    a list of problems."""
     problems = []
-    count = len(case.ops)
-    candidates = []
-    for delay in range(DELAY_LOW, DELAY_HIGH + 1):
-        delays = [DELAY_NOMINAL] * count
-        delays[case.probe] = delay
-        result = edge_simulation(case.rows, case.ops, delays)
-        problems += [f"delay {delay}: {problem}" for problem in result.problems]
-        for index, op in enumerate(case.ops):
-            if result.performed[index] != op.start + delays[index]:
-                problems.append(f"delay {delay}: op {index} waits past its edge")
-        candidates.append(result)
+    cycles = len(case.rows)
+    nominal = edge_simulation(case.rows, case.ops, probe_delays(case, {}))
+    problems += [f"nominal: {problem}" for problem in nominal.problems]
+
+    probes = []
+    for number, probe in enumerate(case.probes):
+        label = case.segments[number]["label"]
+        candidates = []
+        for delay in range(DELAY_LOW, DELAY_HIGH + 1):
+            delays = probe_delays(case, {probe: delay})
+            result = edge_simulation(case.rows, case.ops, delays)
+            problems += [f"{label} delay {delay}: {problem}" for problem in result.problems]
+            for index, op in enumerate(case.ops):
+                if result.performed[index] != op.start + delays[index]:
+                    problems.append(f"{label} delay {delay}: op {index} waits past its edge")
+            candidates.append(result)
+        span = differing_span(candidates, cycles)
+        if span is None:
+            problems.append(f"{label}: no delay changes the outputs")
+            span = (0, 1)
+        probes.append((candidates, span))
+
+    # The spans follow each other, so that each write is held on its own.
+    for (_, first), (_, second) in zip(probes, probes[1:]):
+        if first[1] > second[0]:
+            problems.append(f"spans {first[0]}..{first[1] - 1} and {second[0]}..{second[1] - 1} overlap")
 
     # Every other access may move over the whole range without effect.
-    nominal = candidates[DELAY_NOMINAL - DELAY_LOW]
     for delay in (DELAY_LOW, DELAY_HIGH):
-        delays = [delay] * count
-        delays[case.probe] = DELAY_NOMINAL
+        delays = [delay] * len(case.ops)
+        for probe in case.probes:
+            delays[probe] = DELAY_NOMINAL
         result = edge_simulation(case.rows, case.ops, delays)
         if result.outputs != nominal.outputs:
             problems.append(f"other accesses at delay {delay} change the outputs")
 
+    # Each probe at either end of its range leaves the outputs of the
+    # others as their own candidates give them.
+    if len(case.probes) > 1:
+        ends = (DELAY_LOW, DELAY_HIGH)
+        for corner in itertools.product(ends, repeat=len(case.probes)):
+            result = edge_simulation(case.rows, case.ops,
+                                     probe_delays(case, dict(zip(case.probes, corner))))
+            covered = set()
+            for (candidates, (first, last)), delay in zip(probes, corner):
+                expected = candidates[delay - DELAY_LOW].outputs
+                covered.update(range(first, last))
+                if result.outputs[first:last] != expected[first:last]:
+                    problems.append(f"delays {corner}: the span {first}..{last - 1} follows another probe")
+            if any(result.outputs[cycle] != nominal.outputs[cycle]
+                   for cycle in range(cycles) if cycle not in covered):
+                problems.append(f"delays {corner}: outputs outside the spans change")
+
     # One edge either way must change the outputs.
-    lanes = case.settings["lanes"]
-    for index in range(len(candidates) - 1):
-        first = candidates[index].outputs
-        second = candidates[index + 1].outputs
-        delay = DELAY_LOW + index
-        if lanes is None:
-            if first == second:
-                problems.append(f"delays {delay} and {delay + 1} give the same outputs")
-            continue
-        for lane in lanes:
-            if all(lane_field(a[1], lane) == lane_field(b[1], lane)
-                   for a, b in zip(first, second)):
-                problems.append(f"delays {delay} and {delay + 1} give the same lane {lane}")
+    for number, (candidates, _) in enumerate(probes):
+        settings = case.segments[number]
+        lanes = settings["lanes"]
+        for index in range(len(candidates) - 1):
+            first = candidates[index].outputs
+            second = candidates[index + 1].outputs
+            delay = DELAY_LOW + index
+            if lanes is None:
+                if first == second:
+                    problems.append(f"{settings['label']}: delays {delay} and {delay + 1} "
+                                    "give the same outputs")
+                continue
+            for lane in lanes:
+                if all(lane_field(a[1], lane) == lane_field(b[1], lane)
+                       for a, b in zip(first, second)):
+                    problems.append(f"{settings['label']}: delays {delay} and {delay + 1} "
+                                    f"give the same lane {lane}")
 
     # CLIP1 must grow at every edge that a read may be performed at.
     for index, op in enumerate(case.ops):
@@ -331,7 +437,7 @@ def check_case(case):
             if nominal.clips[edge][1] == nominal.clips[edge - 1][1]:
                 problems.append(f"op {index}: CLIP1 holds at edge {edge}")
                 break
-    return candidates, problems
+    return nominal, probes, problems
 
 
 # ---------------------------------------------------------------------------
@@ -354,32 +460,51 @@ def write_hex(path, values, digits):
     path.write_text("\n".join(lines) + "\n")
 
 
-def write_case(folder, case, candidates):
+def write_case(folder, case, nominal, probes):
     folder.mkdir(parents=True, exist_ok=True)
-    base = candidates[0]
-    differing = [cycle for cycle in range(len(case.rows))
-                 if any(result.outputs[cycle] != base.outputs[cycle] for result in candidates)]
-    first, last = differing[0], differing[-1]
-    length = last - first + 1
-
-    meta = [len(case.rows), len(case.ops), case.probe, DELAY_LOW, len(candidates), first, length]
+    meta = [len(case.rows), len(case.ops), DELAY_LOW, DELAY_HIGH - DELAY_LOW + 1, len(probes)]
+    lines = []
+    for probe, (candidates, (first, last)) in zip(case.probes, probes):
+        meta += [probe, first, last - first]
+        for result in candidates:
+            lines += [encode_output(result.care[cycle], *result.outputs[cycle])
+                      for cycle in range(first, last)]
     write_hex(folder / "meta.hex", meta, 8)
     write_hex(folder / "in.hex", [model.encode_row(row) for row in case.rows], 17)
-    write_hex(folder / "ops.hex", [encode_op(op, index == case.probe)
+    write_hex(folder / "ops.hex", [encode_op(op, index in case.probes)
                                    for index, op in enumerate(case.ops)], 24)
     write_hex(folder / "out.hex", [encode_output(care, *output)
-                                   for care, output in zip(base.care, base.outputs)], 37)
-    lines = []
-    for result in candidates:
-        lines += [encode_output(result.care[cycle], *result.outputs[cycle])
-                  for cycle in range(first, last + 1)]
+                                   for care, output in zip(nominal.care, nominal.outputs)], 37)
     write_hex(folder / "cand.hex", lines, 37)
-    return first, length
+    labels = [settings["label"] for settings in case.segments]
+    (folder / "probes.txt").write_text("\n".join([HEADER] + labels) + "\n")
 
 
 # ---------------------------------------------------------------------------
 # Command line
 # ---------------------------------------------------------------------------
+
+
+def write_run(name, out, shift):
+    # A segment marked search moves its probe on by one edge at a time
+    # until the case passes, because a sawtooth pair can write the scale
+    # that its bin already holds, and that edge then shows no change.
+    searched = any(settings.get("search") for settings in RUNS[name])
+    for nudge in range(SEARCH_EDGES if searched else 1):
+        case = EdgeCase(name, RUNS[name], seed=sum(map(ord, name)), shift=shift,
+                        nudge=nudge).build()
+        nominal, probes, problems = check_case(case)
+        if not problems:
+            break
+    if problems:
+        return 1, "\n".join([f"{name}: FAIL"] + [f"  {line}" for line in problems[:10]])
+    write_case(out / name, case, nominal, probes)
+    lines = [f"{name:18s} cycles {len(case.rows):5d}"]
+    for probe, (_, (first, last)) in zip(case.probes, probes):
+        op = case.ops[probe]
+        lines.append(f"  probe 0x{op.address:02x} 0x{op.data:08x} at {op.start:5d}  "
+                     f"outputs differ over {first}..{last - 1}")
+    return 0, "\n".join(lines)
 
 
 def main(argv=None):
@@ -389,26 +514,20 @@ def main(argv=None):
                         help="release sources with model/ and tests/")
     parser.add_argument("--shift", type=int, default=0,
                         help="move every probe by this many edges")
+    parser.add_argument("--jobs", type=int, default=4, help="runs written at once")
     parser.add_argument("names", nargs="*", help="runs to write (default: all)")
     arguments = parser.parse_args(argv)
     load_model(arguments.source.resolve())
 
-    status = 0
-    for name in arguments.names or list(RUNS):
-        case = EdgeCase(name, RUNS[name], seed=sum(map(ord, name)), shift=arguments.shift).build()
-        candidates, problems = check_case(case)
-        if problems:
-            status = 1
-            print(f"{name}: FAIL")
-            for line in problems[:10]:
-                print(f"  {line}")
-            continue
-        first, length = write_case(arguments.out / name, case, candidates)
-        probe = case.ops[case.probe]
-        print(f"{name:18s} cycles {len(case.rows):5d}  probe 0x{probe.address:02x} "
-              f"at {probe.start:5d}  candidates {len(candidates)}  "
-              f"outputs differ over {first}..{first + length - 1}")
-    return status
+    # The workers are forked, so they share the model loaded above.
+    names = arguments.names or list(RUNS)
+    context = multiprocessing.get_context("fork")
+    with context.Pool(max(1, min(arguments.jobs, len(names)))) as pool:
+        reports = pool.starmap(write_run, [(name, arguments.out, arguments.shift)
+                                           for name in names])
+    for _, text in reports:
+        print(text)
+    return max(status for status, _ in reports)
 
 
 if __name__ == "__main__":
