@@ -166,10 +166,11 @@ check-release-1.0: $(LAYOUT_DIR)/final.gds
 # bench patch and the three benches for restructured logic): lock, bench,
 # coverage and the whole mutant draw. The second group runs the two mutant
 # draws of release 1.2 (clip counts with the control port, and the control
-# block with the VERSION decode) and the long bench runs with their
-# fault copies. The layout group places release 1.0, the compact outline
-# and the speed grade, each with the equivalence of its placed netlist,
-# the early sign-off and its floorplan targets. The release 1.2 function
+# block with the VERSION decode) and the long runs of the main and unit
+# benches with their fault copies. The layout group places release 1.0,
+# the compact outline and the speed grade, each with the equivalence of
+# its placed netlist, the early sign-off and its floorplan targets, and
+# ends with the control edge sweep and its faults. The release 1.2 function
 # group left CI with the speed grade: its sources are locked and make
 # signoff judges it whole. The ECO layouts need the routed release 1.0
 # database, so they are built and proved by make signoff, not here.
@@ -199,8 +200,6 @@ ci-draws: ci-start v12-src
 	@$(call ci_step,ci-version-mutants,$(MAKE) ci-version-mutants)
 	@$(call ci_step,fast-bench-periods,$(MAKE) fast-bench-periods)
 	@$(call ci_step,fast-bench-faults,$(MAKE) fast-bench-faults)
-	@$(call ci_step,edge-bench-sweep,$(MAKE) edge-bench-sweep)
-	@$(call ci_step,edge-bench-faults,$(MAKE) edge-bench-faults)
 	@$(call ci_step,unit-benches,$(MAKE) unit-benches unit-bench-faults)
 
 ci-clip-mutants: v12-src
@@ -225,6 +224,8 @@ ci-layout: ci-start v12-src
 	@$(call ci_step,fast-early,$(MAKE) fast-early)
 	@$(call ci_step,fast-check-floorplan,$(MAKE) fast-check-floorplan fast-selftest)
 	@$(call ci_step,fast-equiv-place,$(MAKE) fast-equiv-place)
+	@$(call ci_step,edge-bench-sweep,$(MAKE) edge-bench-sweep)
+	@$(call ci_step,edge-bench-faults,$(MAKE) edge-bench-faults)
 
 eco-model-test: eco-src
 	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO_SRC)/tests/test_model.py
