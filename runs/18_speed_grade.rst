@@ -84,7 +84,7 @@ Item                           941 ps             842 ps
 ============================== ================== ==================
 ten runs                       10 of 10 pass      10 of 10 pass
 sweep (8 phases, 3 shifts)     110 of 110 pass    110 of 110 pass
-faults, one edge late or early 12 of 12 fail      12 of 12 fail
+faults, one edge late or early 17 of 17 fail      17 of 17 fail
 ============================== ================== ==================
 
 The reference model lets a BIN write reach pairs with ``t + 131 >= w``,
@@ -97,9 +97,27 @@ release 1.2::
 
     ERROR: bin_shift applied one edge late: outputs follow a write at edge 827
 
-Each field is changed once, in one direction and under one kind of traffic,
-and the preload wait behind adaptation writes, readback timing and accesses
-near resets are left to the locked bench.
+A review of the first version found that each field was changed once, in
+one direction. Seven runs now write their field a second time in the other
+direction, each write held to its own edge: BIN shift 17 to 18 to 17 and
+offset 20 to 40 to 20, each prior raised and lowered, rate 1 to 7 after a
+main reset on sawtooth traffic (raising the rate shows only on a pair that
+would fire at the old rate), and a second preload. A miss is also checked
+lane by lane. Five more faults fail as stated, so the 17 faults give 34 of
+34 expected failures at the two periods (commit 5a1a7ae)::
+
+    prior_lane1_late   ERROR 6449720: prior_1 0 to 300 in lane 1 applied one edge late: lane 1 follows a write at edge 537
+    rate_raised_late   ERROR 15358080: rate 1 to 7 applied one edge late: outputs follow a write at edge 1416
+
+The two freeze faults of the scale unit bench, which the locked bench
+misses, fail ``freeze_accumulate`` and ``freeze_table`` at both periods.
+Their messages differ between the periods, so they are not among the
+listed faults. The freeze runs still hold one direction each: the edge at
+which setting freeze stops accumulation, and clearing it at the table
+write, gave no case that the generator accepts. The rate and freeze runs
+are held on lane 0, the only lane that adapts, and the preload wait behind
+adaptation writes, readback timing and accesses near resets are left to
+the locked bench.
 
 3 Scale unit and LLR dimension benches
 ======================================

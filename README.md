@@ -109,9 +109,10 @@ Weaknesses found while preparing the speed grade, not sign-off misses:
 - The scale unit and LLR dimension benches build their unit from the RTL,
   while sign-off mutates a flattened copy of `dmap`, so no sign-off mutant
   reaches them. The locked bench misses five of their twelve faults.
-- The control edge bench changes each field once, in one direction, and
-  leaves the preload wait behind adaptation writes, readback timing and
-  accesses near resets to the locked bench.
+- The control edge bench holds freeze in one direction per run, and holds
+  rate and freeze on lane 0 only. It leaves the preload wait behind
+  adaptation writes, readback timing and accesses near resets to the
+  locked bench.
 
 ## Speed grade (in preparation)
 
