@@ -174,6 +174,11 @@ the design's own bench alone 30 of 30 and 16 of 20, the figures of release
 1.2 at 941 ps. No mutant was first caught by one of the three new benches,
 since the design and gating benches run before them.
 
+F2 repeated the run on commit 849a35b, after the control edge bench gained
+its second writes, at 4 jobs beside a clean ``make signoff``. It passed
+with the same figures (bench 16 of 16, lines 100.0%, branches 99.4%,
+mutants 30 of 30 and 20 of 20) in 1,519 s.
+
 5 Baseline at 842 ps
 ====================
 

@@ -63,6 +63,8 @@ V4    664a876 ECO routed       \-        \-      \-        \-       0        7,2
 P4    664a876 sign-off part    +20.1     0       +9.6      \-       \-       7,278        V4; logic, timing, layout: 20 passed
 F1    6c8efe6 function         \-        \-      \-        \-       \-       \-           bench, coverage; main and clip draws 30/30, 20/20
 CI9   d3343df CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone, speed grade function and layout steps: pass, 974 s
+SG4b  5a1a7ae bench            \-        \-      \-        \-       \-       \-           control edge bench, second writes: 20 runs and sweep pass, 17 faults fail
+F2    849a35b sign-off part    \-        \-      \-        \-       \-       \-           speed grade function at 842 ps, final benches: all four groups pass
 M1    6c8efe6 mutants          \-        \-      \-        \-       \-       \-           VERSION draw: keep list wrong, survivors 2, 25
 C11a  664a876 own checks       \-        \-      \-        \-       \-       \-           3 FAIL on 1.1 parasitics; all 8 pass on P4's
 D3    664a876 drc draws        \-        \-      \-        \-       0 deck   \-           40 named seeds: 151 of 168 windows
