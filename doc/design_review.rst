@@ -555,7 +555,7 @@ finding is listed below with the test or run that covers it.
        guard kept. The change is a bench patch of the speed grade, and
        releases 1.2 and 1.2c keep their bench.
      - SG1 (the symptom), SG2 (pass at 941, 842, 800 and 1,000 ps), SG3 (both
-       time-out mutants fail at 941 and 842 ps), F1.
+       time-out mutants fail at 941 and 842 ps), SF1, SF2.
    * - SR-2
      - high
      - The locked cases leave every checked output unchanged when an
@@ -567,8 +567,8 @@ finding is listed below with the test or run that covers it.
        model at the measured write edge, every legal scale-unit input and
        every LLR-dimension input with corner scales and priors. Each is
        seen to fail on faults of its kind.
-     - SG4 (control edges and its faults), SG5 (unit benches, 12 faults),
-       F1.
+     - SG4 and SG4b (control edges, 17 faults), SG5 (unit benches, 12
+       faults), SF1, SF2.
    * - SR-3
      - medium
      - The job's figures were stale. The table read stage has about 260 ps
@@ -600,7 +600,7 @@ finding is listed below with the test or run that covers it.
      - The loop keeps its synchronous clear. Its gain, where one is
        needed, comes from a faster 26-bit adder, and the same holds for
        the ``window0`` adder (specification, Sections 16.1 and 16.6).
-     - ``mreset`` and ``both`` runs at 842 ps in SG2 and F1.
+     - ``mreset`` and ``both`` runs at 842 ps in SG2, SF1 and SF2.
 
 The plan section of the speed grade (specification, Section 16) was then
 reviewed by a reviewer who had not written it and had only the

@@ -156,7 +156,7 @@ proof of a restructured unit, not as mutant catchers. A count of 255, rate
 4 Function sign-off at 842 ps
 =============================
 
-F1 ran ``signoff run signoff/dmap_fast.toml --only
+SF1 ran ``signoff run signoff/dmap_fast.toml --only
 design,bench,coverage,mutants`` on commit 1e09ba1, with the speed grade's
 bench and the three new benches as extra benches.
 
@@ -174,7 +174,7 @@ the design's own bench alone 30 of 30 and 16 of 20, the figures of release
 1.2 at 941 ps. No mutant was first caught by one of the three new benches,
 since the design and gating benches run before them.
 
-F2 repeated the run on commit 849a35b, after the control edge bench gained
+SF2 repeated the run on commit 849a35b, after the control edge bench gained
 its second writes, at 4 jobs beside a clean ``make signoff``. It passed
 with the same figures (bench 16 of 16, lines 100.0%, branches 99.4%,
 mutants 30 of 30 and 20 of 20) in 1,519 s.
@@ -254,7 +254,7 @@ static drop VDD, VSS     1.90%, 2.32%      1.98%, 2.49%
 ======================== ================= =================
 
 The baseline was not judged whole. Its function groups wait for the
-speed grade's sources (F1 judges them on RTL), the final netlist was not
+speed grade's sources (SF1 judges them on RTL), the final netlist was not
 proved equivalent, its chains were not flushed, and its own checks (stage
 band, fanout, clock arrival, timing models) were not run. Paths that touch
 an SRAM rest on the typical-only view.
@@ -291,7 +291,35 @@ folders of run record 17 (17 GB), whose windows are recorded in
 ``runs/17_drc_windows.txt``, and 25 older trial and scratch folders were
 removed.
 
-8 Continuous integration
+8 Clean rebuild
+===============
+
+``make signoff`` in a new clone of commit dbed4e1, with an empty
+``build/`` and an empty HOME (C5), passed every step in 5,081 s. It
+rebuilt releases 1.0, 1.1 and 1.2 to their recorded digests, judged
+release 1.2 with the split sign-off settings (``SIGNOFF PASS``, 30
+passed), ran its own checks, built release 1.2c to its digests, judged it
+(``SIGNOFF PASS``, 29 passed), and passed its own checks and equivalence
+proof. The step times are listed below.
+
+=================== ========= ========================================
+Step                Time (s)  Result
+=================== ========= ========================================
+release-1.0         182       pass, GDS digest of release 1.0
+release-1.1         96        pass, GDS digest of release 1.1
+release-1.2         88        pass, GDS, SPEF and netlist digests
+signoff-1.2         1,664     SIGNOFF PASS, 30 passed
+checks-1.2          461       all own checks pass
+compact-layout      137       pass, digests of release 1.2c
+signoff-compact     1,988     SIGNOFF PASS, 29 passed
+checks-compact      465       own checks pass, EQUIVALENT
+=================== ========= ========================================
+
+The disk guard printed ``signoff: 106 GB free under build/`` and let the
+run go on. SF2 ran beside it at 4 jobs, which lengthened both sign-off
+runs by about a fifth against C4.
+
+9 Continuous integration
 ========================
 
 CI now judges the speed grade's function in place of release 1.2's: the

@@ -62,9 +62,6 @@ V3    \-      ECO routed       \-        \-      \-        \-       0        \- 
 V4    664a876 ECO routed       \-        \-      \-        \-       0        7,278        release 1.2 layout, every cell kept
 P4    664a876 sign-off part    +20.1     0       +9.6      \-       \-       7,278        V4; logic, timing, layout: 20 passed
 F1    6c8efe6 function         \-        \-      \-        \-       \-       \-           bench, coverage; main and clip draws 30/30, 20/20
-CI9   d3343df CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone, speed grade function and layout steps: pass, 974 s
-SG4b  5a1a7ae bench            \-        \-      \-        \-       \-       \-           control edge bench, second writes: 20 runs and sweep pass, 17 faults fail
-F2    849a35b sign-off part    \-        \-      \-        \-       \-       \-           speed grade function at 842 ps, final benches: all four groups pass
 M1    6c8efe6 mutants          \-        \-      \-        \-       \-       \-           VERSION draw: keep list wrong, survivors 2, 25
 C11a  664a876 own checks       \-        \-      \-        \-       \-       \-           3 FAIL on 1.1 parasitics; all 8 pass on P4's
 D3    664a876 drc draws        \-        \-      \-        \-       0 deck   \-           40 named seeds: 151 of 168 windows
@@ -108,7 +105,11 @@ SG7   4d6fdd2 final            +15.5     0       \-        0        0        8,8
 S14s  4d6fdd2 sign-off part    +21.7     0       +9.7      \-       \-       7,480        slack, clocks, electrical at 842 ps: pass
 S14p  4d6fdd2 sign-off part    \-        \-      \-        \-       0 deck   7,480        layout groups: 15 pass, 66.83 mW, IR 1.98% / 2.49%
 SG8   4d6fdd2 timing           -78.9     \-      +9.6      \-       \-       \-           release 1.2 layout at 842 ps: 2,424 failing endpoints
-F1    1e09ba1 sign-off part    \-        \-      \-        \-       \-       \-           speed grade function at 842 ps: design, bench, coverage, mutants pass
+SF1   1e09ba1 sign-off part    \-        \-      \-        \-       \-       \-           speed grade function at 842 ps: design, bench, coverage, mutants pass
+CI9   d3343df CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone, speed grade function and layout steps: pass, 974 s
+SG4b  5a1a7ae bench            \-        \-      \-        \-       \-       \-           control edge bench, second writes: 20 runs and sweep pass, 17 faults fail
+SF2   849a35b sign-off part    \-        \-      \-        \-       \-       \-           speed grade function at 842 ps, final benches: all four groups pass
+C5    dbed4e1 sign-off         +29.0     0       +9.9      \-       0 deck   7,314        clean make signoff, 1.2 and 1.2c: PASS, all digests, 5,081 s
 ===== ======= ================ ========= ======= ========= ======== ======== ============ ==========================
 
 The sign-off figures of the newest recorded run of each design (``dmap``

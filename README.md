@@ -75,7 +75,7 @@ in the section on release 1.2c below.
 
 The speed grade (`dmap_fast`, section below) is not signed off. Its
 function at 842 ps passes sign-off's function groups on the release 1.2
-RTL (F2), and its 842 ps baseline layout passed sign-off's timing and
+RTL (SF2), and its 842 ps baseline layout passed sign-off's timing and
 layout groups (S14s, S14p), but no whole run has judged it.
 
 Open items and estimates, each also a project row in `signoff/pending`:
@@ -143,9 +143,9 @@ and plans the change. No RTL of any release changed (run record 18).
   grade. It passed from a clean clone with an empty HOME in 974 s (CI9,
   commit d3343df).
 
-The table gives the targets of the speed grade against the baseline. F2
+The table gives the targets of the speed grade against the baseline. SF2
 is the function sign-off of the release 1.2 RTL at 842 ps with the final
-benches (commit 849a35b, the same figures as F1 on commit 1e09ba1). S14s
+benches (commit 849a35b, the same figures as SF1 on commit 1e09ba1). S14s
 and S14p are the sign-off timing and layout groups on the baseline layout
 (commit 4d6fdd2), and F the floorplan check.
 
@@ -153,14 +153,14 @@ and S14p are the sign-off timing and layout groups on the baseline layout
 |---|---|---|---|---|
 | Setup at SS, 842 ps | slack >= 0 | +21.7 ps | S14s | met on the baseline |
 | Hold at SS and FF | slack >= 0 | +9.7 ps (FF) | S14s | met on the baseline |
-| Lane throughput | >= 1,187.5 MBd | 1,187.6 MBd | F2 | met |
-| Latency, fixed | <= 148 cycles | 139 | F2 | met |
+| Lane throughput | >= 1,187.5 MBd | 1,187.6 MBd | SF2 | met |
+| Latency, fixed | <= 148 cycles | 139 | SF2 | met |
 | Die area, release 1.0 outline | <= 15,727 um2 | 15,727 um2 | S14p | met |
 | Static IR drop per rail | <= 3% | 1.98% VDD, 2.49% VSS | S14p | met on the baseline |
 | Power, TT workload | reported | 66.83 mW | S14p | measured |
 | SLVT share | <= 28% | 20.7% | baseline layout | met |
 | Start utilization | 58% within 1 point | 58.24% | F | met |
-| Bench, coverage, mutants | 90% lines and branches; 85% and 70% | 16 of 16 bench items; 100.0% and 99.4%; 30 of 30 and 20 of 20 | F2 | met |
+| Bench, coverage, mutants | 90% lines and branches; 85% and 70% | 16 of 16 bench items; 100.0% and 99.4%; 30 of 30 and 20 of 20 | SF2 | met |
 | Whole sign-off | SIGNOFF PASS | not run | \- | open |
 
 ## Release 1.2c
