@@ -217,7 +217,8 @@ bench at a release (16 of 20, bar 14). `make signoff` in a new clone with
 an empty `build/` and an empty HOME (C4, commit 08e4d7c) rebuilt releases
 1.0, 1.1 and 1.2 to their digests, judged release 1.2, then built release
 1.2c to its digests (GDS a7f0c5dc), judged it, and passed every own check
-of both, in 4,850 s. CI builds the compact through
+of both, in 4,850 s. C5 (commit dbed4e1), after the sign-off settings were
+split for the speed grade, did the same in 5,081 s. CI builds the compact through
 placement beside release 1.0 and passed from a clean clone with an empty
 HOME in 905 s (CI7, commit 08e4d7c) and in 816 s (CI8, commit 9e5bcc3),
 with every step timed in `build/ci_steps.txt`.
