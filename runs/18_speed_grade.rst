@@ -371,3 +371,10 @@ The function group is the longest. Its mutant check took 925 s against
 about 870 s for release 1.2's, because each mutant also builds and runs the
 three new benches.
 
+After the control edge bench gained its second writes, its sweep took
+longer, so the sweep and its faults moved to the layout group. CI10
+(``.ci/run`` in a new clone of commit d5bdbc9, empty HOME) passed in 902 s.
+Its function group took 866 s (25 s for the sources and 841 s for
+sign-off), the draws group 845 s and the layout group 870 s, with the
+edge sweep at 85 s and its faults at 3 s.
+

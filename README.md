@@ -141,7 +141,8 @@ and plans the change. No RTL of any release changed (run record 18).
 - CI judges the speed grade's function at 842 ps in place of release
   1.2's, runs the long bench runs and their faults, and places the speed
   grade. It passed from a clean clone with an empty HOME in 974 s (CI9,
-  commit d3343df).
+  commit d3343df) and, with the final benches, in 902 s (CI10, commit
+  d5bdbc9).
 
 The table gives the targets of the speed grade against the baseline. SF2
 is the function sign-off of the release 1.2 RTL at 842 ps with the final
