@@ -1549,10 +1549,11 @@ same figure, and so is the "all" row, which covers every endpoint outside
 the classes. At global route, after repair, the figure is +10 ps for each of
 them (the baseline reaches +14.4 ps). The work runs in the order below.
 
-1. The baseline has passed sign-off runs S14s and S14p. The rest of
-   sign-off and the project checks (stage band, SLVT share, clock arrival,
-   utilization against the 58% target) run on it. If every figure passes,
-   the baseline is the speed grade and no unit is changed.
+1. The baseline has passed every check of the whole sign-off run S15
+   except ``record``, which needs a first run with ``--record``. That run
+   and the project checks (stage band, SLVT share, clock arrival,
+   utilization against the 58% target) are made on it. If every figure
+   passes, the baseline is the speed grade and no unit is changed.
 2. Each class or group under its pass figure takes the next step of its unit
    in the order of Sections 16.4 to 16.6. A step is taken alone when its
    gain brings the class to +20 ps or more, and otherwise the step after it

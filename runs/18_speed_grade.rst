@@ -253,11 +253,26 @@ power, TT workload       59.9 mW           66.83 mW
 static drop VDD, VSS     1.90%, 2.32%      1.98%, 2.49%
 ======================== ================= =================
 
-The baseline was not judged whole. Its function groups wait for the
-speed grade's sources (SF1 judges them on RTL), the final netlist was not
-proved equivalent, its chains were not flushed, and its own checks (stage
-band, fanout, clock arrival, timing models) were not run. Paths that touch
-an SRAM rest on the typical-only view.
+Once the benches were final, the whole run S15 (``signoff run
+signoff/dmap_fast.toml``, commit e3aaf57, 1,993 s at 8 jobs) judged the
+baseline with the speed grade's bench and the three new benches. Every
+check passed but ``record``, which can't pass before the first run with
+``--record``::
+
+    PASS  gatesim      24 of 24 items passed, 1616 s
+    PASS  rtl          7 of 7 items passed, 1721 s
+    PASS  mutants      2 of 2 items passed, 1980 s
+    PASS  goals        3 of 3 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for dmap_fast: run once with --record, and commit it
+    SIGNOFF FAIL dmap_fast (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+No run with ``--record`` was made, since the speed grade is not yet a
+release and its figures are not to be held by the record check before its
+own job. The project's own checks (stage band, fanout, clock arrival,
+utilization, scan flush of its chains, four-state run of its netlist,
+timing models) were not run on the baseline, and it has no hand-off views.
+Paths that touch an SRAM rest on the typical-only view.
 
 6 Plan and review
 =================

@@ -75,8 +75,9 @@ in the section on release 1.2c below.
 
 The speed grade (`dmap_fast`, section below) is not signed off. Its
 function at 842 ps passes sign-off's function groups on the release 1.2
-RTL (SF2), and its 842 ps baseline layout passed sign-off's timing and
-layout groups (S14s, S14p), but no whole run has judged it.
+RTL (SF2). The whole run S15 on its 842 ps baseline layout passed every
+check but `record`, which needs a first run with `--record`, and the
+project's own checks have not run on that layout.
 
 Open items and estimates, each also a project row in `signoff/pending`:
 
@@ -148,7 +149,8 @@ The table gives the targets of the speed grade against the baseline. SF2
 is the function sign-off of the release 1.2 RTL at 842 ps with the final
 benches (commit 849a35b, the same figures as SF1 on commit 1e09ba1). S14s
 and S14p are the sign-off timing and layout groups on the baseline layout
-(commit 4d6fdd2), and F the floorplan check.
+(commit 4d6fdd2), S15 the whole run on it (commit e3aaf57), and F the
+floorplan check.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
@@ -162,7 +164,8 @@ and S14p are the sign-off timing and layout groups on the baseline layout
 | SLVT share | <= 28% | 20.7% | baseline layout | met |
 | Start utilization | 58% within 1 point | 58.24% | F | met |
 | Bench, coverage, mutants | 90% lines and branches; 85% and 70% | 16 of 16 bench items; 100.0% and 99.4%; 30 of 30 and 20 of 20 | SF2 | met |
-| Whole sign-off | SIGNOFF PASS | not run | \- | open |
+| Whole sign-off | SIGNOFF PASS | 28 passed, `record` failed (no recorded row yet) | S15 | open |
+| Own checks (stage band, fanout, clock arrival, scan flush, timing models) | pass | not run on the baseline | \- | open |
 
 ## Release 1.2c
 
