@@ -6,36 +6,27 @@
 # the release 1.2 RTL, synthesized against the 842 ps constraints, into
 # the release 1.0 outline and pins, with the spare groups of the compact.
 FAST_DIR     := $(BUILD)/dmap_fast
-FAST_STAMPS  := $(FAST_DIR)/stamps
 FAST_HOOKS   := flow/fast/setup.tcl
 FAST_SDC     := constraints/dmap_fast_func.sdc
-FAST_CONFIG  := signoff/dmap_fast.toml
 
 FAST_SYNTH_DIR := $(BUILD)/fast/synth
 FAST_NETLIST   := $(FAST_SYNTH_DIR)/dmap.synth.v
-
-# $(call fast_stamp,NAME,FILES,SETTINGS), as stage_stamp, in the block's
-# own folder
-define fast_stamp
-$(FAST_STAMPS)/$(1).stamp: FORCE
-	@scripts/hash_stamp.sh $$@ $(2) -- $(3)
-endef
 
 # ==================================================================
 # Synthesis
 # ==================================================================
 
-$(eval $(call fast_stamp,synth, \
+$(eval $(call stage_stamp,fast_synth, \
     $(V12_RTL_FILES) $(FAST_SDC) $(SYNTH_SCRIPTS), \
     $(SYNTH_VERSION) $(SYNTH_LIBS)))
 
-$(FAST_STAMPS)/synth.stamp: $(V12_SRC)/applied
+$(STAMPS)/fast_synth.stamp: $(V12_SRC)/applied
 
 $(FAST_NETLIST): SYNTH_DIR := $(FAST_SYNTH_DIR)
 $(FAST_NETLIST): SYNTH_NETLIST := $(FAST_NETLIST)
 $(FAST_NETLIST): RTL_FILES := $(V12_RTL_FILES)
 $(FAST_NETLIST): FUNC_SDC := $(FAST_SDC)
-$(FAST_NETLIST): $(FAST_STAMPS)/synth.stamp
+$(FAST_NETLIST): $(STAMPS)/fast_synth.stamp
 	$(run_synthesis)
 
 fast-synth: $(FAST_NETLIST)
@@ -60,11 +51,11 @@ fast_run = $(FAST_ENV) $(PNR) -exit -no_splash -threads $(FAST_THREADS) \
 
 # $(call fast_layout_stage,NAME,SCRIPT,INPUTS[,SECOND SCRIPT])
 define fast_layout_stage
-$(call fast_stamp,$(1),$(2) $(4) $(FAST_SETUP) $(3),$(FAST_THREADS) $(PNR_VERSION))
+$(call stage_stamp,fast_$(1),$(2) $(4) $(FAST_SETUP) $(3),$(FAST_THREADS) $(PNR_VERSION))
 
-$(FAST_STAMPS)/$(1).stamp: $(3)
+$(STAMPS)/fast_$(1).stamp: $(3)
 
-$(FAST_DIR)/$(1).odb: $(FAST_STAMPS)/$(1).stamp
+$(FAST_DIR)/$(1).odb: $(STAMPS)/fast_$(1).stamp
 	@mkdir -p $(FAST_DIR)/logs
 	$(call fast_run,$(1),$(2)) || { rm -f $$@; exit 1; }
 	$(if $(4),$(call fast_run,$(1)_$(basename $(notdir $(4))),$(4)) || { rm -f $$@; exit 1; })
@@ -126,11 +117,11 @@ fast-early: $(FAST_DIR)/4_place.odb
 
 # The placed netlist against the 842 ps synthesis, with its own clones,
 # and that synthesis against the release 1.2 RTL
-$(eval $(call fast_stamp,equiv_place, \
+$(eval $(call stage_stamp,fast_equiv_place, \
     $(FAST_DIR)/4_place.v $(FAST_DIR)/clones.txt $(FAST_NETLIST) $(V12_RTL_FILES) $(EQUIV_SCRIPTS), \
     $(SYNTH_VERSION) $(EQUIV_VERSION) $(SYNTH_LIBS)))
 
-$(FAST_STAMPS)/equiv_place.stamp: $(FAST_DIR)/4_place.odb $(FAST_NETLIST)
+$(STAMPS)/fast_equiv_place.stamp: $(FAST_DIR)/4_place.odb $(FAST_NETLIST)
 
 FAST_EQUIV_DIR := $(FAST_DIR)/eq_place
 
@@ -142,7 +133,7 @@ $(FAST_EQUIV_DIR)/dmap.eq.pass: EQUIV_CLONES := $(FAST_DIR)/clones.txt
 $(FAST_EQUIV_DIR)/dmap.eq.pass: SYNTH_NETLIST := $(FAST_NETLIST)
 $(FAST_EQUIV_DIR)/dmap.eq.pass: SYNTH_DIR := $(FAST_SYNTH_DIR)
 $(FAST_EQUIV_DIR)/dmap.eq.pass: RTL_FILES := $(V12_RTL_FILES)
-$(FAST_EQUIV_DIR)/dmap.eq.pass: $(FAST_STAMPS)/equiv_place.stamp
+$(FAST_EQUIV_DIR)/dmap.eq.pass: $(STAMPS)/fast_equiv_place.stamp
 	rm -f $@
 	$(run_equivalence_layout)
 	touch $@

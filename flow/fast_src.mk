@@ -6,7 +6,7 @@
 # its benches, by its own patch on a copy of the release 1.2 sources.
 FAST_BENCH_PATCH := eco/dmap_fast_bench.patch
 FAST_SRC         := $(BUILD)/fast/src
-FAST_TB_CONFIG   := signoff/dmap_fast.toml
+FAST_CONFIG      := signoff/dmap_fast.toml
 FAST_TB_PERIOD   := 0.842
 
 # ==================================================================
@@ -41,7 +41,7 @@ FAST_TB_GATING_RUNS := traffic reset scan
 # Sign-off builds the bench of eco/design_fast.json and runs all twelve
 # runs at 842 ps.
 fast-bench: fast-src
-	$(SIGNOFF) run $(FAST_TB_CONFIG) --only design,bench -j 4 --out $(FAST_TB_DIR)/signoff-842
+	$(SIGNOFF) run $(FAST_CONFIG) --only design,bench -j 4 --out $(FAST_TB_DIR)/signoff-842
 
 # The main and gating benches in four states from SOURCES, at
 # BENCH_PERIOD_NS, with their logs in BENCH_DIR

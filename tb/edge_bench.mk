@@ -22,13 +22,13 @@ EDGE_MODELS  := models/fakeregfile_128x64.v models/ICGx1_ASAP7_75t_R.v \
 # the bench once per run and period and sets failed when one does not pass
 edge_runs = for period in $(3); do for run in $(2); do \
 	    log=$(EDGE_LOGS)/$(4)$$run-$$period.log; \
-	    start=$$(date +%s.%N); \
+	    start=$$(date +%s%N); \
 	    timeout $(EDGE_TIMEOUT) $(call check_simulation,dmap_edge_tb) -f $(1) \
 	        +test=$$run +period_ns=$$period $(5) > $$log 2>&1; \
 	    status=$$?; \
 	    last=$$(tail -n 1 $$log); \
-	    printf '%-34s %6.2f s  %s\n' $(4)$$run-$$period \
-	        $$(echo "$$(date +%s.%N) - $$start" | bc) "$$last"; \
+	    ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	    printf '%-34s %4d.%02d s  %s\n' $(4)$$run-$$period $$((ms / 1000)) $$((ms % 1000 / 10)) "$$last"; \
 	    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed=1; fi; \
 	done; done
 
@@ -109,7 +109,7 @@ edge-bench-faults: $(EDGE_CASES)/done $(foreach fault,$(EDGE_FAULTS),$(EDGE_DIR)
 	    folder=$(EDGE_DIR)/faults/$$fault; \
 	    for period in $(EDGE_PERIODS); do \
 	        printf '%-26s %s  ' $$fault $$period; \
-	        scripts/checks/expect_failure.sh $$folder/expect $$folder/$$period.log \
+	        $(CHECK_EXPECT_FAILURE) $$folder/expect $$folder/$$period.log \
 	            timeout $(EDGE_TIMEOUT) $(call check_simulation,dmap_edge_tb) -f $$folder/files.f \
 	            +test=$$(cat $$folder/run) +period_ns=$$period || failed=1; \
 	    done; \
