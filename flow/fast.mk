@@ -95,12 +95,16 @@ $(FAST_DIR)/4_place.png: $(FAST_DIR)/4_place.odb flow/picture.tcl
 $(FAST_DIR)/final.png: $(FAST_DIR)/8_final.odb flow/picture.tcl
 	$(call draw_picture,$(FAST_DIR),final)
 
+# The baseline's layout picture in doc/, as for the other layouts
+fast-pictures: $(FAST_DIR)/final.png
+	cp $(FAST_DIR)/final.png doc/dmap_fast_layout.png
+
 fast-place:  $(FAST_DIR)/4_place.odb $(FAST_DIR)/4_place.png
 fast-cts:    $(FAST_DIR)/5_cts.odb
 fast-route:  $(FAST_DIR)/6_route.odb
 fast-layout: $(FAST_DIR)/final.gds $(FAST_DIR)/4_place.png $(FAST_DIR)/final.png
 
-.PHONY: fast-place fast-cts fast-route fast-layout
+.PHONY: fast-pictures fast-place fast-cts fast-route fast-layout
 
 # ==================================================================
 # Checks

@@ -109,8 +109,10 @@ lane by lane. Five more faults fail as stated, so the 17 faults give 34 of
     prior_lane1_late   ERROR 6449720: prior_1 0 to 300 in lane 1 applied one edge late: lane 1 follows a write at edge 537
     rate_raised_late   ERROR 15358080: rate 1 to 7 applied one edge late: outputs follow a write at edge 1416
 
-The two freeze faults of the scale unit bench, which the locked bench
-misses, fail ``freeze_accumulate`` and ``freeze_table`` at both periods.
+Trial sign-off runs with the edge bench as an extra bench (SG10) passed
+bench and coverage, and its mutant draw scored 30 of 30 and 20 of 20, the
+same as without it. The two freeze faults of the scale unit bench, which
+the locked bench misses, fail ``freeze_accumulate`` and ``freeze_table`` at both periods.
 Their messages differ between the periods, so they are not among the
 listed faults. The freeze runs still hold one direction each: the edge at
 which setting freeze stops accumulation, and clearing it at the table
@@ -150,7 +152,15 @@ on label bit 2, and freeze taken at the wrong edge for the accumulator
 write or the table write. Sign-off takes the sampled runs as extra benches.
 It mutates a flattened copy of ``dmap``, while these benches build their
 unit from the RTL, so no sign-off mutant reaches them. They serve as the
-proof of a restructured unit, not as mutant catchers. A count of 255, rate
+proof of a restructured unit, not as mutant catchers. Trial configurations
+with the unit benches as extra benches (SG9) passed bench and coverage, and
+the draws scored 30 of 30 and 20 of 20 with seed 1, and 28 of 30 and 20 of
+20 with seed 2, with or without the unit benches. The two survivors of seed
+2 lie in ``dmap_llr_dim`` (``pair23[5]`` inverted and ``metric0[25]`` stuck
+at 1). The LLR dimension bench catches the second as the fault
+``llr_dim_metric_bit``, but its exhaustive run misses the first, which
+shows only where two compared metrics lie within 32 of each other near a
+decision boundary. Both stay listed as a project row. A count of 255, rate
 0 and ``scan_en`` high are not driven at the unit.
 
 4 Function sign-off at 842 ps

@@ -112,6 +112,8 @@ SF2   849a35b sign-off part    \-        \-      \-        \-       \-       \- 
 C5    dbed4e1 sign-off         +29.0     0       +9.9      \-       0 deck   7,314        clean make signoff, 1.2 and 1.2c: PASS, all digests, 5,081 s
 CI10  d5bdbc9 CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone, final benches, edge sweep in the layout group: pass, 902 s
 S15   e3aaf57 sign-off         +21.7     0       +9.7      \-       0 deck   7,480        whole run on the 842 ps baseline: 28 passed, record FAIL (no row yet)
+SG9   d174e2f sign-off part    \-        \-      \-        \-       \-       \-           trial configs with unit benches: bench, coverage pass; mutants seed 1 30/30, seed 2 28/30
+SG10  cafa2db sign-off part    \-        \-      \-        \-       \-       \-           trial configs with edge bench: bench, coverage pass; mutants 30/30, 20/20
 ===== ======= ================ ========= ======= ========= ======== ======== ============ ==========================
 
 The sign-off figures of the newest recorded run of each design (``dmap``

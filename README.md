@@ -101,15 +101,22 @@ Open items and estimates, each also a project row in `signoff/pending`:
   a mutant that holds one of them at zero would survive; the design's bench
   reaches bits 16 to 22.
 
-Weaknesses found while preparing the speed grade, not sign-off misses:
+Open items of the speed grade, also project rows (`fast_record`,
+`fast_own_checks`, `fast_unit_mutants`), and weaknesses found while
+preparing it:
 
 - The reference model applies a BIN write to pairs with `t + 131 >= w`,
   one pair more than the register effect table of the specification and
   the RTL (`t + 130 >= w`). The locked cases never show it. The control
   edge bench corrects it in its own generator, and the model is unchanged.
+- The whole run S15 on the baseline failed only `record`, which has no
+  `dmap_fast` row before a first run with `--record`, and the own checks
+  have not run on the baseline.
 - The scale unit and LLR dimension benches build their unit from the RTL,
   while sign-off mutates a flattened copy of `dmap`, so no sign-off mutant
-  reaches them. The locked bench misses five of their twelve faults.
+  reaches them. The locked bench misses five of their twelve faults. A
+  draw with seed 2 left two survivors in `dmap_llr_dim`, one of which the
+  exhaustive LLR dimension run also misses.
 - The control edge bench holds freeze in one direction per run, and holds
   rate and freeze on lane 0 only. It leaves the preload wait behind
   adaptation writes, readback timing and accesses near resets to the
@@ -123,7 +130,8 @@ pins, so that 64 slices carry 152 GBd. Its limits are in
 `signoff/dmap_fast.limits.toml`, its configuration in
 `signoff/dmap_fast.toml`, and its plan in the specification, Section 16.
 This stage prepares the bench that will judge it, measures the baseline
-and plans the change. No RTL of any release changed (run record 18).
+and plans the change. No RTL of any release changed (run record 18). The
+baseline's layout is in [doc/dmap_fast_layout.png](doc/dmap_fast_layout.png).
 
 - Bench: the release 1.2 bench failed its `lookup` run at 842 ps on a
   guard tied to 941 ps. The speed grade's bench patch
@@ -161,7 +169,7 @@ floorplan check.
 | Die area, release 1.0 outline | <= 15,727 um2 | 15,727 um2 | S14p | met |
 | Static IR drop per rail | <= 3% | 1.98% VDD, 2.49% VSS | S14p | met on the baseline |
 | Power, TT workload | reported | 66.83 mW | S14p | measured |
-| SLVT share | <= 28% | 20.7% | baseline layout | met |
+| SLVT share | <= 28% | 20.7% | SG7 (commit 4d6fdd2) | met |
 | Start utilization | 58% within 1 point | 58.24% | F | met |
 | Bench, coverage, mutants | 90% lines and branches; 85% and 70% | 16 of 16 bench items; 100.0% and 99.4%; 30 of 30 and 20 of 20 | SF2 | met |
 | Whole sign-off | SIGNOFF PASS | 28 passed, `record` failed (no recorded row yet) | S15 | open |
