@@ -403,3 +403,9 @@ Its function group took 866 s (25 s for the sources and 841 s for
 sign-off), the draws group 845 s and the layout group 870 s, with the
 edge sweep at 85 s and its faults at 3 s.
 
+CI11 (commit a2e4ec0, after the review mend of the make files) passed in
+1,132 s. Its function group took 1,098 s against 866 s in CI10 on the same
+benches, with the other two groups within 40 s of CI10, so the margin to
+20 minutes rests on the mutant check's run time, which varied by a quarter
+between the two runs.
+

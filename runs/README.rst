@@ -114,6 +114,7 @@ CI10  d5bdbc9 CI               \-        \-      \-        \-       \-       \- 
 S15   e3aaf57 sign-off         +21.7     0       +9.7      \-       0 deck   7,480        whole run on the 842 ps baseline: 28 passed, record FAIL (no row yet)
 SG9   d174e2f sign-off part    \-        \-      \-        \-       \-       \-           trial configs with unit benches: bench, coverage pass; mutants seed 1 30/30, seed 2 28/30
 SG10  cafa2db sign-off part    \-        \-      \-        \-       \-       \-           trial configs with edge bench: bench, coverage pass; mutants 30/30, 20/20
+CI11  a2e4ec0 CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone, after the review mend: pass, 1,132 s
 ===== ======= ================ ========= ======= ========= ======== ======== ============ ==========================
 
 The sign-off figures of the newest recorded run of each design (``dmap``

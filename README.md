@@ -151,7 +151,8 @@ baseline's layout is in [doc/dmap_fast_layout.png](doc/dmap_fast_layout.png).
   1.2's, runs the long bench runs and their faults, and places the speed
   grade. It passed from a clean clone with an empty HOME in 974 s (CI9,
   commit d3343df) and, with the final benches, in 902 s (CI10, commit
-  d5bdbc9).
+  d5bdbc9), and after a review mend of the make files in 1,132 s (CI11,
+  commit a2e4ec0), whose function group ran a quarter longer.
 
 The table gives the targets of the speed grade against the baseline. SF2
 is the function sign-off of the release 1.2 RTL at 842 ps with the final
