@@ -99,12 +99,60 @@ $(FAST_DIR)/final.png: $(FAST_DIR)/8_final.odb flow/picture.tcl
 fast-pictures: $(FAST_DIR)/final.png
 	cp $(FAST_DIR)/final.png doc/dmap_fast_layout.png
 
+# The density picture beside the layout picture
+fast-density: $(FAST_DIR)/final.def flow/density_picture.py
+	$(PYTHON_EXE) flow/density_picture.py $(FAST_DIR)/final.def doc/dmap_fast_density.png $(LAYOUT_LEFS)
+
+# The spare cells as placed in the final layout, for the spare map
+$(FAST_DIR)/spare_cells.txt: $(FAST_DIR)/8_final.odb
+	awk 'BEGIN { printf "%-24s %-24s %10s %10s\n", "instance", "cell", "x_um", "y_um" } \
+	    $$1 == "-" && $$2 ~ /^spare_g/ { for (i = 3; i < NF; i++) if ($$i == "PLACED" || $$i == "FIXED") \
+	        printf "%-24s %-24s %10.3f %10.3f\n", $$2, $$3, $$(i + 2) / 1000, $$(i + 3) / 1000 }' \
+	    $(FAST_DIR)/final.def > $@
+	@test $$(wc -l < $@) -eq 505 || { echo "$@: expected 504 spare cells"; exit 1; }
+
 fast-place:  $(FAST_DIR)/4_place.odb $(FAST_DIR)/4_place.png
 fast-cts:    $(FAST_DIR)/5_cts.odb
 fast-route:  $(FAST_DIR)/6_route.odb
-fast-layout: $(FAST_DIR)/final.gds $(FAST_DIR)/4_place.png $(FAST_DIR)/final.png
+fast-layout: $(FAST_DIR)/final.gds $(FAST_DIR)/4_place.png $(FAST_DIR)/final.png $(FAST_DIR)/spare_cells.txt fast-views
 
-.PHONY: fast-pictures fast-place fast-cts fast-route fast-layout
+.PHONY: fast-pictures fast-density fast-place fast-cts fast-route fast-layout
+
+# ==================================================================
+# Hand-off views
+# ==================================================================
+
+# The views rules of the shared flow, run on the final files as they
+# stand, with the 842 ps constraints for the func model and the func
+# hand-off constraints
+FAST_STAMPS    := $(FAST_DIR)/stamps
+FAST_VIEWS_ARGS := LAYOUT_DIR=$(FAST_DIR) STAMPS=$(FAST_STAMPS) SDC=$(FAST_SDC) \
+                   LAYOUT_HOOKS=$(FAST_HOOKS) TOOL_HOOKS=$(TOOL_HOOKS) VIEWS_AFTER=
+
+# The hand-off func constraints must carry the 842 ps clock and name the
+# speed grade's file, and both func models must have read that file,
+# whose crossing bounds they hold.
+fast-views: $(FAST_DIR)/8_final.odb
+	$(MAKE) views $(FAST_VIEWS_ARGS)
+	@grep -q '^create_clock -name clk -period 842\.0* ' $(FAST_DIR)/views/dmap_func.sdc \
+	    || { echo "fast-views: FAIL $(FAST_DIR)/views/dmap_func.sdc does not carry the 842 ps clock"; exit 1; }
+	@grep -q 'write_sdc from $(FAST_SDC)\.' $(FAST_DIR)/views/dmap_func.sdc \
+	    || { echo "fast-views: FAIL $(FAST_DIR)/views/dmap_func.sdc was not written from $(FAST_SDC)"; exit 1; }
+	@for corner in ss ff; do \
+	    grep -q '^views: $(FAST_SDC) read without' $(FAST_DIR)/logs/views_$$corner.log \
+	        || { echo "fast-views: FAIL the func $$corner model did not read $(FAST_SDC)"; exit 1; }; \
+	done
+	@echo "fast-views: PASS the func views come from $(FAST_SDC) at 842 ps"
+
+fast-views-commit: $(FAST_DIR)/final.gds fast-views
+	$(MAKE) views-commit $(FAST_VIEWS_ARGS) VIEWS_COMMITTED=views_fast
+
+# The GDS, parasitics and netlist of the speed grade, as views-commit
+# recorded them
+check-release-1.2f: $(FAST_DIR)/final.gds
+	@$(call check_digests,views_fast/SHA256SUMS,$(FAST_DIR),check-release-1.2f)
+
+.PHONY: fast-views fast-views-commit check-release-1.2f
 
 # ==================================================================
 # Checks
@@ -142,7 +190,55 @@ $(FAST_EQUIV_DIR)/dmap.eq.pass: $(STAMPS)/fast_equiv_place.stamp
 	$(run_equivalence_layout)
 	touch $@
 
-.PHONY: fast-check-floorplan fast-early fast-equiv-place
+# The final netlist against the same synthesis and clones
+$(eval $(call stage_stamp,fast_equiv, \
+    $(FAST_DIR)/final.v $(FAST_DIR)/clones.txt $(FAST_NETLIST) $(V12_RTL_FILES) $(EQUIV_SCRIPTS), \
+    $(SYNTH_VERSION) $(EQUIV_VERSION) $(SYNTH_LIBS)))
+
+$(STAMPS)/fast_equiv.stamp: $(FAST_DIR)/8_final.odb $(FAST_NETLIST)
+
+FAST_FINAL_EQUIV_DIR := $(FAST_DIR)/eq_final
+
+fast-equiv: $(FAST_FINAL_EQUIV_DIR)/dmap.eq.pass
+
+$(FAST_FINAL_EQUIV_DIR)/dmap.eq.pass: EQUIV_DIR := $(FAST_FINAL_EQUIV_DIR)
+$(FAST_FINAL_EQUIV_DIR)/dmap.eq.pass: EQUIV_NETLIST := $(FAST_DIR)/final.v
+$(FAST_FINAL_EQUIV_DIR)/dmap.eq.pass: EQUIV_CLONES := $(FAST_DIR)/clones.txt
+$(FAST_FINAL_EQUIV_DIR)/dmap.eq.pass: SYNTH_NETLIST := $(FAST_NETLIST)
+$(FAST_FINAL_EQUIV_DIR)/dmap.eq.pass: SYNTH_DIR := $(FAST_SYNTH_DIR)
+$(FAST_FINAL_EQUIV_DIR)/dmap.eq.pass: RTL_FILES := $(V12_RTL_FILES)
+$(FAST_FINAL_EQUIV_DIR)/dmap.eq.pass: $(STAMPS)/fast_equiv.stamp
+	rm -f $@
+	$(run_equivalence_layout)
+	touch $@
+
+# The project checks on the speed grade's own placement, chains, clones,
+# netlist and sign-off parasitics, with its 842 ps constraints and its
+# start target. The reset and scan runs take the patched bench, whose
+# reset runs follow the period.
+FAST_SIGNOFF_DIR   := $(BUILD)/signoff/dmap_fast
+FAST_CHECK_TARGETS := check-fanout check-vt check-balance check-clocks check-utilization check-timing-model
+FAST_CHECK_ARGS     = LAYOUT_DIR=$(FAST_DIR) LAYOUT_HOOKS=$(FAST_HOOKS) \
+                      RTL_FILES="$(V12_RTL_FILES)" CHECKS_DIR=$(BUILD)/checks_fast \
+                      CHECK_SDC=$(FAST_SDC) \
+                      CHECK_PARASITICS_SS=$(FAST_SIGNOFF_DIR)/parasitics/SS.spef \
+                      CHECK_PARASITICS_FF=$(FAST_SIGNOFF_DIR)/parasitics/FF.spef
+
+fast-checks: fast-src
+	@status=0; \
+	    $(MAKE) --no-print-directory fast-xstate || status=1; \
+	    $(MAKE) --no-print-directory fast-scan || status=1; \
+	    $(MAKE) --no-print-directory -k $(FAST_CHECK_TARGETS) $(FAST_CHECK_ARGS) || status=1; \
+	    if [ $$status -eq 0 ]; then echo "fast-checks: PASS all 8 project checks"; \
+	    else echo "fast-checks: FAIL see the lines above"; fi; exit $$status
+
+# Each check once more on a spoiled copy of the speed grade's input
+fast-checks-selftest: fast-src
+	$(MAKE) fast-xstate-selftest
+	$(MAKE) -k $(addsuffix -selftest,$(FAST_CHECK_TARGETS)) $(FAST_CHECK_ARGS) \
+	    CHECK_SELFTEST_DIR=$(BUILD)/checks_fast/selftest
+
+.PHONY: fast-check-floorplan fast-early fast-equiv-place fast-equiv fast-checks fast-checks-selftest
 
 # ==================================================================
 # Worst paths at 842 ps
@@ -221,3 +317,31 @@ fast-selftest: $(FAST_DIR)/4_place.odb
 	@echo "fast-selftest: PASS every check failed on its bad input"
 
 .PHONY: fast-selftest
+
+# ==================================================================
+# DRC windows
+# ==================================================================
+
+# Named draws of sign-off's DRC check on the speed grade, one folder
+# each, until every window that holds a port pin or an SRAM pin has been
+# reached by one of them or by the record run's own draw, or 60 draws
+# have run. Only the window cuts of a draw are kept.
+FAST_DRC_SEEDS   ?= $(shell seq 501 560)
+FAST_DRC_FOLDERS  = $(foreach seed,$(FAST_DRC_SEEDS),$(BUILD)/signoff-fast-drc-$(seed))
+FAST_DRC_RECORD  ?= $(FAST_SIGNOFF_DIR)/drc
+
+$(BUILD)/signoff-fast-drc-%/drc.done: $(FAST_DIR)/final.gds
+	$(SIGNOFF) run $(FAST_CONFIG) --only drc --seed $* -j 4 --out $(BUILD)/signoff-fast-drc-$* \
+	    > $(BUILD)/signoff-fast-drc-$*.log 2>&1 || { tail -n 5 $(BUILD)/signoff-fast-drc-$*.log; exit 1; }
+	rm -rf $(BUILD)/signoff-fast-drc-$*/layout $(BUILD)/signoff-fast-drc-$*/routing
+	tail -n 1 $(BUILD)/signoff-fast-drc-$*.log > $@
+
+# The windows of the record run and of every draw made so far
+fast-drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py --list --pins $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+	    $(FAST_DIR)/final.def $(FAST_DRC_RECORD) $(wildcard $(BUILD)/signoff-fast-drc-*/drc)
+
+fast-drc-draws: $(addsuffix /drc.done,$(FAST_DRC_FOLDERS))
+	$(MAKE) fast-drc-windows
+
+.PHONY: fast-drc-windows fast-drc-draws

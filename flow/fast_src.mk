@@ -116,12 +116,11 @@ fast-bench-faults: fast-src
 # ==================================================================
 
 # The project checks run from the patched sources, whose reset bench
-# takes the period. No netlist of the speed grade exists yet, so both
-# take the final netlist of release 1.2. The scan bench shifts at its own
-# 10 ns and has no main period.
+# takes the period, on the final netlist and chain record of the speed
+# grade. The scan bench shifts at its own 10 ns and has no main period.
 FAST_TB_CELLS   := $(FAST_TB_DIR)/cells/cells.f
-FAST_TB_NETLIST := $(V12_LAYOUT)/final.v
-FAST_TB_CHAINS  := $(ECO_LAYOUT)/scan_chains.txt
+FAST_TB_NETLIST  = $(FAST_DIR)/final.v
+FAST_TB_CHAINS   = $(FAST_DIR)/scan_chains.txt
 
 $(FAST_TB_CELLS): $(CHECK_SCRIPT)/cell_models.sh
 	$(CHECK_SCRIPT)/cell_models.sh $(CURDIR)/$(dir $@)

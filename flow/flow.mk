@@ -104,6 +104,11 @@ VIEW_MODELS  := $(VIEW_CORNERS:%=dmap_%.lib) $(VIEW_CORNERS:%=dmap_shift_%.lib)
 VIEW_FILES   := dmap.lef $(VIEW_MODELS) dmap.v $(VIEW_MODES:%=dmap_%.sdc)
 VIEW_INPUTS  := flow/views.tcl flow/no_driver.tcl $(LAYOUT_SETUP)
 
+# The constraints that each mode's hand-off file is written from. A grade
+# with its own func constraints passes them in SDC.
+VIEW_SDC_func  = $(SDC)
+VIEW_SDC_shift = constraints/dmap_shift.sdc
+
 # A folder that holds the final files alone is taken as it stands.
 # Anywhere else the final stage is brought up to date first.
 VIEWS_AFTER := $(if $(wildcard $(LAYOUT_DIR)/8_final.odb)$(if $(wildcard $(LAYOUT_DIR)/final.odb),,none),$(LAYOUT_DIR)/8_final.odb)
@@ -111,9 +116,9 @@ VIEWS_AFTER := $(if $(wildcard $(LAYOUT_DIR)/8_final.odb)$(if $(wildcard $(LAYOU
 $(eval $(call stage_stamp,views_model, \
     $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(VIEW_INPUTS) $(SDC),$(PNR_VERSION)))
 $(eval $(call stage_stamp,views_model_shift, \
-    $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(VIEW_INPUTS) constraints/dmap_shift.sdc,$(PNR_VERSION)))
+    $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(VIEW_INPUTS) $(VIEW_SDC_shift),$(PNR_VERSION)))
 $(foreach mode,$(VIEW_MODES),$(eval $(call stage_stamp,views_$(mode), \
-    $(LAYOUT_DIR)/final.odb $(VIEW_INPUTS) constraints/dmap_$(mode).sdc,$(PNR_VERSION))))
+    $(LAYOUT_DIR)/final.odb $(VIEW_INPUTS) $(VIEW_SDC_$(mode)),$(PNR_VERSION))))
 $(eval $(call stage_stamp,views_netlist,$(LAYOUT_DIR)/final.v,))
 
 $(STAMPS)/views_model.stamp $(STAMPS)/views_model_shift.stamp $(STAMPS)/views_netlist.stamp \
@@ -131,7 +136,7 @@ $(VIEWS_DIR)/dmap_ff.lib: $(STAMPS)/views_model.stamp
 	$(call run_views,VIEW_CORNER=ff,$(PNR),views_ff)
 
 $(VIEWS_DIR)/dmap_shift_%.lib: $(STAMPS)/views_model_shift.stamp
-	$(call run_views,VIEW_CORNER=$* VIEW_MODE=shift VIEW_SDC=constraints/dmap_shift.sdc,$(PNR),views_shift_$*)
+	$(call run_views,VIEW_CORNER=$* VIEW_MODE=shift VIEW_SDC=$(VIEW_SDC_shift),$(PNR),views_shift_$*)
 
 $(VIEWS_DIR)/dmap.v: $(STAMPS)/views_netlist.stamp
 	@mkdir -p $(VIEWS_DIR)
@@ -141,7 +146,7 @@ $(VIEWS_DIR)/dmap.v: $(STAMPS)/views_netlist.stamp
 # The constraints of a mode are kept only if they read back without a
 # warning in a session of the open tool that has nothing but the views.
 $(VIEWS_DIR)/dmap_%.sdc: $(STAMPS)/views_%.stamp $(VIEWS_DIR)/dmap.lef $(VIEWS_DIR)/dmap_ss.lib
-	$(call run_views,VIEW_MODE=$* VIEW_SDC=constraints/dmap_$*.sdc,$(PNR),views_$*)
+	$(call run_views,VIEW_MODE=$* VIEW_SDC=$(VIEW_SDC_$*),$(PNR),views_$*)
 	@$(call run_views,VIEW_READBACK=$*,$(OPENROAD),views_$*_readback) > /dev/null || \
 	    { rm -f $@; echo "views: $@ failed to read back, see $(LAYOUT_LOGS)/views_$*_readback.log"; exit 1; }
 	@if sed -n '/^readback: reading/,$$p' $(LAYOUT_LOGS)/views_$*_readback.log \

@@ -63,8 +63,8 @@ plusargs = ["+test=sampled +seed=1"]
 # Layout
 # ------------------------------------------------------------------
 
-# The baseline of the speed grade: the release 1.2 synthesis at 842 ps in
-# the release 1.0 outline. A trial layout is judged with -D layout=NAME.
+# Release 1.2f: the release 1.2 synthesis at 842 ps in the release 1.0
+# outline. A trial layout is judged with -D layout=NAME.
 [vars]
 layout = "dmap_fast"
 
@@ -72,3 +72,37 @@ layout = "dmap_fast"
 synth = "build/fast/synth/dmap.synth.v"
 def   = "build/$layout/final.def"
 gds   = "build/$layout/final.gds"
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# make fast-views builds them, the func files from the 842 ps constraints
+
+[[rebuilt]]
+committed = "views_fast/dmap.lef"
+built     = "build/$layout/views/dmap.lef"
+
+[[rebuilt]]
+committed = "views_fast/dmap_ss.lib"
+built     = "build/$layout/views/dmap_ss.lib"
+
+[[rebuilt]]
+committed = "views_fast/dmap_ff.lib"
+built     = "build/$layout/views/dmap_ff.lib"
+
+[[rebuilt]]
+committed = "views_fast/dmap_shift_ss.lib"
+built     = "build/$layout/views/dmap_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views_fast/dmap_shift_ff.lib"
+built     = "build/$layout/views/dmap_shift_ff.lib"
+
+[[rebuilt]]
+committed = "views_fast/dmap_func.sdc"
+built     = "build/$layout/views/dmap_func.sdc"
+
+[[rebuilt]]
+committed = "views_fast/dmap_shift.sdc"
+built     = "build/$layout/views/dmap_shift.sdc"
