@@ -29,3 +29,18 @@ dmap_compact,setup_slack_ns,0.028975
 dmap_compact,synth_cells,41575
 dmap_compact,timed_endpoints,34574
 dmap_compact,wire_length_um,225136
+dmap_fast,bench_lane_mbaud,1187.65
+dmap_fast,bench_latency_cycles,139
+dmap_fast,cell_area_um2,7479.7
+dmap_fast,core_area_um2,14360
+dmap_fast,die_area_um2,15726.8
+dmap_fast,excepted_endpoints,3770
+dmap_fast,exceptions,27
+dmap_fast,hold_slack_ns,0.009702
+dmap_fast,max_delays_ns,14.842
+dmap_fast,period_ns,0.842
+dmap_fast,power_mw,66.8288
+dmap_fast,setup_slack_ns,0.021728
+dmap_fast,synth_cells,43017
+dmap_fast,timed_endpoints,34310
+dmap_fast,wire_length_um,232010
