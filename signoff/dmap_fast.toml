@@ -59,6 +59,15 @@ files    = ["tb/dmap_llr_dim_tb.sv"]
 defines  = { DMAP_LLR_DIM_CASES = "\"build/unit_bench/llr_dim/\"" }
 plusargs = ["+test=sampled +seed=1"]
 
+# Near-ties of two compared metrics next to a rounding step, and level 0
+# and level 7 metrics that win their trees, driven at the ports. The cases
+# come from make llr-port-cases.
+[[extra_bench]]
+top      = "dmap_llr_port_tb"
+files    = ["tb/dmap_llr_port_tb.sv"]
+defines  = { LLR_PORT_CASES = "\"build/llr_port_bench/cases/\"" }
+plusargs = ["+test=compare", "+test=metric"]
+
 # ------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------
