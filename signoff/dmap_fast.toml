@@ -59,6 +59,13 @@ files    = ["tb/dmap_llr_dim_tb.sv"]
 defines  = { DMAP_LLR_DIM_CASES = "\"build/unit_bench/llr_dim/\"" }
 plusargs = ["+test=sampled +seed=1"]
 
+# Clock gates at a preload abandoned by a control reset, at a lookup
+# repeated after a main reset, and in shift with test_mode high
+[[extra_bench]]
+top      = "dmap_gating_cases_tb"
+files    = ["tb/dmap_gating_cases_tb.sv"]
+plusargs = ["+test=preload_abandon", "+test=lookup_repeat", "+test=test_shift"]
+
 # Near-ties of two compared metrics next to a rounding step, and level 0
 # and level 7 metrics that win their trees, driven at the ports. The cases
 # come from make llr-port-cases.
