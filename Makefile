@@ -97,6 +97,8 @@ include flow/compact.mk
 include flow/fast_src.mk
 include tb/edge_bench.mk
 include tb/unit_benches.mk
+include tb/llr_port_bench.mk
+include tb/gating_cases.mk
 include flow/fast.mk
 
 # ==================================================================
@@ -110,9 +112,14 @@ SIGNOFF_JOBS   ?= 8
 # Releases 1.0, 1.1 and 1.2 are rebuilt first and must match their
 # recorded files. The whole run then judges the release 1.2 layout, and
 # the project's own checks measure the targets that the command does not.
-# The compact outline follows with its own layout, run and checks. Every
-# step runs, its time and result go to SIGNOFF_STEPS, and the target
-# fails if any step did.
+# The compact outline follows with its own layout, run and checks, then
+# the speed grade with its layout held to its recorded files, its whole
+# run, its own checks and its equivalence proof, and the checks that CI
+# leaves out. The steps run under make -j3 in the order of their
+# prerequisites, with the three whole runs one after another and the
+# layouts and own checks beside them. Every step runs, its time and result
+# go to SIGNOFF_STEPS, and the target fails if any step failed or did not
+# report.
 SIGNOFF_STEPS := $(BUILD)/signoff_steps.txt
 
 # $(call record_step,FILE,NAME,COMMAND) runs COMMAND, adds its time and
@@ -122,7 +129,7 @@ record_step = start=$$(date +%s); $(3); status=$$?; \
         $$(if [ $$status -eq 0 ]; then echo pass; else echo FAIL; fi) >> $(1)
 
 # $(call timed_step,NAME,COMMAND)
-timed_step = $(call record_step,$(SIGNOFF_STEPS),$(1),$(2)); tail -n 1 $(SIGNOFF_STEPS)
+timed_step = $(call record_step,$(SIGNOFF_STEPS),$(1),$(2)); grep '^$(1) ' $(SIGNOFF_STEPS)
 
 # A clean make signoff left 6.1 GB under build/ (C4), and a whole run
 # writes and deletes more on its way, so the target stops at once when
@@ -138,18 +145,49 @@ signoff-disk:
 	fi; \
 	echo "signoff: $$free GB free under $(BUILD)/"
 
+SIGNOFF_STEP_NAMES := release-1.0 release-1.1 release-1.2 signoff-1.2 checks-1.2 \
+                      compact-layout signoff-compact checks-compact fast-layout \
+                      fast-sources signoff-fast checks-fast release-checks
+
 signoff: signoff-disk
 	@rm -f $(SIGNOFF_STEPS)
-	@$(call timed_step,release-1.0,$(MAKE) layout check-release-1.0)
-	@$(call timed_step,release-1.1,$(MAKE) eco-layout check-release-1.1)
-	@$(call timed_step,release-1.2,$(MAKE) v12-layout check-release-1.2)
-	@$(call timed_step,signoff-1.2,$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS))
-	@$(call timed_step,checks-1.2,$(MAKE) -k v12-checks)
-	@$(call timed_step,compact-layout,$(MAKE) compact-layout check-release-1.2c)
-	@$(call timed_step,signoff-compact,$(SIGNOFF) run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS))
-	@$(call timed_step,checks-compact,$(MAKE) -k compact-checks compact-equiv)
+	@$(MAKE) --no-print-directory -j3 $(addprefix signoff-step-,$(SIGNOFF_STEP_NAMES))
 	@echo "signoff: steps and times in $(SIGNOFF_STEPS)"
+	@cat $(SIGNOFF_STEPS)
+	@for step in $(SIGNOFF_STEP_NAMES); do \
+	    grep -q "^$$step " $(SIGNOFF_STEPS) || { echo "signoff: FAIL step $$step did not report"; exit 1; }; \
+	done
 	@! grep -q 'FAIL$$' $(SIGNOFF_STEPS)
+
+# A step records a failure and returns, so that the steps after it still run
+signoff-step-release-1.0:
+	@$(call timed_step,release-1.0,$(MAKE) layout check-release-1.0)
+signoff-step-release-1.1: signoff-step-release-1.0
+	@$(call timed_step,release-1.1,$(MAKE) eco-layout check-release-1.1)
+signoff-step-release-1.2: signoff-step-release-1.1
+	@$(call timed_step,release-1.2,$(MAKE) v12-layout check-release-1.2)
+signoff-step-signoff-1.2: signoff-step-release-1.2
+	@$(call timed_step,signoff-1.2,$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS))
+signoff-step-checks-1.2: signoff-step-signoff-1.2
+	@$(call timed_step,checks-1.2,$(MAKE) -k v12-checks)
+signoff-step-compact-layout: signoff-step-release-1.2
+	@$(call timed_step,compact-layout,$(MAKE) compact-layout check-release-1.2c)
+signoff-step-signoff-compact: signoff-step-signoff-1.2 signoff-step-compact-layout
+	@$(call timed_step,signoff-compact,$(SIGNOFF) run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS))
+signoff-step-checks-compact: signoff-step-signoff-compact
+	@$(call timed_step,checks-compact,$(MAKE) -k compact-checks compact-equiv)
+signoff-step-fast-layout: signoff-step-compact-layout
+	@$(call timed_step,fast-layout,$(MAKE) fast-layout check-release-1.2f)
+signoff-step-fast-sources: signoff-step-fast-layout
+	@$(call timed_step,fast-sources,$(MAKE) fast-bench-sources)
+signoff-step-signoff-fast: signoff-step-signoff-compact signoff-step-fast-sources
+	@$(call timed_step,signoff-fast,$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_JOBS))
+signoff-step-checks-fast: signoff-step-signoff-fast
+	@$(call timed_step,checks-fast,$(MAKE) -k fast-checks fast-equiv)
+signoff-step-release-checks: signoff-step-fast-sources
+	@$(call timed_step,release-checks,$(MAKE) release-checks)
+
+.PHONY: $(addprefix signoff-step-,$(SIGNOFF_STEP_NAMES))
 
 RELEASE_1_0_SUM := eco/dmap_1_0.sha256
 
@@ -161,21 +199,19 @@ check-release-1.0: $(LAYOUT_DIR)/final.gds
 # Continuous integration
 # ==================================================================
 
-# Three groups run side by side under make -j3. The function group judges
-# the speed grade's sources at 842 ps (the release 1.2 RTL with its own
-# bench patch and the three benches for restructured logic): lock, bench,
-# coverage and the whole mutant draw. The second group runs the two mutant
-# draws of release 1.2 (clip counts with the control port, and the control
-# block with the VERSION decode) and the long runs of the main and unit
-# benches with their fault copies. The layout group places release 1.0,
-# the compact outline and the speed grade, each with the equivalence of
-# its placed netlist, the early sign-off and its floorplan targets, and
-# ends with the control edge sweep and its faults. The release 1.2 function
-# group left CI with the speed grade: its sources are locked and make
-# signoff judges it whole. The ECO layouts need the routed release 1.0
-# database, so they are built and proved by make signoff, not here.
+# Four groups run side by side under make -j4, all on the speed grade at
+# 842 ps. The function group runs sign-off's lock, design, bench and
+# coverage checks, and the mutant group its mutant draw, in runs of their
+# own, so that the mutant builds do not queue behind the bench builds. The
+# bench group runs the long runs of the main, unit, port-level LLR, gating
+# case and control edge benches with their fault copies. The layout group
+# runs the model tests and the speed grade through placement, with the
+# early sign-off, its floorplan check and the equivalence of its placed
+# netlist. The release 1.2 mutant draws and the placement checks of
+# release 1.0 and the compact outline are left to make signoff, which
+# rebuilds those releases whole.
 CI_FUNCTION_JOBS ?= 4
-CI_MUTANT_JOBS   ?= 4
+CI_MUTANT_JOBS   ?= 6
 
 # Every step's time goes to CI_STEPS, and a failing step still fails CI.
 CI_STEPS := $(BUILD)/ci_steps.txt
@@ -183,7 +219,7 @@ CI_STEPS := $(BUILD)/ci_steps.txt
 # $(call ci_step,NAME,COMMAND)
 ci_step = $(call record_step,$(CI_STEPS),$(1),$(2)); exit $$status
 
-ci: ci-function ci-draws ci-layout
+ci: ci-function ci-mutants ci-benches ci-layout
 	@cat $(CI_STEPS)
 
 ci-start:
@@ -191,41 +227,45 @@ ci-start:
 
 # Sign-off builds nothing, so the patched sources and the cases of the
 # new benches are made first.
-ci-function: ci-start v12-src
-	@$(call ci_step,fast-sources,$(MAKE) fast-src edge-bench-cases llr-dim-cases)
-	@$(call ci_step,ci-function,$(SIGNOFF) run $(FAST_CONFIG) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(CI_FUNCTION_JOBS) --out $(BUILD)/signoff/ci)
+ci-sources: ci-start v12-src
+	@$(call ci_step,fast-sources,$(MAKE) fast-bench-sources)
 
-ci-draws: ci-start v12-src
-	@$(call ci_step,ci-clip-mutants,$(MAKE) ci-clip-mutants)
-	@$(call ci_step,ci-version-mutants,$(MAKE) ci-version-mutants)
+ci-function: ci-sources
+	@$(call ci_step,ci-function,$(SIGNOFF) run $(FAST_CONFIG) --only lock$(comma)design$(comma)bench$(comma)coverage -j $(CI_FUNCTION_JOBS) --out $(BUILD)/signoff/ci)
+
+ci-mutants: ci-sources
+	@$(call ci_step,ci-mutants,$(SIGNOFF) run $(FAST_CONFIG) --only mutants -j $(CI_MUTANT_JOBS) --out $(BUILD)/signoff/ci-mutants)
+
+ci-benches: ci-sources
 	@$(call ci_step,fast-bench-periods,$(MAKE) fast-bench-periods)
 	@$(call ci_step,fast-bench-faults,$(MAKE) fast-bench-faults)
 	@$(call ci_step,unit-benches,$(MAKE) unit-benches unit-bench-faults)
-
-ci-clip-mutants: v12-src
-	$(SIGNOFF) run signoff/dmap_clip.toml --only mutants -j $(CI_MUTANT_JOBS) --out $(BUILD)/signoff/ci-clip
-
-ci-version-mutants: v12-src
-	$(SIGNOFF) run signoff/dmap_version.toml --only mutants -j $(CI_MUTANT_JOBS) --out $(BUILD)/signoff/ci-version
+	@$(call ci_step,llr-port-bench,$(MAKE) llr-port-bench llr-port-bench-faults)
+	@$(call ci_step,gating-cases-bench,$(MAKE) gating-cases-bench gating-cases-faults)
+	@$(call ci_step,edge-bench-sweep,$(MAKE) edge-bench-sweep)
+	@$(call ci_step,edge-bench-faults,$(MAKE) edge-bench-faults)
 
 ci-layout: ci-start v12-src
 	@$(call ci_step,model-tests,$(MAKE) model-test v12-model-test)
-	@$(call ci_step,layout-place,$(MAKE) layout-place)
-	@$(call ci_step,ci-early,$(MAKE) ci-early)
-	@$(call ci_step,check-floorplan,$(MAKE) check-floorplan check-floorplan-selftest)
-	@$(call ci_step,ci-equiv,$(MAKE) ci-equiv)
-	@$(call ci_step,v12-synth,$(MAKE) v12-synth)
-	@$(call ci_step,compact-place,$(MAKE) compact-place)
-	@$(call ci_step,compact-early,$(MAKE) compact-early)
-	@$(call ci_step,compact-check-floorplan,$(MAKE) compact-check-floorplan)
-	@$(call ci_step,compact-equiv-place,$(MAKE) compact-equiv-place)
 	@$(call ci_step,fast-synth,$(MAKE) fast-synth)
 	@$(call ci_step,fast-place,$(MAKE) fast-place)
 	@$(call ci_step,fast-early,$(MAKE) fast-early)
 	@$(call ci_step,fast-check-floorplan,$(MAKE) fast-check-floorplan fast-selftest)
 	@$(call ci_step,fast-equiv-place,$(MAKE) fast-equiv-place)
-	@$(call ci_step,edge-bench-sweep,$(MAKE) edge-bench-sweep)
-	@$(call ci_step,edge-bench-faults,$(MAKE) edge-bench-faults)
+
+# The checks that left CI for make signoff: the release 1.2 mutant draws,
+# and release 1.0 and the compact outline through placement with the
+# early sign-off, the floorplan check and the placed-netlist equivalence
+release-checks: v12-src
+	$(MAKE) ci-clip-mutants ci-version-mutants
+	$(MAKE) layout-place ci-early check-floorplan check-floorplan-selftest ci-equiv
+	$(MAKE) v12-synth compact-place compact-early compact-check-floorplan compact-equiv-place
+
+ci-clip-mutants: v12-src
+	$(SIGNOFF) run signoff/dmap_clip.toml --only mutants -j 4 --out $(BUILD)/signoff/ci-clip
+
+ci-version-mutants: v12-src
+	$(SIGNOFF) run signoff/dmap_version.toml --only mutants -j 4 --out $(BUILD)/signoff/ci-version
 
 eco-model-test: eco-src
 	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO_SRC)/tests/test_model.py
@@ -255,5 +295,6 @@ $(BUILD)/eq_place/dmap.eq.pass: $(STAMPS)/equiv_place.stamp
 	$(run_equivalence_layout)
 	touch $@
 
-.PHONY: all synth equiv bench signoff signoff-disk ci ci-start ci-function ci-draws ci-clip-mutants ci-version-mutants ci-layout \
+.PHONY: all synth equiv bench signoff signoff-disk ci ci-start ci-sources ci-function ci-mutants ci-benches ci-layout \
+        release-checks ci-clip-mutants ci-version-mutants \
         eco-model-test check-release-1.0 ci-early ci-equiv FORCE

@@ -271,7 +271,7 @@ fast-layout-signoff: $(FAST_DIR)/final.gds
 	$(SIGNOFF) run $(FAST_CONFIG) --only size,equiv,structure,crossings,placement,macros,grid,routing,antenna,power,ir,drc,lvs,sdc,constrained,exceptions \
 	    -j 4 --out $(BUILD)/signoff/fast-layout
 
-fast-function: fast-src edge-bench-cases llr-dim-cases
+fast-function: fast-bench-sources
 	$(SIGNOFF) run $(FAST_CONFIG) --only design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/fast-function
 
 fast-baseline: fast-layout fast-slack fast-layout-signoff fast-paths-place fast-paths fast-paths-1.2

@@ -149,3 +149,14 @@ fast-scan: fast-src $(FAST_TB_CELLS)
 	    $(CURDIR)/$(FAST_TB_NETLIST) $(CURDIR)/$(FAST_TB_CHAINS)
 
 .PHONY: fast-xstate fast-xstate-selftest fast-scan
+
+# ==================================================================
+# Sources of sign-off
+# ==================================================================
+
+# Sign-off builds nothing, so the patched sources and the cases of every
+# extra bench of the speed grade are made first. Each bench's own make
+# file adds its cases here.
+fast-bench-sources: fast-src edge-bench-cases llr-dim-cases
+
+.PHONY: fast-bench-sources
