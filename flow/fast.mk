@@ -305,7 +305,7 @@ define fast_cut_selftest
 	    $(call run_paths,setup,$(FAST_SELFTEST_DIR)/$(1),$(FAST_DIR)/4_place.def,estimate,estimate,$(FAST_SELFTEST_DIR)/$(1).sdc)
 endef
 
-fast-selftest: $(FAST_DIR)/4_place.odb
+fast-selftest: $(FAST_DIR)/4_place.odb $(COMPACT_DIR)/4_place.odb
 	@mkdir -p $(FAST_SELFTEST_DIR)
 	@echo 'FAIL: die is \(0.000 0.000 129.600 108.000\), not \(0.000 0.000 137.376 114.480\)' \
 	    > $(FAST_SELFTEST_DIR)/outline.expect
