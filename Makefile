@@ -199,18 +199,22 @@ check-release-1.0: $(LAYOUT_DIR)/final.gds
 # Continuous integration
 # ==================================================================
 
-# Three groups run side by side under make -j3, all on the speed grade at
-# 842 ps. The function group runs sign-off's lock, design, bench, coverage
-# and mutant checks in one run with most of the machine, because its
-# coverage and mutant builds set the time of CI and slow down sharply when
-# other compilers run beside them. The bench group runs the long runs of
-# the main, unit, LLR port, gating case and control edge benches with their
-# fault copies. The layout group runs the model tests and the speed grade
-# through placement, with the early sign-off, its floorplan check and the
-# equivalence of its placed netlist. The release 1.2 mutant draws and the
-# placement checks of release 1.0 and the compact outline are left to make
-# signoff, which rebuilds those releases whole.
+# Four groups run side by side under make -j4, all on the speed grade at
+# 842 ps. Sign-off's lock, design, bench and coverage checks form the
+# function group, and its mutant draw the mutant group, each a run of its
+# own. The mutant draw sets the time of CI. It builds its benches only
+# after a proof of the whole design, and then compiles the mutated design
+# bench in one long compile. In the same run as the bench and coverage
+# checks it waits for their builds as well (CI13). The bench group runs the
+# long runs of the main, unit, LLR port, gating case and control edge
+# benches with their fault copies. The layout group runs the model tests
+# and the speed grade through placement, with the early sign-off, its
+# floorplan check and the equivalence of its placed netlist. The release
+# 1.2 mutant draws and the placement checks of release 1.0 and the
+# compact outline are left to make signoff, which rebuilds those releases
+# whole.
 CI_FUNCTION_JOBS ?= 8
+CI_MUTANT_JOBS   ?= 7
 
 # Every step's time goes to CI_STEPS, and a failing step still fails CI.
 CI_STEPS := $(BUILD)/ci_steps.txt
@@ -218,7 +222,7 @@ CI_STEPS := $(BUILD)/ci_steps.txt
 # $(call ci_step,NAME,COMMAND)
 ci_step = $(call record_step,$(CI_STEPS),$(1),$(2)); exit $$status
 
-ci: ci-function ci-benches ci-layout
+ci: ci-function ci-mutants ci-benches ci-layout
 	@cat $(CI_STEPS)
 
 ci-start:
@@ -230,7 +234,10 @@ ci-sources: ci-start v12-src
 	@$(call ci_step,fast-sources,$(MAKE) fast-bench-sources)
 
 ci-function: ci-sources
-	@$(call ci_step,ci-function,$(SIGNOFF) run $(FAST_CONFIG) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(CI_FUNCTION_JOBS) --out $(BUILD)/signoff/ci)
+	@$(call ci_step,ci-function,$(SIGNOFF) run $(FAST_CONFIG) --only lock$(comma)design$(comma)bench$(comma)coverage -j $(CI_FUNCTION_JOBS) --out $(BUILD)/signoff/ci)
+
+ci-mutants: ci-sources
+	@$(call ci_step,ci-mutants,$(SIGNOFF) run $(FAST_CONFIG) --only mutants -j $(CI_MUTANT_JOBS) --out $(BUILD)/signoff/ci-mutants)
 
 ci-benches: ci-sources
 	@$(call ci_step,fast-bench-periods,$(MAKE) fast-bench-periods)
@@ -291,6 +298,6 @@ $(BUILD)/eq_place/dmap.eq.pass: $(STAMPS)/equiv_place.stamp
 	$(run_equivalence_layout)
 	touch $@
 
-.PHONY: all synth equiv bench signoff signoff-disk ci ci-start ci-sources ci-function ci-benches ci-layout \
+.PHONY: all synth equiv bench signoff signoff-disk ci ci-start ci-sources ci-function ci-mutants ci-benches ci-layout \
         release-checks ci-clip-mutants ci-version-mutants \
         eco-model-test check-release-1.0 ci-early ci-equiv FORCE

@@ -363,7 +363,7 @@ release 1.0 views can be rebuilt with `make views` into `build/dmap/views`.
 |---|---|
 | `make` | release 1.0 from synthesis to GDS (`build/dmap/final.*`), the release 1.1 ECO on it (`build/dmap_1_1/final.*`), the release 1.2 metal-only ECO on that (`build/dmap_1_2/final.*`), release 1.2c in the compact outline (`build/dmap_compact/final.*`), each with its views, and the speed grade's 842 ps baseline (`build/dmap_fast/final.*`) |
 | `make signoff` | rebuilds releases 1.0, 1.1 and 1.2 and holds them to their recorded digests, runs the whole sign-off and the own checks of release 1.2, then builds release 1.2c, holds it to its digests, runs its whole sign-off, its own checks and its equivalence proof; each step's time and result go to `build/signoff_steps.txt` |
-| `make -j3 ci CI_FUNCTION_JOBS=8` | the continuous-integration test, as `.ci/run` calls it, in three groups side by side on the speed grade at 842 ps: sign-off's lock, design, bench, coverage and mutant checks with the five extra benches, in one run with eight jobs; the long runs of the main, unit, LLR port, gating case and control edge benches with their faults; and the model tests, then the speed grade through placement with the early sign-off, its floorplan check and the equivalence of its placed netlist, with its register clones, against the RTL |
+| `make -j4 ci CI_FUNCTION_JOBS=8 CI_MUTANT_JOBS=7` | the continuous-integration test, as `.ci/run` calls it, in four groups side by side on the speed grade at 842 ps: sign-off's lock, design, bench and coverage checks with the five extra benches; sign-off's mutant draw in a run of its own; the long runs of the main, unit, LLR port, gating case and control edge benches with their faults; and the model tests, then the speed grade through placement with the early sign-off, its floorplan check and the equivalence of its placed netlist, with its register clones, against the RTL |
 | `make fast-src`, `make fast-bench`, `make fast-bench-periods`, `make fast-bench-faults` | the speed grade's sources with its bench patch, sign-off's bench group at 842 ps, every run of both benches at 941 and 842 ps (and `lookup` at 0.8 and 1.0 ns) in four states, and the time-out mutants |
 | `make edge-bench`, `make edge-bench-sweep`, `make edge-bench-faults` | the control edge bench at both periods, its long sweep and its faults |
 | `make unit-benches`, `make unit-bench-faults` | the scale unit and LLR dimension benches, every input, and their faults |
@@ -394,7 +394,7 @@ release 1.0 views can be rebuilt with `make views` into `build/dmap/views`.
 | `make paths` | worst setup and hold path of each path class |
 | `make checks-selftest` | shows every own check failing on a spoiled input |
 
-The `make -j3 ci` line above is the test command that `.ci/run` calls. `build/` may be a link
+The `make -j4 ci` line above is the test command that `.ci/run` calls. `build/` may be a link
 to a cache folder; every stage is rebuilt when the content of its inputs
 changes.
 
