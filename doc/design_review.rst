@@ -721,3 +721,129 @@ logic has changed yet.
        current.
      - M8 strap pieces are the first remedy for a drop over 2.85%.
      - Section 16.9.
+
+6 Review of the release 1.2f job
+================================
+
+Release 1.2f signs off the baseline of the speed grade as ``dmap_fast``.
+The job carried the five findings of the review of the groundwork (GR-1 to
+GR-5), and its own text was reviewed before work began (FR-1 to FR-5). Each
+is listed below with the change and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - GR-1
+     - high
+     - CI took 1,132 s against its limit of 20 minutes (CI11), and its
+       function group varied by a quarter between runs. That group ran
+       sign-off's bench, coverage and mutant checks in one run, where the
+       mutant builds waited for job slots behind the bench and coverage
+       builds, and every extra bench adds to it.
+     - The function group is split in two sign-off runs side by side, one
+       for lock, design, bench and coverage and one for the mutant draw,
+       so the mutant builds start at once. The release 1.2 mutant draws and
+       the placement checks of releases 1.0 and 1.2c, whose releases make
+       signoff rebuilds whole, move to make signoff (``release-checks``).
+       The two new benches are counted in the budget.
+     - CI12 (1,208 s, failed in the floorplan self-test), CI13 (1,454 s,
+       one sign-off run), CI14 (1,028 s). Not closed: the mutant draw
+       compiles the design bench with every mutant in one C++ file, which
+       took 8.5 to 10 minutes on one core, so CI stays near 1,000 s.
+   * - GR-2
+     - medium
+     - A mutant draw with seed 2 left two survivors in ``dmap_llr_dim``.
+       ``pair23[5]`` inverted changes an output only where two compared
+       metrics differ by 1 to 32 and their label difference lies within
+       as much of a rounding step, which needs scales of 1 to 4. The
+       default scale of 4096 makes every metric a multiple of 256, and no
+       bench drives such scales. ``metric0[25]`` stuck at 1 shows only
+       where a level 0 metric wins its tree, which needs priors that favour
+       level 0, and only the ``gaps`` run has such inputs, in another
+       dimension. The unit bench never sees a sign-off mutant.
+     - A bench of its own drives ``dmap`` at its ports with these inputs
+       for every dimension of both lanes, checked against the model, and
+       runs as an extra bench. Its generator fails if a survivor kind is
+       not reached in every dimension.
+     - SG11: seed 2 goes from 28 of 30 to 30 of 30 (mutant 0 caught by
+       ``compare``, mutant 25 by ``metric``), seed 1 stays 30 of 30 and
+       20 of 20, and the three faults of ``make llr-port-bench-faults``
+       fail at 842 and 941 ps.
+   * - GR-3
+     - medium
+     - The control edge bench holds the rate and freeze on lane 0 only,
+       and freeze in one direction per run.
+     - No unit of the speed grade changed, so the cases that a
+       restructured unit would need were not added. The gap stays listed
+       (project row ``edge_bench_lanes``).
+     - S16 and C13 (the baseline passed every figure, so step 1 of the
+       order of work ended the logic work).
+   * - GR-4
+     - low
+     - The locked model applies a BIN write to pairs with ``t + 131 >=
+       w``, one pair more than the register effect table of the
+       specification and the RTL.
+     - Listed as the project row ``model_bin_write_edge``, to be mended in
+       the model and the edge bench's generator at once in a later
+       release of the model.
+     - Run record 18, Section 2.
+   * - GR-5
+     - medium
+     - The gating bench did not check a preload abandoned by a control
+       reset, a table access repeated after a main reset, or shifting at
+       the scan clock rate with ``test_mode`` high.
+     - A gating case bench holds every gate to its rule at every edge in
+       the three cases and runs as an extra bench. The row
+       ``gating_bench_cases`` is closed. Where a control reset meets a
+       waiting preload at the first clk edge that sees the request fall,
+       the RTL may still perform it. The specification gives that edge
+       only for the rise, so the bench avoids it and the point is listed.
+     - SG12: the three runs pass at 842 and 941 ps, all eight faults of
+       ``make gating-cases-faults`` fail, and the trial sign-off passes
+       bench and coverage with mutants at 30 of 30 and 20 of 20.
+   * - FR-1
+     - medium
+     - Moving the edge sweep and the bench faults out of CI would not
+       shorten it, since the function group set its time.
+     - The function group itself was split (GR-1).
+     - CI12, CI13, CI14.
+   * - FR-2
+     - high
+     - The views rules and the own checks took the 941 ps constraints by
+       default, so a view or check of release 1.2f could pass on them.
+     - The views rules take a grade's func constraints from ``SDC``, and
+       ``make fast-views`` fails unless the func hand-off file carries the
+       842 ps clock and both func models read
+       ``constraints/dmap_fast_func.sdc``. The own checks of the speed
+       grade name that file.
+     - C13 (the balance check names the file it read), S16 ``rebuilt``.
+   * - FR-3
+     - medium
+     - A fixed 58% start would fail once a change set moved the start
+       target.
+     - The utilization check takes the target from the speed grade's
+       settings, which a change set changes with it.
+     - C13 (58.53% against 58%).
+   * - FR-4
+     - medium
+     - The speed grade's synthesis and bench rules read the release 1.2
+       RTL, so an RTL change made elsewhere would never be benched or laid
+       out.
+     - No RTL changed, so the rules still read the release 1.2 copy,
+       which is the speed grade's RTL. A unit change would go into a patch
+       of the speed grade's own, applied to ``build/fast/src``, and every
+       rule of the speed grade would then take its RTL from there.
+     - S16 (the design description names the release 1.2 RTL).
+   * - FR-5
+     - medium
+     - A unit bench that fails on a hand-made copy of a mutant does not
+       kill the sign-off mutant.
+     - The kills count only in sign-off's own draw, with the new bench
+       driving ``dmap`` at its ports (GR-2).
+     - SG11.

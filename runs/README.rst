@@ -115,12 +115,21 @@ S15   e3aaf57 sign-off         +21.7     0       +9.7      \-       0 deck   7,4
 SG9   d174e2f sign-off part    \-        \-      \-        \-       \-       \-           trial configs with unit benches: bench, coverage pass; mutants seed 1 30/30, seed 2 28/30
 SG10  cafa2db sign-off part    \-        \-      \-        \-       \-       \-           trial configs with edge bench: bench, coverage pass; mutants 30/30, 20/20
 CI11  a2e4ec0 CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone, after the review mend: pass, 1,132 s
+S16   199f7ef sign-off         +21.7     0       +9.7      \-       0 deck   7,480        whole run with --record, release 1.2f: SIGNOFF PASS, 29 passed
+C13   199f7ef own checks       \-        \-      \-        \-       \-       \-           make fast-checks on S16 parasitics: all 8 pass; make fast-equiv EQUIVALENT
+SG11  f4f2350 sign-off part    \-        \-      \-        \-       \-       \-           LLR port bench trials: seed 2 from 28/30 to 30/30, seed 1 30/30 and 20/20
+SG12  f4f2350 sign-off part    \-        \-      \-        \-       \-       \-           gating case bench trials: bench, coverage pass; mutants 30/30, 20/20
+CI12  46a1a7a CI               \-        \-      \-        \-       \-       \-           .ci/run, two function runs at 4 and 6 jobs: FAIL floorplan self-test, 1,208 s
+CI13  0f871a0 CI               \-        \-      \-        \-       \-       \-           .ci/run, one function run at 8 jobs: pass, 1,454 s
+CI14  b783569 CI               \-        \-      \-        \-       \-       \-           .ci/run, two function runs at 8 and 7 jobs: pass, 1,028 s
+D5    199f7ef drc draws        \-        \-      \-        \-       0 deck   \-           15 named seeds: 149 of 168 windows, 41 of 54 pin windows
+C6    85e4c56 sign-off         +21.7     0       +9.7      \-       0 deck   7,480        clean make signoff, 1.2, 1.2c, 1.2f: PASS, all digests, 8,373 s
 ===== ======= ================ ========= ======= ========= ======== ======== ============ ==========================
 
-The sign-off figures of the newest recorded run of each design (``dmap``
-and ``dmap_compact``) are in ``signoff.csv``, which sign-off compares
-against within 2%. Flow rows give the design area with the macros, sign-off
-rows the standard-cell area.
+The sign-off figures of the newest recorded run of each design (``dmap``,
+``dmap_compact`` and ``dmap_fast``) are in ``signoff.csv``, which sign-off
+compares against within 2%. Flow rows give the design area with the
+macros, sign-off rows the standard-cell area.
 
 2 Records
 =========
@@ -148,4 +157,5 @@ Record                   Subject
 16_release_1_2.rst       sign-off, DRC draws, mutant draws and CI of release 1.2
 17_compact.rst           compact outline: layouts, sign-off, DRC windows, CI
 18_speed_grade.rst       speed grade bench at 842 ps, new benches, baseline, plan
+19_release_1_2f.rst      release 1.2f: sign-off, own checks, views, DRC windows, benches, CI
 ======================== ==================================================

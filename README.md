@@ -12,17 +12,18 @@ the release 1.0 layout, with spare cells for later metal-only fixes.
 Release 1.2 adds a read-only VERSION register by rewiring eight of those
 spares, with no cell added, moved or changed. Release 1.2c is the same
 release 1.2 logic laid out again in a die 11% smaller (13,997 um2 against
-15,727 um2), for a DSP that places 64 slices. A faster speed grade,
-`dmap_fast`, will run the release 1.2 function at 1.1875 GHz in the
-release 1.0 outline; its bench, its baseline and its plan are in place,
-and it is not yet a release.
+15,727 um2), for a DSP that places 64 slices. Release 1.2f, the
+speed grade `dmap_fast`, runs the same function at 1.1875 GHz in the
+release 1.0 outline, from its own synthesis and layout.
 
 <img src="doc/dmap_layout.png" width="300" alt="DMAP release 1.2 layout: SRAM columns in the west, lanes in the east">
 
 The picture is the release 1.2 layout. Its cell density is in
 [doc/dmap_density.png](doc/dmap_density.png), and the layout and density
 of release 1.2c in [doc/dmap_compact_layout.png](doc/dmap_compact_layout.png)
-and [doc/dmap_compact_density.png](doc/dmap_compact_density.png). A density
+and [doc/dmap_compact_density.png](doc/dmap_compact_density.png), and those
+of release 1.2f in [doc/dmap_fast_layout.png](doc/dmap_fast_layout.png) and
+[doc/dmap_fast_density.png](doc/dmap_fast_density.png). A density
 picture gives the share of each 2.16 um bin's free row area that logic cells
 take, with fill, tap and decap cells not counted.
 
@@ -73,11 +74,14 @@ of 13,997 um2 against the goal of at most 14,000 um2, and every own check
 and the equivalence proof passed on the same layout (C12). Its targets are
 in the section on release 1.2c below.
 
-The speed grade (`dmap_fast`, section below) is not signed off. Its
-function at 842 ps passes sign-off's function groups on the release 1.2
-RTL (SF2). The whole run S15 on its 842 ps baseline layout passed every
-check but `record`, which needs a first run with `--record`, and the
-project's own checks have not run on that layout.
+Release 1.2f, the speed grade `dmap_fast` at 842 ps, is signed off on its
+record run: the whole sign-off run S16 with `--record` on commit 199f7ef
+ended in `SIGNOFF PASS` (29 passed) on the baseline layout, every own
+check passed on the same layout (C13), and its final netlist is proved
+equivalent to its synthesis and the RTL. No unit of the speed grade was
+changed. A clean `make signoff` (C6) rebuilt it to its digests and judged it
+whole again with `SIGNOFF PASS`. Its targets are in the section on release 1.2f
+below.
 
 Open items and estimates, each also a project row in `signoff/pending`:
 
@@ -94,87 +98,113 @@ Open items and estimates, each also a project row in `signoff/pending`:
   the other 48 windows with port or SRAM pins and 140 of the 143 windows
   (run record 17). The draws favour windows with cells, and these three lie
   over SRAMs.
-- The gating bench does not check a preload abandoned by a control reset, a
-  table access repeated after a main reset, or shifting at the scan clock
-  rate with `test_mode` high.
+- The gating case bench avoids one edge: a control reset that meets a
+  waiting preload at the first clk edge that sees the request fall may
+  still have the preload performed there (5 of 25 trials of a sweep). The
+  specification gives that edge only for the rise (run record 19).
 - Clip count bits 23 to 31 are out of reach of a bench run in CI time, so
   a mutant that holds one of them at zero would survive; the design's bench
   reaches bits 16 to 22.
 
-Open items of the speed grade, also project rows (`fast_record`,
-`fast_own_checks`, `fast_unit_mutants`), and weaknesses found while
-preparing it:
+Open items of release 1.2f, also project rows, and weaknesses found while
+making it:
 
+- Thirteen DRC windows of release 1.2f that hold port or SRAM pins were not
+  drawn by the record run and 15 named draws, which reached 149 of the 168
+  windows and the other 41 pin windows (run record 19). The draws stopped
+  short of 60 to leave the machine to the whole runs of the release
+  (`fast_drc_pin_windows`).
 - The reference model applies a BIN write to pairs with `t + 131 >= w`,
   one pair more than the register effect table of the specification and
   the RTL (`t + 130 >= w`). The locked cases never show it. The control
-  edge bench corrects it in its own generator, and the model is unchanged.
-- The whole run S15 on the baseline failed only `record`, which has no
-  `dmap_fast` row before a first run with `--record`, and the own checks
-  have not run on the baseline.
+  edge bench corrects it in its own generator. Model and generator are
+  locked together and are to be mended at once in a later release of the
+  model (`model_bin_write_edge`).
 - The scale unit and LLR dimension benches build their unit from the RTL,
   while sign-off mutates a flattened copy of `dmap`, so no sign-off mutant
-  reaches them. The locked bench misses five of their twelve faults. A
-  draw with seed 2 left two survivors in `dmap_llr_dim`, one of which the
-  exhaustive LLR dimension run also misses.
+  reaches them. The LLR port bench drives the two survivors of the seed-2
+  draw at the ports and catches both, but no input was found that reaches
+  bit 5 of either operand of the level 0 against level 7 compare, which is
+  not proven equivalent (`fast_unit_mutants`).
 - The control edge bench holds freeze in one direction per run, and holds
-  rate and freeze on lane 0 only. It leaves the preload wait behind
-  adaptation writes, readback timing and accesses near resets to the
-  locked bench.
+  rate and freeze on lane 0 only. No unit changed, so the cases that a
+  restructured unit would need were not added (`edge_bench_lanes`).
+- The timing models of release 1.2f are within 7.1 ps of flat timing,
+  against the limit of 8 ps, at the setup of `cfg_out` at SS.
+- CI runs the speed grade's function checks, and its mutant draw compiles
+  the design bench with every mutant built in, one C++ file that took 8.5
+  to 10 minutes on one core. CI passed from a clean clone with an empty
+  HOME in 1,028 s (CI14), over the target of 1,000 s and under the limit
+  of 20 minutes. A second timed run was not made, because the whole runs
+  of the release took the time that was left (run record 19).
 
-## Speed grade (in preparation)
+## Release 1.2f
 
-The speed grade `dmap_fast` runs the release 1.2 function, cycle for cycle,
-with `clk` at 842 ps (1.1875 GHz) in exactly the release 1.0 outline and
-pins, so that 64 slices carry 152 GBd. Its limits are in
+Release 1.2f is the speed grade `dmap_fast`: the release 1.2 RTL, run
+cycle for cycle with `clk` at 842 ps (1.1875 GHz), so that 64 slices carry
+152 GBd. It is synthesized for 842 ps and laid out by the unchanged stage
+scripts in exactly the release 1.0 outline, with the release 1.0 pins, M9
+straps and cell name and the compact's 504 spare cells, so that it drops in
+where release 1.2 sits. It reads VERSION `0x00000102` like releases 1.2
+and 1.2c, and a system tells the grades apart by the part that it places
+(integration notes, Section 14). Its limits are in
 `signoff/dmap_fast.limits.toml`, its configuration in
-`signoff/dmap_fast.toml`, and its plan in the specification, Section 16.
-This stage prepares the bench that will judge it, measures the baseline
-and plans the change. No RTL of any release changed (run record 18). The
-baseline's layout is in [doc/dmap_fast_layout.png](doc/dmap_fast_layout.png).
+`signoff/dmap_fast.toml`, its settings in `flow/fast/setup.tcl` and
+`constraints/dmap_fast_func.sdc`, and its plan in the specification,
+Section 16. The plan's first step was the record run and the own checks on
+the baseline. Every figure passed, so the baseline is the speed grade and
+no unit was changed. Its layout and density are in
+[doc/dmap_fast_layout.png](doc/dmap_fast_layout.png) and
+[doc/dmap_fast_density.png](doc/dmap_fast_density.png).
 
-- Bench: the release 1.2 bench failed its `lookup` run at 842 ps on a
-  guard tied to 941 ps. The speed grade's bench patch
-  (`eco/dmap_fast_bench.patch`, applied by `make fast-src`) stretches one
-  cfg_clk cycle in each time-out trial, and every run of the main and
-  gating benches now passes at 941 and 842 ps, and `lookup` at 0.8 and
-  1.0 ns. Both time-out mutants fail it at both periods.
-- New benches: a control edge bench (`tb/dmap_edge_tb.sv`, each field held
-  to its release 1.2 edge), a scale unit bench (every legal count and sum)
-  and an LLR dimension bench (every input with corner scales and priors).
-  Each fails on hand-made faults of its kind (`make edge-bench-faults
-  unit-bench-faults`). Sign-off runs them as extra benches.
-- Baseline: the release 1.2 RTL synthesized for 842 ps and laid out by the
-  unchanged flow (`make fast-baseline`) meets 842 ps at +21.7 ps setup and
-  +9.7 ps hold, while the release 1.2 netlist misses by 78.9 ps.
-- CI judges the speed grade's function at 842 ps in place of release
-  1.2's, runs the long bench runs and their faults, and places the speed
-  grade. It passed from a clean clone with an empty HOME in 974 s (CI9,
-  commit d3343df) and, with the final benches, in 902 s (CI10, commit
-  d5bdbc9), and after a review mend of the make files in 1,132 s (CI11,
-  commit a2e4ec0), whose function group ran a quarter longer.
-
-The table gives the targets of the speed grade against the baseline. SF2
-is the function sign-off of the release 1.2 RTL at 842 ps with the final
-benches (commit 849a35b, the same figures as SF1 on commit 1e09ba1). S14s
-and S14p are the sign-off timing and layout groups on the baseline layout
-(commit 4d6fdd2), S15 the whole run on it (commit e3aaf57), and F the
-floorplan check.
+The table gives each target against the measurement on the release 1.2f
+layout. S16 is the whole sign-off run with `--record` on commit 199f7ef,
+C13 the own checks (`make fast-checks`) on its parasitics, C6 the clean
+`make signoff` on commit 85e4c56, F the
+floorplan check that CI runs, and D5 the named DRC draws (run record 19).
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Setup at SS, 842 ps | slack >= 0 | +21.7 ps | S14s | met on the baseline |
-| Hold at SS and FF | slack >= 0 | +9.7 ps (FF) | S14s | met on the baseline |
-| Lane throughput | >= 1,187.5 MBd | 1,187.6 MBd | SF2 | met |
-| Latency, fixed | <= 148 cycles | 139 | SF2 | met |
-| Die area, release 1.0 outline | <= 15,727 um2 | 15,727 um2 | S14p | met |
-| Static IR drop per rail | <= 3% | 1.98% VDD, 2.49% VSS | S14p | met on the baseline |
-| Power, TT workload | reported | 66.83 mW | S14p | measured |
-| SLVT share | <= 28% | 20.7% | SG7 (commit 4d6fdd2) | met |
-| Start utilization | 58% within 1 point | 58.24% | F | met |
-| Bench, coverage, mutants | 90% lines and branches; 85% and 70% | 16 of 16 bench items; 100.0% and 99.4%; 30 of 30 and 20 of 20 | SF2 | met |
-| Whole sign-off | SIGNOFF PASS | 28 passed, `record` failed (no recorded row yet) | S15 | open |
-| Own checks (stage band, fanout, clock arrival, scan flush, timing models) | pass | not run on the baseline | \- | open |
+| Setup at SS, 842 ps, 5% OCV, 28 ps uncertainty | slack >= 0 | +21.7 ps (func), +7.72 ns (shift) | S16 | met |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +9.7 ps (FF), +29.8 ps (SS) | S16 | met |
+| Port budgets: sym 420 ps, llr 380 ps, cfg 2 ns | sdc check | pass | S16 | met |
+| Lane throughput | >= 1,187.5 MBd | 1,187.6 MBd | S16 | met |
+| Latency, fixed | <= 148 cycles | 139 | S16 | met |
+| Die area, release 1.0 outline | <= 15,727 um2 | 137.376 x 114.480 um (15,727 um2) | S16 | met |
+| Static IR drop per rail | <= 3% | 1.98% VDD, 2.49% VSS (17.4 mV) | S16 | met |
+| Power and energy, TT workload | reported | 66.83 mW, 28.1 pJ per symbol (release 1.2: 59.9 mW, 28.2 pJ) | S16 | measured |
+| Size | about 50,000 cells | 51,758 placed (504 spares), 43,017 synthesized | S16 | met |
+| Start utilization | 58%, within 1 point after cloning, -1 to +2 placed | 58.24% after cloning, 58.53% placed, 61.87% at the end | F, C13 | met |
+| SLVT share | <= 28% | 20.71% | C13 | met |
+| Register fanout after cloning | <= 24 sinks | worst 21 | C13 | met |
+| LLR-lane stage band at SS | <= 50 ps | 24.5 ps | C13 | met |
+| Port registers against mean clock arrival | within 30 ps | 16.3 ps (SS), 5.5 ps (FF) | C13 | met |
+| Scan: 16 chains shift | flush of every chain | 16 chains, 8,262 flops | C13 | met |
+| No control output unknown after a reset | four-state run at 842 ps | pass on RTL and final netlist | C13 | met |
+| Hand-off timing models against flat timing | within 8 ps | worst 7.1 ps (cfg_out setup, SS) | C13 | met |
+| Equivalence, final netlist against synthesis and RTL | proved | S16 equiv and rtl pass; `make fast-equiv` EQUIVALENT | S16, own | met |
+| Views rebuild | equal to `views_fast/` | 7 of 7 | S16 | met |
+| DRC and LVS | no marker beyond stock | 0 judged markers in 16 draws; 149 of 168 windows, 41 of the 54 with port or SRAM pins | S16, D5 | met on the windows checked; 13 pin windows open |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 100.0% and 99.4%; 30 of 30 and 20 of 20 | S16 | met |
+| Whole sign-off | SIGNOFF PASS | PASS with `--record` (29 passed), and again in the clean rebuild with the record compared (29 passed) | S16, C6 | met |
+
+The views of release 1.2f are in `views_fast/`. `make fast-layout` builds
+the layout and views into `build/dmap_fast`, `make fast-checks` and `make
+fast-equiv` check it, `make check-release-1.2f` holds its GDS, SPEF and
+netlist to `views_fast/SHA256SUMS`, and `make fast-drc-draws` runs its
+named DRC draws. The func views are written from the 842 ps constraints,
+and `make fast-views` fails if they are not.
+
+`make signoff` now builds and judges release 1.2f after releases 1.0 to
+1.2c, with its layout held to `views_fast/SHA256SUMS`, its whole run, its
+own checks and its equivalence proof, and runs the checks that left CI.
+Its steps run under `make -j3` in the order of their prerequisites, with
+the whole runs one after another. C6 ran it in a new clone of commit
+85e4c56 with an empty `build/` and an empty HOME. Every step passed in
+8,373 s: releases 1.0 to 1.2c and release 1.2f rebuilt to their digests,
+releases 1.2 (30 passed), 1.2c (29) and 1.2f (29, its record compared)
+ended in `SIGNOFF PASS`, and the own checks and proofs of all three
+passed.
 
 ## Release 1.2c
 
@@ -362,7 +392,7 @@ release 1.0 views can be rebuilt with `make views` into `build/dmap/views`.
 | Command | What it does |
 |---|---|
 | `make` | release 1.0 from synthesis to GDS (`build/dmap/final.*`), the release 1.1 ECO on it (`build/dmap_1_1/final.*`), the release 1.2 metal-only ECO on that (`build/dmap_1_2/final.*`), release 1.2c in the compact outline (`build/dmap_compact/final.*`), each with its views, and the speed grade's 842 ps baseline (`build/dmap_fast/final.*`) |
-| `make signoff` | rebuilds releases 1.0, 1.1 and 1.2 and holds them to their recorded digests, runs the whole sign-off and the own checks of release 1.2, then builds release 1.2c, holds it to its digests, runs its whole sign-off, its own checks and its equivalence proof; each step's time and result go to `build/signoff_steps.txt` |
+| `make signoff` | rebuilds releases 1.0, 1.1 and 1.2 and holds them to their recorded digests, runs the whole sign-off and the own checks of release 1.2, then builds release 1.2c and release 1.2f, holds each to its digests, runs its whole sign-off, its own checks and its equivalence proof, and runs the checks that CI leaves out; the steps run under make -j3 with one whole run at a time, and each step's time and result go to `build/signoff_steps.txt` |
 | `make -j4 ci CI_FUNCTION_JOBS=8 CI_MUTANT_JOBS=7` | the continuous-integration test, as `.ci/run` calls it, in four groups side by side on the speed grade at 842 ps: sign-off's lock, design, bench and coverage checks with the five extra benches; sign-off's mutant draw in a run of its own; the long runs of the main, unit, LLR port, gating case and control edge benches with their faults; and the model tests, then the speed grade through placement with the early sign-off, its floorplan check and the equivalence of its placed netlist, with its register clones, against the RTL |
 | `make fast-src`, `make fast-bench`, `make fast-bench-periods`, `make fast-bench-faults` | the speed grade's sources with its bench patch, sign-off's bench group at 842 ps, every run of both benches at 941 and 842 ps (and `lookup` at 0.8 and 1.0 ns) in four states, and the time-out mutants |
 | `make edge-bench`, `make edge-bench-sweep`, `make edge-bench-faults` | the control edge bench at both periods, its long sweep and its faults |
@@ -370,6 +400,11 @@ release 1.0 views can be rebuilt with `make views` into `build/dmap/views`.
 | `make fast-function` | sign-off's function groups of the speed grade at 842 ps |
 | `make fast-baseline` | the 842 ps baseline layout (`build/dmap_fast`), its sign-off timing and layout groups, and the path tables by class on it and on release 1.2 at 842 ps |
 | `make fast-place`, `make fast-early`, `make fast-check-floorplan`, `make fast-equiv-place` | the speed grade's flow through placement and the checks that CI runs on it |
+| `make fast-layout`, `make fast-views-commit`, `make fast-pictures`, `make fast-density` | release 1.2f with its views, their copy into `views_fast/`, and its pictures in `doc/` |
+| `make fast-checks`, `make fast-equiv`, `make check-release-1.2f` | the own checks, the equivalence proof and the digest check of release 1.2f |
+| `make fast-drc-draws` | the named DRC draws on release 1.2f and the report of the windows with port and SRAM pins |
+| `make llr-port-bench llr-port-bench-faults`, `make gating-cases-bench gating-cases-faults` | the LLR port bench and the gating case bench at 842 and 941 ps, and their fault copies |
+| `make release-checks` | the checks that CI leaves to make signoff: the release 1.2 mutant draws, and release 1.0 and the compact through placement with their early sign-off, floorplan checks and placed-netlist equivalence |
 | `make compact-layout`, `make compact-views-commit`, `make compact-pictures` | release 1.2c, its views and their copy into `views_compact/`, and its pictures in `doc/` |
 | `make compact-checks`, `make compact-equiv`, `make check-release-1.2c` | the own checks, the equivalence proof and the digest check of release 1.2c |
 | `make compact-place`, `make compact-early`, `make compact-check-floorplan`, `make compact-equiv-place` | the compact flow through placement and the checks that CI runs on it |
@@ -412,6 +447,7 @@ steps each one runs are listed in `tools/README.rst`.
 | `doc/` | specification, interface description, design review, integration notes, layout pictures |
 | `views/` | hand-off views of the release 1.2 layout |
 | `views_compact/` | hand-off views of the release 1.2c layout (compact outline) |
+| `views_fast/` | hand-off views of the release 1.2f layout (speed grade) |
 | `rtl/` | Verilog of release 1.0, one module per file |
 | `eco/` | the release 1.1 and 1.2 patches, the speed grade's bench patch, their design descriptions, the release 1.1 ECO logic and the GDS digests of releases 1.0 and 1.1 |
 | `models/` | simulation models of the SRAM and of the library cells used in the RTL |
