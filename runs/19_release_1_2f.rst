@@ -299,8 +299,20 @@ whole runs took 2,604 to 2,771 s each, longer than in C5 (1,664 and
 1,988 s), because named DRC draws and the checks that left CI ran beside
 the first two.
 
-R5 is the release run (``signoff run signoff/dmap_fast.toml --release``)
-on the closing commit, made after C6.
+R5 ran ``signoff run signoff/dmap_fast.toml --release -j 8`` on commit
+ec4f90c, the closing commit of the design and its records, after C6. It
+ended in ``SIGNOFF PASS`` with 30 passed, the record check included, in
+2,538 s::
+
+    PASS  mutants      2 of 2 items passed, 2370 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dmap_fast: 30 passed; not applicable: frozen, antenna, levels, faults
+
+At a release only the design's own bench counts for the mutant bars. As on
+releases 1.2 and 1.2c, four clock-gating control mutants (94, 98, 103 and
+106 of the draw) survive it there, 16 of 20 against the bar of 14. The
+locked gating bench and the gating case bench catch them as extra
+benches.
 
 9 Runs not made
 ===============

@@ -80,7 +80,8 @@ ended in `SIGNOFF PASS` (29 passed) on the baseline layout, every own
 check passed on the same layout (C13), and its final netlist is proved
 equivalent to its synthesis and the RTL. No unit of the speed grade was
 changed. A clean `make signoff` (C6) rebuilt it to its digests and judged it
-whole again with `SIGNOFF PASS`. Its targets are in the section on release 1.2f
+whole again with `SIGNOFF PASS`, and the release run R5 (`--release`, commit
+ec4f90c) ended in `SIGNOFF PASS` with 30 passed. Its targets are in the section on release 1.2f
 below.
 
 Open items and estimates, each also a project row in `signoff/pending`:
@@ -160,7 +161,7 @@ no unit was changed. Its layout and density are in
 The table gives each target against the measurement on the release 1.2f
 layout. S16 is the whole sign-off run with `--record` on commit 199f7ef,
 C13 the own checks (`make fast-checks`) on its parasitics, C6 the clean
-`make signoff` on commit 85e4c56, F the
+`make signoff` on commit 85e4c56, R5 the release run on commit ec4f90c, F the
 floorplan check that CI runs, and D5 the named DRC draws (run record 19).
 
 | Target | Limit | Measured | Source | Status |
@@ -186,7 +187,7 @@ floorplan check that CI runs, and D5 the named DRC draws (run record 19).
 | Views rebuild | equal to `views_fast/` | 7 of 7 | S16 | met |
 | DRC and LVS | no marker beyond stock | 0 judged markers in 16 draws; 149 of 168 windows, 41 of the 54 with port or SRAM pins | S16, D5 | met on the windows checked; 13 pin windows open |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 100.0% and 99.4%; 30 of 30 and 20 of 20 | S16 | met |
-| Whole sign-off | SIGNOFF PASS | PASS with `--record` (29 passed), and again in the clean rebuild with the record compared (29 passed) | S16, C6 | met |
+| Whole sign-off | SIGNOFF PASS | PASS with `--record` (29 passed), in the clean rebuild (29) and in the release run R5 (30, with `--release`) | S16, C6, R5 | met |
 
 The views of release 1.2f are in `views_fast/`. `make fast-layout` builds
 the layout and views into `build/dmap_fast`, `make fast-checks` and `make
@@ -194,6 +195,15 @@ fast-equiv` check it, `make check-release-1.2f` holds its GDS, SPEF and
 netlist to `views_fast/SHA256SUMS`, and `make fast-drc-draws` runs its
 named DRC draws. The func views are written from the 842 ps constraints,
 and `make fast-views` fails if they are not.
+
+The release run R5 (`signoff run signoff/dmap_fast.toml --release`) on
+commit ec4f90c ended in `SIGNOFF PASS` (30 passed, the record check
+included) in 2,538 s. As on releases 1.2 and 1.2c, four clock-gating
+control mutants survive the design's own bench at a release (16 of 20, bar
+14). Two benches were added as extra benches: an LLR port bench that
+catches the two survivors of the seed-2 mutant draw at the ports, and a
+gating case bench for the three cases that the gating bench had left open
+(run record 19, `tb/llr_port_bench.rst`, `tb/gating_cases.rst`).
 
 `make signoff` now builds and judges release 1.2f after releases 1.0 to
 1.2c, with its layout held to `views_fast/SHA256SUMS`, its whole run, its
