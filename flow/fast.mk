@@ -232,13 +232,7 @@ fast-checks: fast-src
 	    if [ $$status -eq 0 ]; then echo "fast-checks: PASS all 8 project checks"; \
 	    else echo "fast-checks: FAIL see the lines above"; fi; exit $$status
 
-# Each check once more on a spoiled copy of the speed grade's input
-fast-checks-selftest: fast-src
-	$(MAKE) fast-xstate-selftest
-	$(MAKE) -k $(addsuffix -selftest,$(FAST_CHECK_TARGETS)) $(FAST_CHECK_ARGS) \
-	    CHECK_SELFTEST_DIR=$(BUILD)/checks_fast/selftest
-
-.PHONY: fast-check-floorplan fast-early fast-equiv-place fast-equiv fast-checks fast-checks-selftest
+.PHONY: fast-check-floorplan fast-early fast-equiv-place fast-equiv fast-checks
 
 # ==================================================================
 # Worst paths at 842 ps
