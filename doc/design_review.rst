@@ -753,9 +753,10 @@ is listed below with the change and the run that covers it.
        signoff rebuilds whole, move to make signoff (``release-checks``).
        The two new benches are counted in the budget.
      - CI12 (1,208 s, failed in the floorplan self-test), CI13 (1,454 s,
-       one sign-off run), CI14 (1,028 s). Not closed: the mutant draw
-       compiles the design bench with every mutant in one C++ file, which
-       took 8.5 to 10 minutes on one core, so CI stays near 1,000 s.
+       one sign-off run), CI14 (1,028 s), then CI15 (813 s) and CI16
+       (761 s) on the same settings. The mutant draw compiles the
+       design bench with every mutant in one C++ file, which took 8.5 to
+       10 minutes on one core, so the margin rests on that compile.
    * - GR-2
      - medium
      - A mutant draw with seed 2 left two survivors in ``dmap_llr_dim``.
@@ -812,7 +813,7 @@ is listed below with the change and the run that covers it.
      - Moving the edge sweep and the bench faults out of CI would not
        shorten it, since the function group set its time.
      - The function group itself was split (GR-1).
-     - CI12, CI13, CI14.
+     - CI12 to CI16.
    * - FR-2
      - high
      - The views rules and the own checks took the 941 ps constraints by

@@ -125,6 +125,8 @@ CI14  b783569 CI               \-        \-      \-        \-       \-       \- 
 D5    199f7ef drc draws        \-        \-      \-        \-       0 deck   \-           15 named seeds: 149 of 168 windows, 41 of 54 pin windows
 C6    85e4c56 sign-off         +21.7     0       +9.7      \-       0 deck   7,480        clean make signoff, 1.2, 1.2c, 1.2f: PASS, all digests, 8,373 s
 R5    ec4f90c sign-off         +21.7     0       +9.7      \-       0 deck   7,480        release run, --release, release 1.2f: SIGNOFF PASS, 30 passed
+CI15  1598942 CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone, two function runs at 8 and 7 jobs: pass, 813 s
+CI16  1598942 CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone, same settings: pass, 761 s
 ===== ======= ================ ========= ======= ========= ======== ======== ============ ==========================
 
 The sign-off figures of the newest recorded run of each design (``dmap``,

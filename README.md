@@ -132,12 +132,6 @@ making it:
   restructured unit would need were not added (`edge_bench_lanes`).
 - The timing models of release 1.2f are within 7.1 ps of flat timing,
   against the limit of 8 ps, at the setup of `cfg_out` at SS.
-- CI runs the speed grade's function checks, and its mutant draw compiles
-  the design bench with every mutant built in, one C++ file that took 8.5
-  to 10 minutes on one core. CI passed from a clean clone with an empty
-  HOME in 1,028 s (CI14), over the target of 1,000 s and under the limit
-  of 20 minutes. A second timed run was not made, because the whole runs
-  of the release took the time that was left (run record 19).
 
 ## Release 1.2f
 
@@ -185,6 +179,7 @@ floorplan check that CI runs, and D5 the named DRC draws (run record 19).
 | Hand-off timing models against flat timing | within 8 ps | worst 7.1 ps (cfg_out setup, SS) | C13 | met |
 | Equivalence, final netlist against synthesis and RTL | proved | S16 equiv and rtl pass; `make fast-equiv` EQUIVALENT | S16, own | met |
 | Views rebuild | equal to `views_fast/` | 7 of 7 | S16 | met |
+| CI from a clean clone, empty HOME | under 1,000 s, twice | 813 s and 761 s | CI15, CI16 (commit 1598942) | met |
 | DRC and LVS | no marker beyond stock | 0 judged markers in 16 draws; 149 of 168 windows, 41 of the 54 with port or SRAM pins | S16, D5 | met on the windows checked; 13 pin windows open |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 100.0% and 99.4%; 30 of 30 and 20 of 20 | S16 | met |
 | Whole sign-off | SIGNOFF PASS | PASS with `--record` (29 passed), in the clean rebuild (29) and in the release run R5 (30, with `--release`) | S16, C6, R5 | met |
