@@ -100,6 +100,9 @@ include tb/unit_benches.mk
 include tb/llr_port_bench.mk
 include tb/gating_cases.mk
 include flow/fast.mk
+include flow/low_power_src.mk
+include flow/low_power.mk
+include scripts/checks/sram_clocks.mk
 
 # ==================================================================
 # Sign-off
@@ -147,7 +150,8 @@ signoff-disk:
 
 SIGNOFF_STEP_NAMES := release-1.0 release-1.1 release-1.2 signoff-1.2 checks-1.2 \
                       compact-layout signoff-compact checks-compact fast-layout \
-                      fast-sources signoff-fast checks-fast release-checks
+                      fast-sources signoff-fast checks-fast low-power-layout low-power-sources \
+                      signoff-low-power checks-low-power release-checks
 
 signoff: signoff-disk
 	@rm -f $(SIGNOFF_STEPS)
@@ -184,7 +188,15 @@ signoff-step-signoff-fast: signoff-step-signoff-compact signoff-step-fast-source
 	@$(call timed_step,signoff-fast,$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_JOBS))
 signoff-step-checks-fast: signoff-step-signoff-fast
 	@$(call timed_step,checks-fast,$(MAKE) -k fast-checks fast-equiv)
-signoff-step-release-checks: signoff-step-fast-sources
+signoff-step-low-power-layout: signoff-step-fast-layout
+	@$(call timed_step,low-power-layout,$(MAKE) low-power-layout check-release-1.2p)
+signoff-step-low-power-sources: signoff-step-low-power-layout signoff-step-fast-sources
+	@$(call timed_step,low-power-sources,$(MAKE) low-power-bench-sources)
+signoff-step-signoff-low-power: signoff-step-signoff-fast signoff-step-low-power-sources
+	@$(call timed_step,signoff-low-power,$(SIGNOFF) run $(LP_CONFIG) -j $(SIGNOFF_JOBS))
+signoff-step-checks-low-power: signoff-step-signoff-low-power
+	@$(call timed_step,checks-low-power,$(MAKE) -k low-power-checks low-power-equiv low-power-gate-checks)
+signoff-step-release-checks: signoff-step-low-power-sources
 	@$(call timed_step,release-checks,$(MAKE) release-checks)
 
 .PHONY: $(addprefix signoff-step-,$(SIGNOFF_STEP_NAMES))
@@ -199,20 +211,19 @@ check-release-1.0: $(LAYOUT_DIR)/final.gds
 # Continuous integration
 # ==================================================================
 
-# Four groups run side by side under make -j4, all on the speed grade at
-# 842 ps. Sign-off's lock, design, bench and coverage checks form the
-# function group, and its mutant draw the mutant group, each a run of its
-# own. The mutant draw sets the time of CI. It builds its benches only
-# after a proof of the whole design, and then compiles the mutated design
-# bench in one long compile. In the same run as the bench and coverage
-# checks it waits for their builds as well (CI13). The bench group runs the
-# long runs of the main, unit, LLR port, gating case and control edge
-# benches with their fault copies. The layout group runs the model tests
-# and the speed grade through placement, with the early sign-off, its
-# floorplan check and the equivalence of its placed netlist. The release
-# 1.2 mutant draws and the placement checks of release 1.0 and the
-# compact outline are left to make signoff, which rebuilds those releases
-# whole.
+# Four groups run side by side under make -j4. Sign-off's lock, design,
+# bench and coverage checks of the low-power grade form the function group,
+# and its mutant draw the mutant group, each a run of its own. The mutant
+# draw sets the time of CI. It builds its benches only after a proof of
+# the whole design, and then compiles the mutated design bench in one long
+# compile. The bench group runs the long runs of the main, unit, LLR port,
+# gating case, control edge, request fall and SRAM clock benches with
+# their fault copies. The layout group runs the model tests and the
+# low-power grade through placement, with the early sign-off, its
+# floorplan check and the equivalence of its placed netlist. The mutant
+# draws of releases 1.2 and 1.2f, and the placement checks of release 1.0,
+# the compact outline and the speed grade, are left to make signoff,
+# which rebuilds those releases whole.
 CI_FUNCTION_JOBS ?= 8
 CI_MUTANT_JOBS   ?= 7
 
@@ -231,13 +242,13 @@ ci-start:
 # Sign-off builds nothing, so the patched sources and the cases of the
 # extra benches are made first.
 ci-sources: ci-start v12-src
-	@$(call ci_step,fast-sources,$(MAKE) fast-bench-sources)
+	@$(call ci_step,low-power-sources,$(MAKE) low-power-bench-sources fast-bench-sources)
 
 ci-function: ci-sources
-	@$(call ci_step,ci-function,$(SIGNOFF) run $(FAST_CONFIG) --only lock$(comma)design$(comma)bench$(comma)coverage -j $(CI_FUNCTION_JOBS) --out $(BUILD)/signoff/ci)
+	@$(call ci_step,ci-function,$(SIGNOFF) run $(LP_CONFIG) --only lock$(comma)design$(comma)bench$(comma)coverage -j $(CI_FUNCTION_JOBS) --out $(BUILD)/signoff/ci)
 
 ci-mutants: ci-sources
-	@$(call ci_step,ci-mutants,$(SIGNOFF) run $(FAST_CONFIG) --only mutants -j $(CI_MUTANT_JOBS) --out $(BUILD)/signoff/ci-mutants)
+	@$(call ci_step,ci-mutants,$(SIGNOFF) run $(LP_CONFIG) --only mutants -j $(CI_MUTANT_JOBS) --out $(BUILD)/signoff/ci-mutants)
 
 ci-benches: ci-sources
 	@$(call ci_step,fast-bench-periods,$(MAKE) fast-bench-periods)
@@ -245,35 +256,40 @@ ci-benches: ci-sources
 	@$(call ci_step,unit-benches,$(MAKE) unit-benches unit-bench-faults)
 	@$(call ci_step,llr-port-bench,$(MAKE) llr-port-bench llr-port-bench-faults)
 	@$(call ci_step,gating-cases-bench,$(MAKE) gating-cases-bench gating-cases-faults)
+	@$(call ci_step,request-fall-bench,$(MAKE) request-fall-bench request-fall-bench-faults)
+	@$(call ci_step,sram-clock-bench,$(MAKE) sram-clock-bench sram-clock-bench-faults)
 	@$(call ci_step,edge-bench-sweep,$(MAKE) edge-bench-sweep)
 	@$(call ci_step,edge-bench-faults,$(MAKE) edge-bench-faults)
 
 ci-layout: ci-start v12-src
 	@$(call ci_step,model-tests,$(MAKE) model-test v12-model-test)
-	@$(call ci_step,fast-synth,$(MAKE) fast-synth)
-	@$(call ci_step,fast-place,$(MAKE) fast-place)
-	@$(call ci_step,fast-early,$(MAKE) fast-early)
-	@$(call ci_step,fast-check-floorplan,$(MAKE) fast-check-floorplan fast-selftest)
-	@$(call ci_step,fast-equiv-place,$(MAKE) fast-equiv-place)
+	@$(call ci_step,low-power-synth,$(MAKE) low-power-synth)
+	@$(call ci_step,low-power-place,$(MAKE) low-power-place)
+	@$(call ci_step,low-power-early,$(MAKE) low-power-early)
+	@$(call ci_step,low-power-check-floorplan,$(MAKE) low-power-check-floorplan low-power-floorplan-selftest)
+	@$(call ci_step,low-power-equiv-place,$(MAKE) low-power-equiv-place)
 
-# The checks that left CI for make signoff: the release 1.2 mutant draws,
-# and release 1.0 and the compact outline through placement with the
-# early sign-off, the floorplan check and the placed-netlist equivalence
+# The checks that left CI for make signoff: the mutant draws of releases
+# 1.1 and 1.2, the function group and mutant draw of the speed grade, and
+# release 1.0, the compact outline and the speed grade through placement
+# with the early sign-off, the floorplan check and the placed-netlist
+# equivalence
 release-checks: v12-src
-	$(MAKE) ci-clip-mutants ci-version-mutants
-	$(MAKE) layout-place ci-early check-floorplan check-floorplan-selftest ci-equiv
+	$(MAKE) clip-eco-mutants version-eco-mutants
+	$(MAKE) layout-place release-1.0-early check-floorplan check-floorplan-selftest release-1.0-equiv-place
 	$(MAKE) v12-synth compact-place compact-early compact-check-floorplan compact-equiv-place
+	$(MAKE) fast-function fast-place fast-early fast-check-floorplan fast-selftest fast-equiv-place
 
-ci-clip-mutants: v12-src
-	$(SIGNOFF) run signoff/dmap_clip.toml --only mutants -j 4 --out $(BUILD)/signoff/ci-clip
+clip-eco-mutants: v12-src
+	$(SIGNOFF) run signoff/dmap_clip.toml --only mutants -j 4 --out $(BUILD)/signoff/clip-eco-mutants
 
-ci-version-mutants: v12-src
-	$(SIGNOFF) run signoff/dmap_version.toml --only mutants -j 4 --out $(BUILD)/signoff/ci-version
+version-eco-mutants: v12-src
+	$(SIGNOFF) run signoff/dmap_version.toml --only mutants -j 4 --out $(BUILD)/signoff/version-eco-mutants
 
 eco-model-test: eco-src
 	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO_SRC)/tests/test_model.py
 
-ci-early: $(LAYOUT_DIR)/4_place.odb
+release-1.0-early: $(LAYOUT_DIR)/4_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/4_place.def -j 4 --out $(BUILD)/signoff/early
 
 # The placed netlist, with scan flops, register clones, buffers and
@@ -288,7 +304,7 @@ $(eval $(call stage_stamp,equiv_place, \
 
 $(STAMPS)/equiv_place.stamp: $(LAYOUT_DIR)/4_place.odb $(SYNTH_NETLIST)
 
-ci-equiv: $(BUILD)/eq_place/dmap.eq.pass
+release-1.0-equiv-place: $(BUILD)/eq_place/dmap.eq.pass
 
 $(BUILD)/eq_place/dmap.eq.pass: EQUIV_DIR := $(BUILD)/eq_place
 $(BUILD)/eq_place/dmap.eq.pass: EQUIV_NETLIST := $(PLACED_NETLIST)
@@ -299,5 +315,5 @@ $(BUILD)/eq_place/dmap.eq.pass: $(STAMPS)/equiv_place.stamp
 	touch $@
 
 .PHONY: all synth equiv bench signoff signoff-disk ci ci-start ci-sources ci-function ci-mutants ci-benches ci-layout \
-        release-checks ci-clip-mutants ci-version-mutants \
-        eco-model-test check-release-1.0 ci-early ci-equiv FORCE
+        release-checks clip-eco-mutants version-eco-mutants \
+        eco-model-test check-release-1.0 release-1.0-early release-1.0-equiv-place FORCE
