@@ -193,7 +193,28 @@ access in the same cycle as freeze is written   accesses are serial; freeze acts
                                                 in the specification
 read of CLIP0 or CLIP1 at an edge at which the  the read returns the count before that
 count grows                                     edge's addition
+control reset and a waiting preload             the preload is written at the first edge
+                                                without an adaptation write, up to the edge
+                                                at which the clk side sees the request fall,
+                                                and is abandoned after that edge
 =============================================== ============================================
+
+A control reset lowers the internal request at the first rising edge of
+``cfg_clk`` with ``cfg_rst_n`` low (edge C). The clk side sees the fall at
+the third clk edge after C, which is the first edge after the fall has
+passed the two synchronizer flops, as for the rise. Register accesses and
+readbacks are performed only at earlier edges. A preload that is still
+waiting at that edge is written there if no adaptation write holds the
+table port, and is abandoned otherwise. Where C comes within the
+resolution time of the first synchronizer flop at a clk edge, the fall may
+be seen one clk edge earlier or later.
+
+The host cannot tell these outcomes apart. ``cfg_ack`` does not rise for
+the access, ``cfg_rdata`` is zero and STATUS does not change, while a
+readback of the bin returns either the preload word or the word that the
+bin would hold without it. Pairs that read the bin after the write use the
+preload word. A host that resets the control port during a preload should
+therefore repeat the preload after the release.
 
 4.5 Version
 -----------
@@ -229,7 +250,8 @@ write ends with its new value and a read returns the value after reset.
 valid only while ``cfg_ack`` is high.
 
 A control reset clears the cfg_clk handshake, ``cfg_ack`` and ``cfg_rdata``. An access that
-the clk side has not yet performed is abandoned. After release, no request is
+the clk side has not yet performed is abandoned, except that a waiting preload may still
+be written (Section 4.4). After release, no request is
 registered until the internal acknowledge has returned low, and none before
 the second rising edge of ``cfg_clk`` after the first edge at which
 ``cfg_rst_n`` is high.
