@@ -55,7 +55,8 @@ if {[llength $port_groups] == 0} {
     check_fail $check "no port groups for mode $mode"
 }
 
-# The worst setup and hold slack of each group, in ps
+# The worst setup and hold slack of each group in ps, with the port of
+# that path and its edge there
 proc worst_slacks {} {
     set slacks [dict create]
     foreach {group direction clock patterns} $::port_groups {
@@ -72,7 +73,15 @@ proc worst_slacks {} {
             if {[llength $paths] == 0} {
                 check_fail $::check "no $kind path for the $group ports"
             }
-            dict set slacks $group $kind [get_property [lindex $paths 0] slack]
+            set path   [lindex $paths 0]
+            set points [get_property $path points]
+            set point  [lindex $points end]
+            if {$direction eq "input"} {
+                set point [lindex $points 0]
+            }
+            set port [get_full_name [get_property $point pin]]
+            set transition [dict get {^ rise v fall} [$point edge]]
+            dict set slacks $group $kind [list [get_property $path slack] $port $transition]
         }
     }
     return $slacks
@@ -176,8 +185,8 @@ if {$step eq "flat"} {
             $check $clock [get_full_name $pin] $early $late]
     }
     dict for {group slacks} [worst_slacks] {
-        dict for {kind slack} $slacks {
-            puts $channel [list slack $group $kind $slack]
+        dict for {kind worst} $slacks {
+            puts $channel [list slack $group $kind {*}$worst]
         }
     }
     close $channel
@@ -283,7 +292,7 @@ set channel [open $flat_results r]
 foreach line [split [read $channel] \n] {
     switch -- [lindex $line 0] {
         edge  { dict set edges [lindex $line 1] [lrange $line 2 3] }
-        slack { dict set flat [lindex $line 1] [lindex $line 2] [lindex $line 3] }
+        slack { dict set flat [lindex $line 1] [lindex $line 2] [lrange $line 3 5] }
     }
 }
 close $channel
@@ -293,6 +302,7 @@ close $channel
 # later by its late arrival for setup, by its early one for hold.
 set rows     {}
 set failures {}
+set largest  {}
 set model_slacks [worst_slacks]
 foreach {group direction clock patterns} $port_groups {
     if {![dict exists $edges $clock] || ![dict exists $flat $group]} {
@@ -300,7 +310,8 @@ foreach {group direction clock patterns} $port_groups {
     }
     lassign [dict get $edges $clock] early late
     foreach kind {setup hold} {
-        set at_top [dict get $model_slacks $group $kind]
+        lassign [dict get $model_slacks $group $kind] at_top model_port model_transition
+        lassign [dict get $flat $group $kind] flat_slack flat_port flat_transition
         switch -- $direction,$kind {
             input,setup  { set edge [expr {-$late}] }
             input,hold   { set edge $early }
@@ -308,24 +319,33 @@ foreach {group direction clock patterns} $port_groups {
             output,hold  { set edge [expr {-$early}] }
         }
         set model      [expr {$at_top + $edge}]
-        set flat_slack [dict get $flat $group $kind]
         set difference [expr {$model - $flat_slack}]
-        lappend rows [list $group $kind $flat_slack $at_top $edge $model $difference]
+        set row [list $group $kind $flat_slack $at_top $edge $model $difference \
+            "$flat_port $flat_transition" "$model_port $model_transition"]
+        lappend rows $row
+        if {$largest eq "" || abs($difference) > abs([lindex $largest 6])} {
+            set largest $row
+        }
         if {abs($difference) > $bound_ps} {
             lappend failures [format "%s %s %s differs by %+.1f ps" $label $group $kind $difference]
         }
     }
 }
 
+# Each side names the port of its own worst path, so the two can differ
 puts ""
-puts [format "%-5s  %-6s  %-12s  %-5s  %9s  %12s  %9s  %10s  %10s" \
-    mode corner group check "flat ps" "model top ps" "edge ps" "model ps" "diff ps"]
+puts [format "%-5s  %-6s  %-12s  %-5s  %9s  %12s  %9s  %10s  %10s  %-18s  %s" \
+    mode corner group check "flat ps" "model top ps" "edge ps" "model ps" "diff ps" "flat port" "model port"]
 foreach row $rows {
-    lassign $row group kind flat_slack at_top edge model difference
-    puts [format "%-5s  %-6s  %-12s  %-5s  %9.1f  %12.1f  %+9.1f  %10.1f  %+10.1f" \
-        $mode [string toupper $corner] $group $kind $flat_slack $at_top $edge $model $difference]
+    lassign $row group kind flat_slack at_top edge model difference flat_end model_end
+    puts [format "%-5s  %-6s  %-12s  %-5s  %9.1f  %12.1f  %+9.1f  %10.1f  %+10.1f  %-18s  %s" \
+        $mode [string toupper $corner] $group $kind $flat_slack $at_top $edge $model $difference \
+        $flat_end $model_end]
 }
 puts ""
+lassign $largest group kind flat_slack at_top edge model difference flat_end model_end
+puts [format "%s: %s largest difference %+.1f ps at %s %s, model %s against flat %s" \
+    $check $label $difference $group $kind $model_end $flat_end]
 
 if {[llength $failures] > 0} {
     check_fail $check "[join $failures {; }], bound $bound_ps ps"
