@@ -547,39 +547,48 @@ edge at which a pair is loaded onto ``llr_data`` (Section 9.3).
 Only pairs accepted since the last main reset count, because the reset drops
 every pair in flight.
 
-====================================== ======================= ================================================ =======
-Gate                                   Bank                    Opens at                                         Reset
-====================================== ======================= ================================================ =======
-u_lane_gen[l].u_lane.u_gate_product    products, level terms   ``t + 135`` of each valid pair                   main
-u_lane_gen[l].u_lane.u_gate_metric     metrics                 ``t + 136`` of each valid pair                   main
-u_lane_gen[l].u_lane.u_gate_minimum    minima                  ``t + 137`` of each valid pair                   main
-u_lane_gen[l].u_lane.u_gate_difference differences             ``t + 138`` of each valid pair                   main
-u_lane_gen[l].u_lane.u_gate_output     LLR output register     ``t + 139`` of each valid pair                   main
-u_table_gen[l].u_table.u_bin_gate      held bin of copy ``l``  ``t + 133`` of each pair that reads copy ``l``   main
-u_table_gen[l].u_table.u_scale_gate    held word of copy ``l`` ``t + 134`` of each pair that reads copy ``l``,  main
-                                                               and each table write to its held bin
-u_adapt.u_carry_gate                   bin carry               ``t + 133`` to ``t + 138`` of each valid pair    main
-u_adapt.u_error_gate                   squared errors          ``u + 139`` of each accumulated pair             main
-u_adapt.u_update_gate                  new sums and count      ``u + 140`` of each accumulated pair             main
-u_adapt.u_written_gate                 scale unit input        ``u + 141`` of each accumulated pair             main
-u_adapt.g_stage[k].u_gate              scale unit stage ``k``  ``u + 141 + k`` of each firing pair              main
-u_clip.u_count_gate                    CLIP0 and CLIP1         ``s + 2`` of each pair loaded with a clipped     main
-                                                               LLR in either lane
-u_ctrl.u_ctrl_gate                     CTRL                    ``w`` of each write of CTRL                      main
-u_ctrl.u_bin_gate                      BIN                     ``w`` of each write of BIN                       main
-u_ctrl.g_prior[l].u_prior13_gate       PRIOR13 of lane ``l``   ``w`` of each write of PRIOR13                   main
-u_ctrl.g_prior[l].u_prior57_gate       PRIOR57 of lane ``l``   ``w`` of each write of PRIOR57                   main
-u_ctrl.u_pre_lo_gate                   PRE_LO                  ``w`` of each write of PRE_LO                    main
-u_ctrl.u_pre_hi_gate                   PRE_HI                  ``w`` of each write of PRE_HI                    main
-u_ctrl.u_table_gate                    TABLE_CMD               ``w`` of each write of TABLE_CMD                 main
-u_ctrl.u_rb_gate                       RB_LO and RB_HI         the edge after the table read of each readback   main
-u_ctrl.u_word_gate                     read word               ``w`` of each read                               none
-u_ctrl.u_read_gate                     ``cfg_rdata``           the cfg_clk edge that captures the read word     control
-                                                               of each access, one edge before ``cfg_ack``
-                                                               rises
-u_ctrl.u_port_gate                     port write flag,        each cfg_clk edge at which the port is idle      none
-                                       address and data
-====================================== ======================= ================================================ =======
+================================================= ======================== =============================================== =======
+Gate                                              Bank                     Opens at                                        Reset
+================================================= ======================== =============================================== =======
+u_lane_gen[l].u_lane.u_gate_product               products, level terms    ``t + 135`` of each valid pair                  main
+u_lane_gen[l].u_lane.u_gate_metric                metrics                  ``t + 136`` of each valid pair                  main
+u_lane_gen[l].u_lane.u_gate_minimum               minima                   ``t + 137`` of each valid pair                  main
+u_lane_gen[l].u_lane.u_gate_difference            differences              ``t + 138`` of each valid pair                  main
+u_lane_gen[l].u_lane.u_gate_output                LLR output register      ``t + 139`` of each valid pair                  main
+u_table_gen[l].u_table.u_bin_gate                 held bin of copy ``l``   ``t + 133`` of each pair that reads copy ``l``  main
+u_table_gen[l].u_table.u_scale_gate               held word of copy ``l``  ``t + 134`` of each pair that reads copy ``l``, main
+                                                                           and each table write to its held bin
+u_adapt.u_carry_gate                              bin carry                ``t + 133`` to ``t + 138`` of each valid pair   main
+u_adapt.u_error_gate                              squared errors           ``u + 139`` of each accumulated pair            main
+u_adapt.u_update_gate                             new sums and count       ``u + 140`` of each accumulated pair            main
+u_adapt.u_written_gate                            scale unit input         ``u + 141`` of each accumulated pair            main
+u_adapt.g_stage[k].u_gate                         scale unit stage ``k``   ``u + 141 + k`` of each firing pair             main
+u_clip.u_count_gate                               CLIP0 and CLIP1          ``s + 2`` of each pair loaded with a clipped    main
+                                                                           LLR in either lane
+u_ctrl.u_ctrl_gate                                CTRL                     ``w`` of each write of CTRL                     main
+u_ctrl.u_bin_gate                                 BIN                      ``w`` of each write of BIN                      main
+u_ctrl.g_prior[l].u_prior13_gate                  PRIOR13 of lane ``l``    ``w`` of each write of PRIOR13                  main
+u_ctrl.g_prior[l].u_prior57_gate                  PRIOR57 of lane ``l``    ``w`` of each write of PRIOR57                  main
+u_ctrl.u_pre_lo_gate                              PRE_LO                   ``w`` of each write of PRE_LO                   main
+u_ctrl.u_pre_hi_gate                              PRE_HI                   ``w`` of each write of PRE_HI                   main
+u_ctrl.u_table_gate                               TABLE_CMD                ``w`` of each write of TABLE_CMD                main
+u_ctrl.u_rb_gate                                  RB_LO and RB_HI          the edge after the table read of each readback  main
+u_ctrl.u_word_gate                                read word                ``w`` of each read                              none
+u_ctrl.u_read_gate                                ``cfg_rdata``            the cfg_clk edge that captures the read word    control
+                                                                           of each access, one edge before ``cfg_ack``
+                                                                           rises
+u_ctrl.u_port_gate                                port write flag,         each cfg_clk edge at which the port is idle     none
+                                                  address and data
+u_table_gen[l].u_table.u_sram.g_gated.u_rclk_gate read port of copy ``l``  ``t + 133`` of each pair that reads copy ``l``, main
+                                                                           and the read edge of each readback that takes
+                                                                           copy ``l``
+u_table_gen[l].u_table.u_sram.g_gated.u_wclk_gate write port of copy ``l`` each initialization edge, ``u + 150`` of each   main
+                                                                           firing pair with freeze clear, and the write
+                                                                           edge of each preload
+u_adapt.u_accum.g_gated.u_rclk_gate               accumulator read port    ``u + 139`` of each accumulated pair            main
+u_adapt.u_accum.g_gated.u_wclk_gate               accumulator write port   each initialization edge, and ``u + 141`` of    main
+                                                                           each accumulated pair
+================================================= ======================== =============================================== =======
 
 A pair reads the copy of its lane when its bin differs from the held bin, or
 when no bin has been held since the main reset (Section 7.1). The held bin
@@ -602,6 +611,11 @@ before the first edge after initialization. A register access is performed
 at ``w`` (Section 9.1). Writes to read-only and unlisted addresses open no
 gate. The port is idle from the cfg_clk edge after the one that drops
 ``cfg_ack`` up to the edge that registers the next request.
+
+The last four rows exist only in the low-power grade (Section 17). Each of
+these gates clocks one SRAM port of a table copy or of the accumulator, and
+opens at every edge at which that port reads or writes. Initialization
+writes at the edges of pairs 0 to 127 (Section 10.1).
 
 Full scan has 16 chains. Chains 0 to 14 hold the clk domain, balanced to
 within one flop, and chain 15 holds the cfg_clk domain. The reset
@@ -1589,3 +1603,217 @@ added stage edge. Such a layout misses the speed grade at 842 ps. It is
 recorded with its slack, and 842 ps is not claimed for it. Overflow is met
 first by padding the adder cells and then by the macro columns, as in
 Section 15.6. A drop over 2.85% is met as Section 16.9 states.
+
+17 Low-power grade
+==================
+
+The low-power grade ``dmap_low_power`` (release 1.2p) runs the release 1.2
+function, cycle for cycle, with ``clk`` at 941 ps. Its goal is a power of at
+most 53.9 mW on the workload at TT, 10% below the 59.90 mW of release 1.2.
+It is laid out in the release 1.0 outline with the same pins and the spare
+groups of the compact outline (Section 15.5).
+
+The change is made in the SRAM wrapper. Each port clock of the two table
+copies and of the accumulator passes through a clock gate of its own
+(``dmap_clock_gate``), opened by the enable of that port. The wrapper
+parameter ``GATED`` selects the gates for these three instances, and the
+look-ahead and the history keep the free clock. The six gates add latches
+but no flop, and no register is added, moved or changed, so the latency
+stays 139 cycles and VERSION reads ``0x00000102``.
+
+17.1 Power of release 1.2
+-------------------------
+
+Release 1.2 draws 59.90 mW on the workload at TT in the power check of
+sign-off run S11, and the five SRAMs take 35.30 mW of it. Sign-off takes the
+power of each macro from its Liberty view and adds the 1.2 mW that the
+limits assume for each macro. The table gives the five macros and the
+standard cells by class. The buffers and gates add up to the clock figure
+of the sign-off report, the flops to its sequential figure and the other
+logic to its combinational figure. The clock tree buffers include the five
+SRAM clock buffers (0.161 mW).
+
+===================================== ======== ========= ======= ======
+Part (mW)                             Internal Switching Leakage Total
+===================================== ======== ========= ======= ======
+u_lookahead_unit.u_lookahead.u_macro  5.717    0.025     0.129   5.872
+u_energy.u_history.u_macro            5.717    0.009     0.129   5.856
+u_table_gen[0].u_table.u_sram.u_macro 5.723    0.004     0.129   5.856
+u_table_gen[1].u_table.u_sram.u_macro 5.723    0.005     0.129   5.857
+u_adapt.u_accum.u_macro               5.717    0.010     0.129   5.856
+five macros, 1.2 mW each              \-       \-        \-      6.000
+clock tree buffers (576)              1.642    2.470     0.000   4.113
+clock gates (40 ICGx1)                0.027    0.021     0.000   0.048
+flops (8,248)                         9.373    1.385     0.002   10.760
+other logic                           4.145    5.455     0.079   9.679
+total                                 43.786   9.385     0.726   59.897
+===================================== ======== ========= ======= ======
+
+The SRAM view (``fakeregfile_128x64``) charges 1.345 pJ at each rise and
+each fall of ``rclk`` and ``wclk``, with no condition on the enables. A
+clock pin therefore takes 2 x 1.345 pJ x 1.0625 GHz = 2.858 mW, and the two
+pins of a macro 5.716 mW. That is the whole internal power (5.72 mW) of the
+look-ahead, history and accumulator macros, and all but 0.006 mW of that of
+a table copy, whose data pins charge 0.013 pJ a transition. The leakage of
+the view and the assumed 1.2 mW do not depend on the clock.
+
+The saving of this grade rests on that view, which charges a clock pin at
+each edge whatever the enables. A compiled SRAM whose view charges a
+disabled edge less would show a smaller saving.
+
+17.2 Port clocks
+----------------
+
+The ten SRAM port clocks are listed below, with each gate named inside its
+wrapper. The share is the part of the clk edges of the workload at which
+the port reads or writes. It is the duty of ``ren_in`` or ``wen_in`` in the
+activity that the power check of release 1.2 used.
+
+============================= ===== =================== ============================================ ======
+Wrapper                       Port  Clock               Enable                                       Share
+============================= ===== =================== ============================================ ======
+u_lookahead_unit.u_lookahead  read  free clock          tied high                                    1
+u_lookahead_unit.u_lookahead  write free clock          tied high                                    1
+u_energy.u_history            read  free clock          tied high                                    1
+u_energy.u_history            write free clock          tied high                                    1
+u_table_gen[0].u_table.u_sram read  g_gated.u_rclk_gate lookup read or readback                      0.3008
+u_table_gen[0].u_table.u_sram write g_gated.u_wclk_gate initialization, adaptation or preload write  0.0656
+u_table_gen[1].u_table.u_sram read  g_gated.u_rclk_gate lookup read or readback                      0.3089
+u_table_gen[1].u_table.u_sram write g_gated.u_wclk_gate initialization, adaptation or preload write  0.0656
+u_adapt.u_accum               read  g_gated.u_rclk_gate accumulated pair (``accumulate``)            0.8043
+u_adapt.u_accum               write g_gated.u_wclk_gate initialization or accumulated pair           0.8301
+============================= ===== =================== ============================================ ======
+
+The look-ahead and the history read and write at every edge, with both
+enables tied high. A gate there would open at every edge and save nothing,
+while it would add its own power and its insertion delay to the macro
+clock, so these four ports keep the free clock.
+
+The workload lasts 4,973 cycles, and the 128 initialization writes make up
+2.6 points of each write share of the table copies and the accumulator. A
+longer run gives smaller write shares and a larger saving.
+
+17.3 Estimate
+-------------
+
+A gated pin sees an edge only where its port reads or writes. It saves
+2 x 1.345 pJ x 1.0625 GHz x (1 - share), which is 2.858 mW x (1 - share).
+The saving of each gated pin on the workload is given below.
+
+============================= ===== ====== ===========
+Wrapper                       Port  Share  Saving (mW)
+============================= ===== ====== ===========
+u_table_gen[0].u_table.u_sram read  0.3008 1.998
+u_table_gen[0].u_table.u_sram write 0.0656 2.671
+u_table_gen[1].u_table.u_sram read  0.3089 1.975
+u_table_gen[1].u_table.u_sram write 0.0656 2.671
+u_adapt.u_accum               read  0.8043 0.559
+u_adapt.u_accum               write 0.8301 0.486
+total                                      10.360
+============================= ===== ====== ===========
+
+The 40 gates of release 1.2 take 0.10 to 3.92 uW each, the most in
+``u_clip.u_count_gate``. Each new gate is taken at 4 uW, so the six add
+0.02 mW. That figure leaves out the switching of the pin that a new
+gate drives (13 uW for the 25 fF pin at each edge). In release 1.2 that
+power is counted in the SRAM clock buffers, which the estimate keeps at
+0.16 mW, although a gated pin switches only at its share.
+
+The estimate is compared with release 1.2 and the goal below. The energy
+per symbol is the power over the two symbols of each cycle (2.125 GBd).
+
+================= ============ ============ ===============
+Figure            Release 1.2  Estimate     Goal
+================= ============ ============ ===============
+SRAMs             35.30 mW     24.94 mW     \-
+cells             24.60 mW     24.62 mW     \-
+total             59.90 mW     49.56 mW     at most 53.9 mW
+energy per symbol 28.2 pJ      23.3 pJ      at most 25.4 pJ
+================= ============ ============ ===============
+
+The estimate is 17% below release 1.2 and 4.34 mW under the goal. It keeps
+the cells at their release 1.2 power, although the grade is synthesized and
+laid out anew. The goal is missed only if the cells of the new layout draw
+more than 28.9 mW, 18% above release 1.2.
+
+17.4 Function
+-------------
+
+Each new gate takes the enable of its port or the inverted synchronized
+main reset on ENA, and ``scan_en`` on SE, like the other gates of the main
+domain. It opens at every edge at which its port reads or writes, at each
+edge at which the synchronized main reset is in effect, and at each edge
+while ``scan_en`` is high. The SRAM does nothing at an edge at which the
+enable of a port is low, as the read port keeps its output word and the
+write port its contents. An edge that a gate removes is therefore one at
+which the SRAM does nothing, and its words and output stay those of release
+1.2 at each edge.
+
+The enables, addresses and write data are built as in release 1.2, and the
+forwarding registers of a table copy stay on the free clock with the read
+enable. Every port and register therefore follows release 1.2 cycle for
+cycle. This holds for the forwarding on a read and a write of one address,
+readback and its time-out, the 128 initialization writes, the edge of a
+preload, the held bin and the held word. The cases in which the gated clock
+could be expected to show are taken in turn below.
+
+A readback never reads at the edge of a lookup in the same copy. It takes
+copy 0 where lane 0 does not look up, and otherwise copy 1 where lane 1
+does not. The read enable of a copy is the OR of its lookup read and its
+readback, and the read address follows the lookup, so the read gate opens
+at the edge of either, at the address of release 1.2. The wait for a free
+copy and the time-out after 256 edges depend on the lookup reads alone,
+which the gates do not change. RB_LO and RB_HI take the word at the edge
+after the read, before a later read of the copy can replace it.
+
+A preload never writes at the edge of an adaptation write, because it waits
+for the first edge without one (Section 7.2). The write enable of a copy is
+the OR of the initialization, adaptation and preload writes, so the write
+gate opens at each of them, and the address and word are selected as
+before. The preload keeps its edge, and a write to the held bin loads the
+held word through ``u_scale_gate``, which is unchanged.
+
+At power-up the words and the read output of a macro are X in the
+simulation model. While the synchronized main reset is in effect the gates
+open at each edge, so the macros see the edges of release 1.2 whatever
+their enables are, including an enable that is still X. From the release,
+initialization writes all words of both copies and of the accumulator at
+the edges of pairs 0 to 127, and each of these edges opens the write gates.
+The first lookup (pair 0 at edge 133) and the first accumulator read (edge
+139 or later) then find initialized words in both releases. Until a port
+first reads, its output keeps the X of power-up or the last word read
+before the reset. No register takes that word, because the held word loads
+only after a read or from a write, and the accumulator word is used only
+after a read.
+
+The main reset is asserted asynchronously at its synchronizer, so ENA can
+rise close to an edge. ENA changes with the reset only where the enable of
+the port is low, because it is high otherwise. An edge that is lost or
+shortened at the assertion is therefore one at which the port does nothing.
+
+At an edge with a read and a write of one address both gates open. The two
+gated clocks come from one clk edge through like gates, so the read port
+sees the write enable and address of the same edge, as with one free
+clock, and the model returns X as before. In a table copy the forwarding
+select, loaded at that edge on the free clock, replaces the X with the
+written word. The accumulator never uses the X, because its read at
+``u + 139`` takes the pending writes from the pipeline (Section 8.3). At an
+edge with one port enabled only that pin sees the edge, and a read then
+sees the write enable low, as in release 1.2.
+
+While ``scan_en`` is high, SE holds the gates open and each gated clock
+equals the free clock. The macros then see each shift edge with whatever
+enables the shifting flops present, as in release 1.2, and initialization
+rewrites them after the next main reset. The gates hold latches, not scan
+flops, so the chains keep the flop count of release 1.2.
+
+In test mode the synchronized main reset follows the ``rst_n`` port
+(Section 10), so the new gates, like the other gates of the main domain,
+open at each edge while the port is low. With ``scan_en`` low and ``rst_n`` high,
+each gate follows its enable as in operation, and the cases above hold in
+capture as well.
+
+17.5 Clock tree
+---------------
+
+.. clock tree plan: written after the first layout
