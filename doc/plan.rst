@@ -1816,4 +1816,44 @@ capture as well.
 17.5 Clock tree
 ---------------
 
-.. clock tree plan: written after the first layout
+The shared clock tree stage joins every SRAM clock pin to the free clock
+through one buffer per macro, which would cut the new gates out of the
+layout. The grade therefore has a clock tree stage of its own. Before the
+tree is built it takes each gated pin off its net together with the clock
+input of its gate, as the shared stage does with the free pins, so that the
+builder sees neither. After the tree it places each gate beside its macro
+pin, 3 um off the pin on the macro's east edge, and clocks it from the
+input net of the leaf buffer nearest the macro, the net that feeds the SRAM
+buffer in release 1.2. A BUFx6f at the pin (``clkbuf_sram_N_rclk`` or
+``clkbuf_sram_N_wclk``) then drives that pin alone. The look-ahead and the
+history keep one BUFx12f for both pins, as in release 1.2.
+
+The table gives the clock arrival at SS on the first layout of the grade,
+with sign-off's parasitics (run P5), against release 1.2 (run S11). The
+gate sits at the depth of the leaf buffers, and the gate and its buffer
+take about 30 ps more than the BUFx12f of release 1.2.
+
+=============================== ============= ==============
+Arrival at SS (ps)              Release 1.2   Low-power grade
+=============================== ============= ==============
+flops, mean (maximum)           283 (303)     281 (301)
+gate clock inputs               \-            245 to 255
+gated SRAM clock pins           305 to 323    332 to 346
+look-ahead and history pins     302 to 306    298 to 315
+=============================== ============= ==============
+
+The address, data and enable registers of each port stay on the register
+tree, so the gated pins are clocked 50 to 65 ps after them. That adds setup
+margin to the paths into the macros and takes it from the read paths out
+of them. The worst read path at SS (accumulator read data to
+``u_adapt.update_word``) keeps 58 ps. The flow repairs hold at the macro
+inputs at both corners, as before. The enable of each gate is timed by the
+clock gating check at the gate's clock input, about 30 ps ahead of the
+leaf flops.
+
+In release 1.2 both rails drop most at the rail pins of
+``clkbuf_sram_05295``, the BUFx12f that drives both accumulator pins at
+every edge (66.4, 110.4 um). Its place now holds the two BUFx6f of the
+accumulator, each with one pin that it clocks at 80% and 83% of the edges.
+VDD still drops most there, 9.0 mV against 13.3 mV, and VSS now drops most
+at the east edge of the lanes (run P5).

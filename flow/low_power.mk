@@ -109,13 +109,13 @@ $(LP_DIR)/4_place.png: $(LP_DIR)/4_place.odb flow/picture.tcl
 $(LP_DIR)/final.png: $(LP_DIR)/8_final.odb flow/picture.tcl
 	$(call draw_picture,$(LP_DIR),final)
 
-# The baseline's layout picture in doc/, as for the other layouts
+# The layout picture in doc/, as for the other layouts
 low-power-pictures: $(LP_DIR)/final.png
-	cp $(LP_DIR)/final.png doc/dmap_lp_layout.png
+	cp $(LP_DIR)/final.png doc/dmap_low_power_layout.png
 
 # The density picture beside the layout picture
 low-power-density: $(LP_DIR)/final.def flow/density_picture.py
-	$(PYTHON_EXE) flow/density_picture.py $(LP_DIR)/final.def doc/dmap_lp_density.png $(LAYOUT_LEFS)
+	$(PYTHON_EXE) flow/density_picture.py $(LP_DIR)/final.def doc/dmap_low_power_density.png $(LAYOUT_LEFS)
 
 # The spare cells as placed in the final layout, for the spare map
 $(LP_DIR)/spare_cells.txt: $(LP_DIR)/8_final.odb
