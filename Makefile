@@ -101,7 +101,9 @@ include tb/llr_port_bench.mk
 include tb/gating_cases.mk
 include flow/fast.mk
 include flow/low_power_src.mk
+include tb/sram_clock_bench.mk
 include flow/low_power.mk
+include tb/request_fall_bench.mk
 include scripts/checks/sram_clocks.mk
 
 # ==================================================================

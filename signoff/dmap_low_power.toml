@@ -76,6 +76,21 @@ defines  = { LLR_PORT_CASES = "\"build/llr_port_bench/cases/\"" }
 plusargs = ["+test=compare", "+test=metric"]
 
 # ------------------------------------------------------------------
+# SRAM port clock bench
+# ------------------------------------------------------------------
+
+# Pulses at both clock pins of every macro against the port's enable, the
+# main reset and scan_en. It binds a probe into the macro, so it is not the
+# design's bench. The workload run replays the main bench's workload case.
+[[extra_bench]]
+top      = "dmap_sram_clock_tb"
+files    = ["tb/dmap_sram_clock_tb.sv"]
+defines  = { SRAM_CLOCK_CASES = "\"build/low_power/src/tests/cases/\"" }
+plusargs = ["+test=workload", "+test=readback_at_lookup", "+test=preload_at_write",
+            "+test=first_read_after_reset", "+test=same_address", "+test=shift",
+            "+test=test_mode"]
+
+# ------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------
 
