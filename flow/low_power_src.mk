@@ -18,7 +18,7 @@ LP_RTL_FILES   := $(patsubst $(V12_SRC)/%,$(LP_SRC)/%,$(V12_RTL_FILES))
 # Sources
 # ==================================================================
 
-$(eval $(call stage_stamp,lp_src,$(LP_RTL_PATCH) $(wildcard $(LP_BENCH_PATCH)),))
+$(eval $(call stage_stamp,lp_src,$(LP_RTL_PATCH) $(LP_BENCH_PATCH),))
 
 # Each file that the patches change is listed in src_changes.txt with its
 # digest before and after.
@@ -28,8 +28,7 @@ $(LP_SRC)/applied: $(STAMPS)/lp_src.stamp $(V12_SRC)/applied
 	cp -r $(V12_SRC) $(LP_SRC)
 	rm -f $(LP_SRC)/applied
 	patch -d $(LP_SRC) -p1 --quiet --no-backup-if-mismatch < $(LP_RTL_PATCH)
-	if grep -q '^--- a/' $(LP_BENCH_PATCH) 2>/dev/null; then \
-	    patch -d $(LP_SRC) -p1 --quiet --no-backup-if-mismatch < $(LP_BENCH_PATCH); fi
+	patch -d $(LP_SRC) -p1 --quiet --no-backup-if-mismatch < $(LP_BENCH_PATCH)
 	@{ echo "# files of $(LP_SRC) that differ from $(V12_SRC): release 1.2 digest, low-power digest"; \
 	   cd $(LP_SRC) && for file in $$(find rtl tb -type f | sort); do \
 	       cmp -s $$file $(CURDIR)/$(V12_SRC)/$$file || \
