@@ -107,6 +107,54 @@ define run_equivalence_layout
 endef
 
 # ==================================================================
+# Unit proofs
+# ==================================================================
+
+UNIT_PROOF_SCRIPTS  := tools/llr_dim_compare.eq.yaml.in
+UNIT_PROOF_BUDGET_S ?= 600
+
+# $(call prove_unit,FOLDER,TOP,NAME,FILES) proves the FILES under
+# FOLDER/changed equal to those under FOLDER/reference, both free of
+# registers. The changed unit is synthesized, and its netlist is proved
+# against its own RTL first, so that the second verdict does not rest on
+# synthesis. Exit 1 of the checker is a difference and exit 2 no answer.
+# Both fail, as does any other exit.
+define prove_unit
+	rm -rf $(1)/proof
+	mkdir -p $(1)/proof/in
+	for design in reference changed; do \
+	    $(SYNTH) ref --top $(2) --findings $(1)/proof/in/$$design.findings \
+	        -o $(1)/proof/in/$$design.v $(addprefix $(1)/$$design/,$(4)) \
+	        > $(1)/proof/$$design.ref.log 2>&1 \
+	        || { tail -n 30 $(1)/proof/$$design.ref.log; exit 1; }; \
+	done
+	$(SYNTH) --top $(2) $(addprefix --lib ,$(SYNTH_LIBS)) --same-polarity --threads $(THREADS) \
+	    --stages $(1)/proof/in/stages -o $(1)/proof/in/unit.v $(addprefix $(1)/changed/,$(4)) \
+	    > $(1)/proof/synth.log 2>&1 \
+	    || { tail -n 30 $(1)/proof/synth.log; exit 1; }
+	for golden in changed reference; do \
+	    sed -e "s|@GOLDEN@|$$golden|g" -e 's|@TOP@|$(2)|' -e "s|@LIBERTY@|$(EQUIV_LIBS)|" \
+	        -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(UNIT_PROOF_BUDGET_S)|' \
+	        tools/llr_dim_compare.eq.yaml.in > $(1)/proof/$$golden.eq.yaml; \
+	done
+	cd $$(realpath $(1)/proof) && for golden in changed reference; do \
+	    start=$$(date +%s); \
+	    $(EQUIV) --config $$golden.eq.yaml > $$golden.eq.out 2>&1; \
+	    status=$$?; \
+	    case $$status in \
+	        0) verdict="equivalent" ;; \
+	        1) verdict="not equivalent" ;; \
+	        2) verdict="undecided" ;; \
+	        *) verdict="not run (exit $$status)" ;; \
+	    esac; \
+	    if [ $$golden = changed ]; then against="its own RTL"; else against="the reference"; fi; \
+	    if [ $$status -eq 0 ]; then result=PASS; else result=FAIL; fi; \
+	    echo "$(3): $$result $$verdict against $$against ($$(( $$(date +%s) - start )) s)"; \
+	    if [ $$status -ne 0 ]; then grep -h 'Verdict' $$golden.eq.log | tail -n 1; exit 1; fi; \
+	done
+endef
+
+# ==================================================================
 # Simulation
 # ==================================================================
 
