@@ -98,6 +98,7 @@ include flow/fast_src.mk
 include tb/edge_bench.mk
 include tb/unit_benches.mk
 include tb/llr_port_bench.mk
+include tests/proofs/proofs.mk
 include tb/gating_cases.mk
 include flow/fast.mk
 include flow/low_power_src.mk
