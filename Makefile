@@ -4,9 +4,10 @@
 
 # Release 1.0 from its RTL, the release 1.1 ECO on its database, the
 # release 1.2 metal-only ECO on that, release 1.2c in the compact outline
-# from the release 1.2 synthesis, and the 842 ps baseline of the speed
-# grade from its own synthesis of the release 1.2 RTL
-all: layout eco-layout v12-layout compact-layout fast-layout
+# from the release 1.2 synthesis, the 842 ps baseline of the speed grade
+# from its own synthesis of the release 1.2 RTL, and the low-power grade
+# from its own RTL
+all: layout eco-layout v12-layout compact-layout fast-layout low-power-layout
 
 BUILD  := build
 STAMPS := $(BUILD)/stamps
@@ -119,13 +120,13 @@ SIGNOFF_JOBS   ?= 8
 # recorded files. The whole run then judges the release 1.2 layout, and
 # the project's own checks measure the targets that the command does not.
 # The compact outline follows with its own layout, run and checks, then
-# the speed grade with its layout held to its recorded files, its whole
-# run, its own checks and its equivalence proof, and the checks that CI
-# leaves out. The steps run under make -j3 in the order of their
-# prerequisites, with the three whole runs one after another and the
-# layouts and own checks beside them. Every step runs, its time and result
-# go to SIGNOFF_STEPS, and the target fails if any step failed or did not
-# report.
+# the speed grade and the low-power grade, each with its layout held to
+# its recorded files, its whole run, its own checks and its equivalence
+# proof, and last the checks that CI leaves out. The steps run under make
+# -j3 in the order of their prerequisites, with the four whole runs one
+# after another and the layouts and own checks beside them. Every step
+# runs, its time and result go to SIGNOFF_STEPS, and the target fails if
+# any step failed or did not report.
 SIGNOFF_STEPS := $(BUILD)/signoff_steps.txt
 
 # $(call record_step,FILE,NAME,COMMAND) runs COMMAND, adds its time and
@@ -273,15 +274,16 @@ ci-layout: ci-start v12-src
 	@$(call ci_step,low-power-equiv-place,$(MAKE) low-power-equiv-place)
 
 # The checks that left CI for make signoff: the mutant draws of releases
-# 1.1 and 1.2, the function group and mutant draw of the speed grade, and
+# 1.1 and 1.2, the function group and mutant draw of the speed grade,
 # release 1.0, the compact outline and the speed grade through placement
 # with the early sign-off, the floorplan check and the placed-netlist
-# equivalence
+# equivalence, and the unit proof of the LLR compare mutants
 release-checks: v12-src
 	$(MAKE) clip-eco-mutants version-eco-mutants
 	$(MAKE) layout-place release-1.0-early check-floorplan check-floorplan-selftest release-1.0-equiv-place
 	$(MAKE) v12-synth compact-place compact-early compact-check-floorplan compact-equiv-place
 	$(MAKE) fast-function fast-place fast-early fast-check-floorplan fast-selftest fast-equiv-place
+	$(MAKE) llr-dim-compare-proof llr-dim-compare-proof-selftest
 
 clip-eco-mutants: v12-src
 	$(SIGNOFF) run signoff/dmap_clip.toml --only mutants -j 4 --out $(BUILD)/signoff/clip-eco-mutants

@@ -1829,7 +1829,7 @@ buffer in release 1.2. A BUFx6f at the pin (``clkbuf_sram_N_rclk`` or
 history keep one BUFx12f for both pins, as in release 1.2.
 
 The table gives the clock arrival at SS on the first layout of the grade,
-with sign-off's parasitics (run P5), against release 1.2 (run S11). The
+with sign-off's parasitics (run S17), against release 1.2 (run S11). The
 gate sits at the depth of the leaf buffers, and the gate and its buffer
 take about 30 ps more than the BUFx12f of release 1.2.
 
@@ -1856,4 +1856,4 @@ In release 1.2 both rails drop most at the rail pins of
 every edge (66.4, 110.4 um). Its place now holds the two BUFx6f of the
 accumulator, each with one pin that it clocks at 80% and 83% of the edges.
 VDD still drops most there, 9.0 mV against 13.3 mV, and VSS now drops most
-at the east edge of the lanes (run P5).
+at the east edge of the lanes (run S17).

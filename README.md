@@ -396,9 +396,9 @@ release 1.0 views can be rebuilt with `make views` into `build/dmap/views`.
 
 | Command | What it does |
 |---|---|
-| `make` | release 1.0 from synthesis to GDS (`build/dmap/final.*`), the release 1.1 ECO on it (`build/dmap_1_1/final.*`), the release 1.2 metal-only ECO on that (`build/dmap_1_2/final.*`), release 1.2c in the compact outline (`build/dmap_compact/final.*`), each with its views, and the speed grade's 842 ps baseline (`build/dmap_fast/final.*`) |
-| `make signoff` | rebuilds releases 1.0, 1.1 and 1.2 and holds them to their recorded digests, runs the whole sign-off and the own checks of release 1.2, then builds release 1.2c and release 1.2f, holds each to its digests, runs its whole sign-off, its own checks and its equivalence proof, and runs the checks that CI leaves out; the steps run under make -j3 with one whole run at a time, and each step's time and result go to `build/signoff_steps.txt` |
-| `make -j4 ci CI_FUNCTION_JOBS=8 CI_MUTANT_JOBS=7` | the continuous-integration test, as `.ci/run` calls it, in four groups side by side on the speed grade at 842 ps: sign-off's lock, design, bench and coverage checks with the five extra benches; sign-off's mutant draw in a run of its own; the long runs of the main, unit, LLR port, gating case and control edge benches with their faults; and the model tests, then the speed grade through placement with the early sign-off, its floorplan check and the equivalence of its placed netlist, with its register clones, against the RTL |
+| `make` | release 1.0 from synthesis to GDS (`build/dmap/final.*`), the release 1.1 ECO on it (`build/dmap_1_1/final.*`), the release 1.2 metal-only ECO on that (`build/dmap_1_2/final.*`), release 1.2c in the compact outline (`build/dmap_compact/final.*`), each with its views, the speed grade's 842 ps baseline (`build/dmap_fast/final.*`) and the low-power grade (`build/dmap_low_power/final.*`) |
+| `make signoff` | rebuilds releases 1.0, 1.1 and 1.2 and holds them to their recorded digests, runs the whole sign-off and the own checks of release 1.2, then builds releases 1.2c, 1.2f and 1.2p, holds each to its digests, runs its whole sign-off, its own checks and its equivalence proof, and runs the checks that CI leaves out; the steps run under make -j3 with one whole run at a time, and each step's time and result go to `build/signoff_steps.txt` |
+| `make -j4 ci CI_FUNCTION_JOBS=8 CI_MUTANT_JOBS=7` | the continuous-integration test, as `.ci/run` calls it, in four groups side by side on the low-power grade: sign-off's lock, design, bench and coverage checks with the six extra benches; sign-off's mutant draw in a run of its own; the long runs of the main, unit, LLR port, gating case, control edge, request fall and SRAM clock benches with their faults; and the model tests, then the low-power grade through placement with the early sign-off, its floorplan check and its self-test, and the equivalence of its placed netlist, with its register clones, against its RTL |
 | `make fast-src`, `make fast-bench`, `make fast-bench-periods`, `make fast-bench-faults` | the speed grade's sources with its bench patch, sign-off's bench group at 842 ps, every run of both benches at 941 and 842 ps (and `lookup` at 0.8 and 1.0 ns) in four states, and the time-out mutants |
 | `make edge-bench`, `make edge-bench-sweep`, `make edge-bench-faults` | the control edge bench at both periods, its long sweep and its faults |
 | `make unit-benches`, `make unit-bench-faults` | the scale unit and LLR dimension benches, every input, and their faults |
@@ -409,7 +409,13 @@ release 1.0 views can be rebuilt with `make views` into `build/dmap/views`.
 | `make fast-checks`, `make fast-equiv`, `make check-release-1.2f` | the own checks, the equivalence proof and the digest check of release 1.2f |
 | `make fast-drc-draws` | the named DRC draws on release 1.2f and the report of the windows with port and SRAM pins |
 | `make llr-port-bench llr-port-bench-faults`, `make gating-cases-bench gating-cases-faults` | the LLR port bench and the gating case bench at 842 and 941 ps, and their fault copies |
-| `make release-checks` | the checks that CI leaves to make signoff: the release 1.2 mutant draws, and release 1.0 and the compact through placement with their early sign-off, floorplan checks and placed-netlist equivalence |
+| `make release-checks` | the checks that CI leaves to make signoff: the mutant draws of the release 1.1 and 1.2 ECOs, sign-off's function groups of the speed grade, release 1.0, the compact and the speed grade through placement with their early sign-off, floorplan checks and placed-netlist equivalence, and the proof of the LLR compare mutants |
+| `make low-power-src`, `make low-power-synth`, `make low-power-layout`, `make low-power-views-commit`, `make low-power-pictures low-power-density` | the low-power grade's sources (the release 1.2 sources with its RTL and bench patches), its synthesis, release 1.2p with its views, their copy into `views_low_power/`, and its pictures in `doc/` |
+| `make low-power-checks`, `make low-power-equiv`, `make low-power-gate-checks`, `make check-release-1.2p` | the own checks, the equivalence proof, the gated SRAM clock checks on the final netlist and the digest check of release 1.2p |
+| `make low-power-place`, `make low-power-early`, `make low-power-check-floorplan low-power-floorplan-selftest`, `make low-power-equiv-place` | the low-power flow through placement and the checks that CI runs on it |
+| `make low-power-drc-draws`, `make low-power-arrival` | the named DRC draws on release 1.2p with the report of its windows, and the clock arrival at the SRAM gates and pins |
+| `make sram-clock-bench sram-clock-bench-faults sram-clock-bench-netlist`, `make request-fall-bench request-fall-bench-faults` | the SRAM clock bench on the RTL, its faults and its runs on the final netlist, and the request fall bench on the release 1.2 and low-power RTL with its faults |
+| `make llr-dim-compare-proof llr-dim-compare-proof-selftest` | the unit proof of the LLR compare mutants and its two bad inputs |
 | `make compact-layout`, `make compact-views-commit`, `make compact-pictures` | release 1.2c, its views and their copy into `views_compact/`, and its pictures in `doc/` |
 | `make compact-checks`, `make compact-equiv`, `make check-release-1.2c` | the own checks, the equivalence proof and the digest check of release 1.2c |
 | `make compact-place`, `make compact-early`, `make compact-check-floorplan`, `make compact-equiv-place` | the compact flow through placement and the checks that CI runs on it |
@@ -453,14 +459,15 @@ steps each one runs are listed in `tools/README.rst`.
 | `views/` | hand-off views of the release 1.2 layout |
 | `views_compact/` | hand-off views of the release 1.2c layout (compact outline) |
 | `views_fast/` | hand-off views of the release 1.2f layout (speed grade) |
+| `views_low_power/` | hand-off views of the release 1.2p layout (low-power grade) |
 | `rtl/` | Verilog of release 1.0, one module per file |
-| `eco/` | the release 1.1 and 1.2 patches, the speed grade's bench patch, their design descriptions, the release 1.1 ECO logic and the GDS digests of releases 1.0 and 1.1 |
+| `eco/` | the release 1.1 and 1.2 patches, the speed grade's bench patch, the low-power grade's RTL and bench patches, their design descriptions, the release 1.1 ECO logic and the GDS digests of releases 1.0 and 1.1 |
 | `models/` | simulation models of the SRAM and of the library cells used in the RTL |
-| `model/`, `tests/` | bit-exact reference model, the test cases it generates, the case generators of the new benches and the hand-made faults (`tests/faults/`) |
-| `tb/` | self-checking testbench, the benches of the own checks, and the control edge, scale unit and LLR dimension benches with their notes |
+| `model/`, `tests/` | bit-exact reference model, the test cases it generates, the case generators of the new benches, the hand-made faults (`tests/faults/`) and the unit proof of the LLR compare mutants (`tests/proofs/`) |
+| `tb/` | self-checking testbench, the benches of the own checks, and the control edge, scale unit, LLR dimension, LLR port, gating case, request fall and SRAM clock benches with their notes |
 | `constraints/` | one SDC per mode (`func`, `shift`), and the speed grade's functional SDC at 842 ps |
-| `flow/` | layout scripts by stage and their make rules, the ECO stages of releases 1.1 and 1.2, the settings and spare stage of the compact outline (`flow/compact/`), and the settings and make rules of the speed grade (`flow/fast/`, `flow/fast.mk`, `flow/fast_src.mk`) |
-| `scripts/` | floorplan check, the own sign-off checks, the DRC window map, the spare map and the wiring comparison |
+| `flow/` | layout scripts by stage and their make rules, the ECO stages of releases 1.1 and 1.2, the settings and spare stage of the compact outline (`flow/compact/`), the settings and make rules of the speed grade (`flow/fast/`, `flow/fast.mk`, `flow/fast_src.mk`), and the settings, clock tree stage and make rules of the low-power grade (`flow/low_power/`, `flow/low_power.mk`, `flow/low_power_src.mk`) |
+| `scripts/` | floorplan check, the own sign-off checks (with the gated SRAM clock check), the DRC window map, the spare map, the SRAM clock arrival report and the wiring comparison |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `tools/` | everything that names the team's tools |
 | `runs/` | run table, sign-off figures and run records |
