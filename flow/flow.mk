@@ -104,6 +104,10 @@ VIEW_MODELS  := $(VIEW_CORNERS:%=dmap_%.lib) $(VIEW_CORNERS:%=dmap_shift_%.lib)
 VIEW_FILES   := dmap.lef $(VIEW_MODELS) dmap.v $(VIEW_MODES:%=dmap_%.sdc)
 VIEW_INPUTS  := flow/views.tcl flow/no_driver.tcl $(LAYOUT_SETUP)
 
+# The parasitics that the timing models are written from, the flow's own
+# extraction unless a grade names another
+VIEW_SPEF ?= $(LAYOUT_DIR)/final.spef
+
 # The constraints that each mode's hand-off file is written from. A grade
 # with its own func constraints passes them in SDC.
 VIEW_SDC_func  = $(SDC)
@@ -114,9 +118,9 @@ VIEW_SDC_shift = constraints/dmap_shift.sdc
 VIEWS_AFTER := $(if $(wildcard $(LAYOUT_DIR)/8_final.odb)$(if $(wildcard $(LAYOUT_DIR)/final.odb),,none),$(LAYOUT_DIR)/8_final.odb)
 
 $(eval $(call stage_stamp,views_model, \
-    $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(VIEW_INPUTS) $(SDC),$(PNR_VERSION)))
+    $(LAYOUT_DIR)/final.odb $(VIEW_SPEF) $(VIEW_INPUTS) $(SDC),$(PNR_VERSION)))
 $(eval $(call stage_stamp,views_model_shift, \
-    $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(VIEW_INPUTS) $(VIEW_SDC_shift),$(PNR_VERSION)))
+    $(LAYOUT_DIR)/final.odb $(VIEW_SPEF) $(VIEW_INPUTS) $(VIEW_SDC_shift),$(PNR_VERSION)))
 $(foreach mode,$(VIEW_MODES),$(eval $(call stage_stamp,views_$(mode), \
     $(LAYOUT_DIR)/final.odb $(VIEW_INPUTS) $(VIEW_SDC_$(mode)),$(PNR_VERSION))))
 $(eval $(call stage_stamp,views_netlist,$(LAYOUT_DIR)/final.v,))
@@ -126,7 +130,7 @@ $(STAMPS)/views_model.stamp $(STAMPS)/views_model_shift.stamp $(STAMPS)/views_ne
 
 # $(call run_views,SETTINGS,PROGRAM,LOG)
 run_views = mkdir -p $(VIEWS_DIR) $(LAYOUT_LOGS) && \
-    $(1) $(2) -exit -no_splash -threads $(THREADS) -log $(LAYOUT_LOGS)/$(3).log flow/views.tcl
+    VIEW_SPEF=$(VIEW_SPEF) $(1) $(2) -exit -no_splash -threads $(THREADS) -log $(LAYOUT_LOGS)/$(3).log flow/views.tcl
 
 # The slow session writes the abstract as well
 $(VIEWS_DIR)/dmap_ss.lib $(VIEWS_DIR)/dmap.lef &: $(STAMPS)/views_model.stamp

@@ -137,12 +137,24 @@ low-power-layout: $(LP_DIR)/final.gds $(LP_DIR)/4_place.png $(LP_DIR)/final.png 
 # ==================================================================
 
 # The views rules of the shared flow, run on the final files as they
-# stand, with the 941 ps constraints of release 1.2
+# stand, with the 941 ps constraints of release 1.2. The timing models
+# are written from sign-off's extraction of the layout, since the flow's
+# own put the models up to 9.3 ps off flat timing at SS (run record 20).
+# Sign-off gives every corner the same parasitics, and the rule fails
+# where it does not. The copy leaves out the date of the extraction.
 LP_STAMPS     := $(LP_DIR)/stamps
-LP_VIEWS_ARGS := LAYOUT_DIR=$(LP_DIR) STAMPS=$(LP_STAMPS) SDC=$(LP_SDC) \
+LP_VIEW_SPEF  := $(LP_DIR)/signoff.spef
+LP_VIEWS_ARGS := LAYOUT_DIR=$(LP_DIR) STAMPS=$(LP_STAMPS) SDC=$(LP_SDC) VIEW_SPEF=$(LP_VIEW_SPEF) \
                  LAYOUT_HOOKS=$(LP_HOOKS) TOOL_HOOKS=$(TOOL_HOOKS) VIEWS_AFTER=
+LP_EXTRACTION := $(BUILD)/signoff/low-power-parasitics
 
-low-power-views: $(LP_DIR)/8_final.odb
+$(LP_VIEW_SPEF): $(LP_DIR)/final.gds
+	$(SIGNOFF) run $(LP_CONFIG) --only parasitics -j 4 --out $(LP_EXTRACTION) > $(LP_DIR)/logs/signoff_parasitics.log 2>&1 \
+	    || { tail -n 5 $(LP_DIR)/logs/signoff_parasitics.log; exit 1; }
+	cmp $(LP_EXTRACTION)/parasitics/SS.spef $(LP_EXTRACTION)/parasitics/FF.spef
+	grep -v '^\*DATE ' $(LP_EXTRACTION)/parasitics/SS.spef > $@
+
+low-power-views: $(LP_DIR)/8_final.odb $(LP_VIEW_SPEF)
 	$(MAKE) views $(LP_VIEWS_ARGS)
 	@grep -q '^create_clock -name clk -period 941\.0* ' $(LP_DIR)/views/dmap_func.sdc \
 	    || { echo "low-power-views: FAIL $(LP_DIR)/views/dmap_func.sdc does not carry the 941 ps clock"; exit 1; }

@@ -90,7 +90,11 @@ if {$corner ne ""} {
     set ::clock_tree_built 1
     read_sdc_without_driver $model_sdc [file join $results_dir logs views_${library}.sdc]
     source $platform_dir/setRC.tcl
-    read_spef [file join $results_dir final.spef]
+    set view_spef [file join $results_dir final.spef]
+    if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+        set view_spef $::env(VIEW_SPEF)
+    }
+    read_spef $view_spef
 
     write_timing_model -library_name $library -cell_name dmap \
         [file join $views_dir $library.lib]
