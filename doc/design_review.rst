@@ -848,3 +848,99 @@ is listed below with the change and the run that covers it.
      - The kills count only in sign-off's own draw, with the new bench
        driving ``dmap`` at its ports (GR-2).
      - SG11.
+
+7 Review of the release 1.2p job
+================================
+
+Release 1.2p signs off the low-power grade as ``dmap_low_power``. The job
+carried five findings of the review of release 1.2f (RF-1 to RF-5), and
+its own text was reviewed before it was filed (LP-1 to LP-4). Each is
+listed below with the change and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RF-1
+     - medium
+     - The named DRC draws of release 1.2f stopped at 15, with 13 windows
+       that hold port or SRAM pins not reached.
+     - The draws went on with seeds from 516, and release 1.2p got draws of
+       its own from seed 601. The windows that no draw reached are listed
+       with what they hold.
+     - D6 and D7 (run record 20, Section 9).
+   * - RF-2
+     - medium
+     - The gating case bench avoided the edge where a control reset meets a
+       waiting preload as the clk side sees the request fall, and the
+       interface description gave that edge only for the rise.
+     - The interface description states the outcome there (the preload is
+       written at ``C + 3`` if the table port is free, and abandoned
+       after it), and the request fall bench checks it. The row
+       ``gating_request_fall`` is closed.
+     - B2: 30 trials pass on the release 1.2 and low-power RTL, and both
+       faults fail.
+   * - RF-3
+     - medium
+     - No input reaches bit 5 of either operand of the level 0 against
+       level 7 compare, and the mutant was not proven equivalent.
+     - The equivalence checker proves both mutants equivalent on the unit
+       with its stage registers as wires and the level scale equal to the
+       scale, an assumption argued from the RTL. On the whole design the
+       proof is undecided. The row ``fast_unit_mutants`` says so.
+     - PR1: ``make llr-dim-compare-proof`` passes, and fails on two bad
+       inputs.
+   * - RF-4
+     - low
+     - The timing models of release 1.2f were 7.1 ps from flat timing
+       against 8 ps, and the arc was not named.
+     - The check names the port and edge of each side's worst path. The
+       gap is the arc from ``cfg_clk`` to ``cfg_rdata[27]`` and comes from
+       the flow's extraction against sign-off's. The integration notes give
+       the margin that a top should keep. Per port the model is up to 9.9 ps
+       off (row ``timing_model_ports``). Release 1.2p writes its models from
+       sign-off's extraction and is within 1.1 ps.
+     - TM1 on release 1.2f, C14 on release 1.2p.
+   * - RF-5
+     - low
+     - The release checks of make signoff called targets named for CI.
+     - They are named for what they do (``clip-eco-mutants``,
+       ``version-eco-mutants``, ``release-1.0-early``,
+       ``release-1.0-equiv-place``). Run records keep the names of their
+       time.
+     - C7.
+   * - LP-1
+     - high
+     - The shared clock tree stage joins every macro clock pin back to the
+       free clock, which would cut the gates out of the layout.
+     - The grade has its own clock tree stage, which keeps each gated pin
+       behind its gate, and a check on the final netlist fails unless every
+       gated pin leads through buffers only to its own gate.
+     - C14 (``make low-power-gate-checks``), S17 power.
+   * - LP-2
+     - high
+     - A new gate closed through a main reset would fail the locked gating
+       benches, which hold every gate but the read word's open at reset
+       edges.
+     - Each new gate is a ``dmap_clock_gate``, which opens at every edge of
+       the synchronized main reset, and the gate table says so.
+     - S17 (both gating benches as extra benches), B2.
+   * - LP-3
+     - medium
+     - A second grade's function and mutant runs beside the speed grade's
+       would push CI past its time.
+     - The low-power grade's runs take the places of the speed grade's,
+       and the speed grade's move to the release checks of make signoff.
+     - CI17 and CI18.
+   * - LP-4
+     - medium
+     - Releases 1.2 and 1.2f run the locked benches through their own
+       patches, so they cannot run them unpatched.
+     - The rules of the new gates are in a bench patch of the low-power
+       grade alone, applied to its own copy of the sources.
+     - S17, and C7 for releases 1.2 and 1.2f.

@@ -127,10 +127,17 @@ C6    85e4c56 sign-off         +21.7     0       +9.7      \-       0 deck   7,4
 R5    ec4f90c sign-off         +21.7     0       +9.7      \-       0 deck   7,480        release run, --release, release 1.2f: SIGNOFF PASS, 30 passed
 CI15  1598942 CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone, two function runs at 8 and 7 jobs: pass, 813 s
 CI16  1598942 CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone, same settings: pass, 761 s
+L1    3ce3bf1 final            +6.7      0       +9.2      0        0        8,799        low-power grade, own clock tree stage, first layout
+P6    3ce3bf1 sign-off part    +16.1     0       +8.5      \-       \-       \-           slack, clocks, electrical, power, IR on L1: pass, 49.69 mW
+S17   e4fa03d sign-off         +16.1     0       +8.5      \-       0 deck   7,312        whole run with --record, release 1.2p: SIGNOFF PASS, 29 passed
+C14   ba8f85a own checks       \-        \-      \-        \-       \-       \-           make low-power-checks on S17: timing model FAIL 9.3 ps, then all 8 pass with views from sign-off's extraction (1.1 ps)
+B2    98aa036 bench            \-        \-      \-        \-       \-       \-           SRAM clock bench 7 runs on RTL and netlist, 4 faults fail; request fall bench 30 trials, 2 faults fail
+PR1   aab3dfa proof            \-        \-      \-        \-       \-       \-           compare mutants: equivalent on the unit with stated assumptions, undecided on dmap
+TM1   47af6d4 own checks       \-        \-      \-        \-       \-       \-           timing model check on release 1.2f names the arc: cfg_rdata[27], 7.1 ps
 ===== ======= ================ ========= ======= ========= ======== ======== ============ ==========================
 
 The sign-off figures of the newest recorded run of each design (``dmap``,
-``dmap_compact`` and ``dmap_fast``) are in ``signoff.csv``, which sign-off
+``dmap_compact``, ``dmap_fast`` and ``dmap_low_power``) are in ``signoff.csv``, which sign-off
 compares against within 2%. Flow rows give the design area with the
 macros, sign-off rows the standard-cell area.
 
@@ -161,4 +168,5 @@ Record                   Subject
 17_compact.rst           compact outline: layouts, sign-off, DRC windows, CI
 18_speed_grade.rst       speed grade bench at 842 ps, new benches, baseline, plan
 19_release_1_2f.rst      release 1.2f: sign-off, own checks, views, DRC windows, benches, CI
+20_release_1_2p.rst      release 1.2p: gated SRAM clocks, sign-off, own checks, views, benches, proofs, DRC windows, CI
 ======================== ==================================================

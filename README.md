@@ -14,7 +14,10 @@ spares, with no cell added, moved or changed. Release 1.2c is the same
 release 1.2 logic laid out again in a die 11% smaller (13,997 um2 against
 15,727 um2), for a DSP that places 64 slices. Release 1.2f, the
 speed grade `dmap_fast`, runs the same function at 1.1875 GHz in the
-release 1.0 outline, from its own synthesis and layout.
+release 1.0 outline, from its own synthesis and layout. Release 1.2p, the
+low-power grade `dmap_low_power`, runs it at 1.0625 GHz with the SRAM port
+clocks of the table copies and the accumulator gated by their enables, and
+draws 49.7 mW against 59.9 mW.
 
 <img src="doc/dmap_layout.png" width="300" alt="DMAP release 1.2 layout: SRAM columns in the west, lanes in the east">
 
@@ -84,6 +87,15 @@ whole again with `SIGNOFF PASS`, and the release run R5 (`--release`, commit
 ec4f90c) ended in `SIGNOFF PASS` with 30 passed. Its targets are in the section on release 1.2f
 below.
 
+Release 1.2p, the low-power grade `dmap_low_power`, is signed off on its
+record run: the whole sign-off run S17 with `--record` on commit e4fa03d
+ended in `SIGNOFF PASS` (29 passed) at 49.69 mW against the goal of
+53.9 mW, every own check passed on the same layout (C14, with the timing
+models written from sign-off's extraction), and its final netlist is
+proved equivalent to its synthesis and its RTL. The release run and the
+clean `make signoff` with release 1.2p are reported in the section on
+release 1.2p below. Its targets are there too.
+
 Open items and estimates, each also a project row in `signoff/pending`:
 
 - The SRAM timing and power rest on the kit's typical-only view, so those
@@ -99,10 +111,6 @@ Open items and estimates, each also a project row in `signoff/pending`:
   the other 48 windows with port or SRAM pins and 140 of the 143 windows
   (run record 17). The draws favour windows with cells, and these three lie
   over SRAMs.
-- The gating case bench avoids one edge: a control reset that meets a
-  waiting preload at the first clk edge that sees the request fall may
-  still have the preload performed there (5 of 25 trials of a sweep). The
-  specification gives that edge only for the rise (run record 19).
 - Clip count bits 23 to 31 are out of reach of a bench run in CI time, so
   a mutant that holds one of them at zero would survive; the design's bench
   reaches bits 16 to 22.
@@ -124,14 +132,108 @@ making it:
 - The scale unit and LLR dimension benches build their unit from the RTL,
   while sign-off mutates a flattened copy of `dmap`, so no sign-off mutant
   reaches them. The LLR port bench drives the two survivors of the seed-2
-  draw at the ports and catches both, but no input was found that reaches
-  bit 5 of either operand of the level 0 against level 7 compare, which is
-  not proven equivalent (`fast_unit_mutants`).
+  draw at the ports and catches both. No input reaches bit 5 of either
+  operand of the level 0 against level 7 compare. That mutant is proved
+  equivalent only on the unit, with its stage registers as wires and the
+  level scale taken equal to the scale, and the proof on the whole design
+  is undecided (`fast_unit_mutants`, run record 20).
 - The control edge bench holds freeze in one direction per run, and holds
   rate and freeze on lane 0 only. No unit changed, so the cases that a
   restructured unit would need were not added (`edge_bench_lanes`).
-- The timing models of release 1.2f are within 7.1 ps of flat timing,
-  against the limit of 8 ps, at the setup of `cfg_out` at SS.
+- The timing models of release 1.2f are within 7.1 ps of flat timing by
+  port group, against the limit of 8 ps, at the setup of `cfg_out` at SS,
+  set by the arc from `cfg_clk` to `cfg_rdata[27]`. Port by port they are
+  up to 9.9 ps off, from the flow's extraction against sign-off's. The
+  check holds the group figures only, and the integration notes ask a top
+  to keep 10 ps of margin at SS (`timing_model_ports`).
+
+## Release 1.2p
+
+Release 1.2p is the low-power grade `dmap_low_power`: the release 1.2
+function, cycle for cycle, at 941 ps, with each SRAM port clock of the two
+table copies and the accumulator passed through a clock gate opened by
+that port's enable. The kit's SRAM view charges both clock pins of a macro
+at every edge whatever its enables, so in release 1.2 the five macros drew
+35.3 of the 59.9 mW. The table copies read at about 31% of the edges and
+write at 7%, and the accumulator reads and writes at about 81%. The
+look-ahead and history read and write at every edge and keep the free
+clock. The grade is laid out again in the release 1.0 outline with the
+release 1.0 pins, M9 straps and cell name and the compact's 504 spare
+cells, so that it drops in where release 1.2 sits, and it reads VERSION
+`0x00000102` like releases 1.2, 1.2c and 1.2f (integration notes, Section
+15). Its plan is in the specification, Section 17, its RTL change in
+`eco/dmap_low_power.patch`, the rules of the new gates for the locked
+gating benches in `eco/dmap_low_power_bench.patch`, its limits in
+`signoff/dmap_low_power.limits.toml`, its configuration in
+`signoff/dmap_low_power.toml`, and its settings and clock tree stage in
+`flow/low_power/`. The shared clock tree stage would join every SRAM clock
+pin back to the free clock, so the grade has its own, which keeps each
+gated pin behind its gate. Its layout and density are in
+[doc/dmap_low_power_layout.png](doc/dmap_low_power_layout.png) and
+[doc/dmap_low_power_density.png](doc/dmap_low_power_density.png).
+
+The saving rests on the kit's SRAM view. A compiled SRAM whose view
+charges a disabled edge less would show a smaller saving.
+
+The table gives each target against the measurement on the release 1.2p
+layout. S17 is the whole sign-off run with `--record` on commit e4fa03d,
+C14 the own checks (`make low-power-checks`, `make low-power-gate-checks`,
+`make low-power-equiv`) on its parasitics, F the floorplan check that CI
+runs, B2 the runs of the new benches, and D7 the named DRC draws (run
+record 20).
+
+| Target | Limit | Measured | Source | Status |
+|---|---|---|---|---|
+| Power, TT workload | <= 53.9 mW | 49.69 mW, 23.4 pJ per symbol (release 1.2: 59.90 mW, 28.2 pJ) | S17 | met |
+| Setup at SS, 941 ps, 5% OCV, 28 ps uncertainty | slack >= 0 | +16.1 ps (func), +7.70 ns (shift) | S17 | met |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +8.5 ps (FF), +21.1 ps (SS) | S17 | met |
+| Port budgets: sym 420 ps, llr 380 ps, cfg 2 ns | sdc check | pass | S17 | met |
+| Lane throughput | >= 1,062.5 MBd | 1,062.7 MBd | S17 | met |
+| Latency, fixed | <= 148 cycles | 139 | S17 | met |
+| Die area, release 1.0 outline | <= 15,727 um2 | 137.376 x 114.480 um (15,727 um2) | S17 | met |
+| Static IR drop per rail | <= 3% | 1.29% VDD, 1.96% VSS (13.7 mV) | S17 | met |
+| Size | about 50,000 cells | 50,079 placed (504 spares), 41,514 synthesized | S17 | met |
+| Start utilization | 57%, within 1 point after cloning, -1 to +2 placed | 57.14% after cloning, 57.43% placed, 60.70% at the end | F, C14 | met |
+| SLVT share | <= 28% | 18.12% | C14 | met |
+| Register fanout after cloning | <= 24 sinks | worst 21 | C14 | met |
+| LLR-lane stage band at SS | <= 50 ps | 29.3 ps | C14 | met |
+| Port registers against mean clock arrival | within 30 ps | pass at SS and FF | C14 | met |
+| Scan: 16 chains shift | flush of every chain | 16 chains, 8,295 flops | C14 | met |
+| No control output unknown after a reset | four-state run | pass on RTL and final netlist | C14 | met |
+| Hand-off timing models against flat timing | within 8 ps | worst 1.1 ps (scan_out[15] setup, shift SS) with the models from sign-off's extraction; 9.3 ps from the flow's | C14 | met |
+| Gated SRAM clock pins | each behind its own gate, free pins on the tree | 6 gated, 4 on the tree | C14 | met |
+| SRAM clock bench, RTL and final netlist | every pulse as the port's enable, reset and scan_en give | 7 runs pass on both; 4 faults fail | B2, C14 | met |
+| Equivalence, final netlist against synthesis and RTL | proved | S17 equiv and rtl pass; `make low-power-equiv` EQUIVALENT | S17, C14 | met |
+| Views rebuild | equal to `views_low_power/` | pending the release run | \- | open |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 100.0% and 99.4%; 30 of 30 and 20 of 20 (design bench alone: 15 of 20 control) | S17 | met |
+| DRC and LVS | no marker beyond stock | 0 judged markers | S17, D7 | met on the windows checked |
+| Whole sign-off | SIGNOFF PASS | PASS with `--record` (29 passed) | S17 | met |
+
+The views of release 1.2p are in `views_low_power/`. `make
+low-power-layout` builds the layout and views into `build/dmap_low_power`,
+`make low-power-checks`, `make low-power-gate-checks` and `make
+low-power-equiv` check it, `make check-release-1.2p` holds its GDS, SPEF
+and netlist to `views_low_power/SHA256SUMS`, and `make low-power-drc-draws`
+runs its named DRC draws. The timing models of this grade are written from
+sign-off's extraction of the layout (`signoff run --only parasitics`), since
+the flow's own extraction put them 9.3 ps off flat timing.
+
+Open items of release 1.2p, and weaknesses found while making it:
+
+- The views were rebuilt after S17, when their timing models moved to
+  sign-off's extraction, so S17's `rebuilt` check compared the earlier
+  models. The release run compares the committed ones.
+- At a release only the design's own bench counts for the mutant bars. It
+  catches 15 of the 20 control mutants of the draw (bar 14). Four of the
+  five that it misses are the gating mutants that releases 1.2 and 1.2f
+  also leave to the gating bench, and the fifth holds the reset term of a
+  new read gate at zero, which changes no port. The gating bench and the
+  SRAM clock bench catch it.
+- The `test_mode` run of the SRAM clock bench shifts 600 edges before each
+  capture, more than the longest chain of this layout (548 flops). A
+  layout with longer chains needs that count raised.
+- The models of this grade are written from sign-off's extraction, so a
+  rebuild of the views needs a run of sign-off's parasitics check.
 
 ## Release 1.2f
 
