@@ -44,3 +44,18 @@ dmap_fast,setup_slack_ns,0.021728
 dmap_fast,synth_cells,43017
 dmap_fast,timed_endpoints,34310
 dmap_fast,wire_length_um,232010
+dmap_low_power,bench_lane_mbaud,1062.7
+dmap_low_power,bench_latency_cycles,139
+dmap_low_power,cell_area_um2,7311.75
+dmap_low_power,core_area_um2,14360
+dmap_low_power,die_area_um2,15726.8
+dmap_low_power,excepted_endpoints,3820
+dmap_low_power,exceptions,27
+dmap_low_power,hold_slack_ns,0.008541
+dmap_low_power,max_delays_ns,14.941
+dmap_low_power,period_ns,0.941
+dmap_low_power,power_mw,49.6903
+dmap_low_power,setup_slack_ns,0.016067
+dmap_low_power,synth_cells,41514
+dmap_low_power,timed_endpoints,34454
+dmap_low_power,wire_length_um,231789
