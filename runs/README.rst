@@ -134,6 +134,8 @@ C14   ba8f85a own checks       \-        \-      \-        \-       \-       \- 
 B2    98aa036 bench            \-        \-      \-        \-       \-       \-           SRAM clock bench 7 runs on RTL and netlist, 4 faults fail; request fall bench 30 trials, 2 faults fail
 PR1   aab3dfa proof            \-        \-      \-        \-       \-       \-           compare mutants: equivalent on the unit with stated assumptions, undecided on dmap
 TM1   47af6d4 own checks       \-        \-      \-        \-       \-       \-           timing model check on release 1.2f names the arc: cfg_rdata[27], 7.1 ps
+CI17  f8ed175 CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone, low-power grade in CI: pass, 837 s
+CI18  87b04d7 CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone, same settings: pass, 733 s
 ===== ======= ================ ========= ======= ========= ======== ======== ============ ==========================
 
 The sign-off figures of the newest recorded run of each design (``dmap``,

@@ -207,6 +207,7 @@ record 20).
 | Views rebuild | equal to `views_low_power/` | pending the release run | \- | open |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 100.0% and 99.4%; 30 of 30 and 20 of 20 (design bench alone: 15 of 20 control) | S17 | met |
 | DRC and LVS | no marker beyond stock | 0 judged markers | S17, D7 | met on the windows checked |
+| CI from a clean clone, empty HOME | under 1,000 s, twice | 837 s and 733 s | CI17, CI18 | met |
 | Whole sign-off | SIGNOFF PASS | PASS with `--record` (29 passed) | S17 | met |
 
 The views of release 1.2p are in `views_low_power/`. `make
