@@ -45,8 +45,12 @@ violation. The clock tree stage printed each gated pin with its gate::
     Clock: u_energy.u_history.u_macro from clknet_5_9__f_clk, beside clkbuf_leaf_73_clk (7.4 um)
 
 P6 ran sign-off's slack, clocks, electrical, power and IR checks on L1
-(``make low-power-slack``): all passed, with 49.69 mW against the goal of
-53.9 mW. The first layout was kept, and its views were committed.
+(``make low-power-slack``; the message of commit 613751b calls it P5, a
+number that an earlier run already had): all passed, with 49.69 mW against the goal of
+53.9 mW. Its first start failed at once, because its make streamed the GDS
+while the layout's own make was still streaming it. The GDS was removed
+and streamed again alone before P6 ran. The first layout was kept, and its
+views were committed.
 
 2 Sign-off with --record
 ========================
@@ -232,8 +236,27 @@ are equivalent (15 to 26 s each). ``make llr-dim-compare-proof`` fails on
 two bad inputs (the reachable ``pair23`` mutant, and the ``pair07`` mutant
 with a free level scale).
 
-9 CI
-====
+9 Release run
+=============
+
+R6 ran ``signoff run signoff/dmap_low_power.toml --release -j 8`` on
+commit 91e7d9e, the closing commit of the design and its records. It ended
+in ``SIGNOFF PASS`` with 30 passed, the record check included, in about
+2,880 s::
+
+    PASS  rebuilt      7 of 7 items passed, 2 s
+    PASS  mutants      2 of 2 items passed, 1861 s
+    PASS  rtl          7 of 7 items passed, 2872 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dmap_low_power: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The ``rebuilt`` check compared the views written from sign-off's
+extraction. At a release the design's own bench catches 15 of the 20
+control mutants (bar 14), and the survivors are 94, 95, 101, 103 and 107
+(Section 2).
+
+10 CI
+=====
 
 CI now runs the low-power grade in place of the speed grade: sign-off's
 function group and mutant draw on ``signoff/dmap_low_power.toml``, the
@@ -270,7 +293,7 @@ ci-function                 653 s    609 s    pass
 ci-mutants                  770 s    662 s    pass
 =========================== ======== ======== ======
 
-10 DRC windows
+11 DRC windows
 ==============
 
 The deck runs on 36 of the die's 168 windows in each draw, and the windows
@@ -290,22 +313,27 @@ Every completed draw passed with no judged marker.
 ========================== ================= =================
 Draws                      Windows checked   Pin windows
 ========================== ================= =================
-release 1.2p: S17          36                \-
+release 1.2f: S16, 15      149               41 of 54
+release 1.2f: S16, 23      160               49 of 54
 release 1.2p: S17, 2       85                18 of 54
 ========================== ================= =================
+
+On release 1.2f five pin windows were not reached: (0,0) with scan and
+``sym_data`` pins, (0,11) with ``sym_data`` pins, (1,0) and (3,0) with scan
+pins, and (2,8) with pins of the look-ahead SRAM.
 
 Draws of both grades go on while the machine allows, and the windows that
 no draw reached are listed in the project rows ``fast_drc_pin_windows``
 and ``low_power_drc_pin_windows``.
 
-11 Open
+12 Open
 =======
 
 * The DRC draws of both grades are short of 60 and of every pin window
   (Section 10).
 * S17's ``rebuilt`` check compared the views written from the flow's
   extraction. The views were rewritten from sign-off's extraction after
-  it, and the release run compares them.
+  it, and the release run R6 compared those (7 of 7).
 * The ``test_mode`` run of the SRAM clock bench shifts 600 edges before
   each capture, more than the longest chain of this layout (548 flops).
 * The proof of the compare mutants rests on an assumption argued from the

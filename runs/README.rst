@@ -136,6 +136,7 @@ PR1   aab3dfa proof            \-        \-      \-        \-       \-       \- 
 TM1   47af6d4 own checks       \-        \-      \-        \-       \-       \-           timing model check on release 1.2f names the arc: cfg_rdata[27], 7.1 ps
 CI17  f8ed175 CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone, low-power grade in CI: pass, 837 s
 CI18  87b04d7 CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone, same settings: pass, 733 s
+R6    91e7d9e sign-off         +16.1     0       +8.5      \-       0 deck   7,312        release run, --release, release 1.2p: SIGNOFF PASS, 30 passed
 ===== ======= ================ ========= ======= ========= ======== ======== ============ ==========================
 
 The sign-off figures of the newest recorded run of each design (``dmap``,

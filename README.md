@@ -92,9 +92,9 @@ record run: the whole sign-off run S17 with `--record` on commit e4fa03d
 ended in `SIGNOFF PASS` (29 passed) at 49.69 mW against the goal of
 53.9 mW, every own check passed on the same layout (C14, with the timing
 models written from sign-off's extraction), and its final netlist is
-proved equivalent to its synthesis and its RTL. The release run and the
-clean `make signoff` with release 1.2p are reported in the section on
-release 1.2p below. Its targets are there too.
+proved equivalent to its synthesis and its RTL. The release run R6
+(`--release`, commit 91e7d9e) ended in `SIGNOFF PASS` with 30 passed. Its
+targets are in the section on release 1.2p below.
 
 Open items and estimates, each also a project row in `signoff/pending`:
 
@@ -118,11 +118,12 @@ Open items and estimates, each also a project row in `signoff/pending`:
 Open items of release 1.2f, also project rows, and weaknesses found while
 making it:
 
-- Thirteen DRC windows of release 1.2f that hold port or SRAM pins were not
-  drawn by the record run and 15 named draws, which reached 149 of the 168
-  windows and the other 41 pin windows (run record 19). The draws stopped
-  short of 60 to leave the machine to the whole runs of the release
-  (`fast_drc_pin_windows`).
+- Five DRC windows of release 1.2f that hold port or SRAM pins were not
+  drawn by the record run and 23 named draws, which reached 160 of the 168
+  windows and the other 49 pin windows: (0,0), (0,11), (1,0) and (3,0)
+  with scan and `sym_data` pins on the west edge, and (2,8) over the
+  look-ahead SRAM (run record 20). The draws stopped short of 60 to leave
+  the machine to the whole runs (`fast_drc_pin_windows`).
 - The reference model applies a BIN write to pairs with `t + 131 >= w`,
   one pair more than the register effect table of the specification and
   the RTL (`t + 130 >= w`). The locked cases never show it. The control
@@ -177,7 +178,7 @@ charges a disabled edge less would show a smaller saving.
 
 The table gives each target against the measurement on the release 1.2p
 layout. S17 is the whole sign-off run with `--record` on commit e4fa03d,
-C14 the own checks (`make low-power-checks`, `make low-power-gate-checks`,
+R6 the release run on commit 91e7d9e, C14 the own checks (`make low-power-checks`, `make low-power-gate-checks`,
 `make low-power-equiv`) on its parasitics, F the floorplan check that CI
 runs, B2 the runs of the new benches, and D7 the named DRC draws (run
 record 20).
@@ -204,11 +205,11 @@ record 20).
 | Gated SRAM clock pins | each behind its own gate, free pins on the tree | 6 gated, 4 on the tree | C14 | met |
 | SRAM clock bench, RTL and final netlist | every pulse as the port's enable, reset and scan_en give | 7 runs pass on both; 4 faults fail | B2, C14 | met |
 | Equivalence, final netlist against synthesis and RTL | proved | S17 equiv and rtl pass; `make low-power-equiv` EQUIVALENT | S17, C14 | met |
-| Views rebuild | equal to `views_low_power/` | pending the release run | \- | open |
+| Views rebuild | equal to `views_low_power/` | 7 of 7 | R6 | met |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 100.0% and 99.4%; 30 of 30 and 20 of 20 (design bench alone: 15 of 20 control) | S17 | met |
 | DRC and LVS | no marker beyond stock | 0 judged markers | S17, D7 | met on the windows checked |
 | CI from a clean clone, empty HOME | under 1,000 s, twice | 837 s and 733 s | CI17, CI18 | met |
-| Whole sign-off | SIGNOFF PASS | PASS with `--record` (29 passed) | S17 | met |
+| Whole sign-off | SIGNOFF PASS | PASS with `--record` (29 passed) and in the release run R6 (30, with `--release`) | S17, R6 | met |
 
 The views of release 1.2p are in `views_low_power/`. `make
 low-power-layout` builds the layout and views into `build/dmap_low_power`,
@@ -223,7 +224,7 @@ Open items of release 1.2p, and weaknesses found while making it:
 
 - The views were rebuilt after S17, when their timing models moved to
   sign-off's extraction, so S17's `rebuilt` check compared the earlier
-  models. The release run compares the committed ones.
+  models. The release run R6 compared the committed ones (7 of 7).
 - At a release only the design's own bench counts for the mutant bars. It
   catches 15 of the 20 control mutants of the draw (bar 14). Four of the
   five that it misses are the gating mutants that releases 1.2 and 1.2f
@@ -283,7 +284,7 @@ floorplan check that CI runs, and D5 the named DRC draws (run record 19).
 | Equivalence, final netlist against synthesis and RTL | proved | S16 equiv and rtl pass; `make fast-equiv` EQUIVALENT | S16, own | met |
 | Views rebuild | equal to `views_fast/` | 7 of 7 | S16 | met |
 | CI from a clean clone, empty HOME | under 1,000 s, twice | 813 s and 761 s | CI15, CI16 (commit 1598942) | met |
-| DRC and LVS | no marker beyond stock | 0 judged markers in 16 draws; 149 of 168 windows, 41 of the 54 with port or SRAM pins | S16, D5 | met on the windows checked; 13 pin windows open |
+| DRC and LVS | no marker beyond stock | 0 judged markers in 24 draws; 160 of 168 windows, 49 of the 54 with port or SRAM pins | S16, D5, D6 | met on the windows checked; 5 pin windows open |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 100.0% and 99.4%; 30 of 30 and 20 of 20 | S16 | met |
 | Whole sign-off | SIGNOFF PASS | PASS with `--record` (29 passed), in the clean rebuild (29) and in the release run R5 (30, with `--release`) | S16, C6, R5 | met |
 
