@@ -178,14 +178,16 @@ charges a disabled edge less would show a smaller saving.
 
 The table gives each target against the measurement on the release 1.2p
 layout. S17 is the whole sign-off run with `--record` on commit e4fa03d,
-R6 the release run on commit 91e7d9e, C14 the own checks (`make low-power-checks`, `make low-power-gate-checks`,
-`make low-power-equiv`) on its parasitics, F the floorplan check that CI
-runs, B2 the runs of the new benches, and D7 the named DRC draws (run
-record 20).
+R6 the release run on commit 91e7d9e, C14 the own checks (`make
+low-power-checks`, `make low-power-gate-checks`, `make low-power-equiv`)
+on its parasitics, F the floorplan check that CI runs, B2 the runs of the
+new benches, and D7 the named DRC draws (run record 20).
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
 | Power, TT workload | <= 53.9 mW | 49.69 mW, 23.4 pJ per symbol (release 1.2: 59.90 mW, 28.2 pJ) | S17 | met |
+| Power by part | reported | internal 33.62, switching 9.35, clock network 4.32, macros 25.01 (with 1.2 mW each assumed), leakage 0.72 mW | S17 | measured |
+| Power of each SRAM, Liberty view | reported | table copies 1.21 and 1.24 mW, accumulator 4.84 mW, look-ahead 5.87 mW, history 5.86 mW (release 1.2: 5.86 mW each) | S17 | measured |
 | Setup at SS, 941 ps, 5% OCV, 28 ps uncertainty | slack >= 0 | +16.1 ps (func), +7.70 ns (shift) | S17 | met |
 | Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +8.5 ps (FF), +21.1 ps (SS) | S17 | met |
 | Port budgets: sym 420 ps, llr 380 ps, cfg 2 ns | sdc check | pass | S17 | met |
