@@ -306,7 +306,7 @@ D6 went on with the named draws of release 1.2f from seed 516. Draws 516,
 failed before its deck ran, because two draws streamed the GDS of the speed
 grade at once (the GDS was then checked against its digest, and matched),
 and draws 523 and 528 were stopped to leave the machine to CI and their
-folders removed. D7 made the named draws 601 to 607 of release 1.2p. A
+folders removed. D7 made the named draws 601 to 609 of release 1.2p. A
 first start of 602 and of 607 was stopped for CI and removed, and both were
 drawn again later. Every completed draw passed with no judged marker.
 ``20_drc_windows.txt`` beside this record lists the windows of each draw.
@@ -318,15 +318,16 @@ release 1.2f: S16, 15      149               41 of 54
 release 1.2f: S16, 23      160               49 of 54
 release 1.2p: S17          36                \-
 release 1.2p: S17, 7       128               33 of 54
+release 1.2p: S17, 9       135               36 of 54
 ========================== ================= =================
 
 On release 1.2f five pin windows were not reached: (0,0) with scan and
 ``sym_data`` pins, (0,11) with ``sym_data`` pins, (1,0) and (3,0) with scan
-pins, and (2,8) with pins of the look-ahead SRAM. On release 1.2p 21 were
-not reached, listed below. The draws stopped at 23 and 7 to leave the
+pins, and (2,8) with pins of the look-ahead SRAM. On release 1.2p 18 were
+not reached, listed below. The draws stopped at 23 and 9 to leave the
 machine to the release run and the clean rebuild, so neither grade reached
-60 draws. The last seven draws of release 1.2p added 3 to 5 pin windows
-each, and those of release 1.2f none to 4 in all.
+60 draws. The last draws of release 1.2p added 2 to 4 pin windows each,
+and the eight new draws of release 1.2f eight pin windows in all.
 
 ======= =======================================================
 Window  What it holds
@@ -339,16 +340,13 @@ Window  What it holds
 (2,3)   history SRAM pins
 (2,11)  look-ahead SRAM pins
 (3,0)   ``scan_in`` and ``scan_out`` pins
-(4,0)   table copy 1 SRAM pins, ``scan_in`` and ``scan_out`` pins
 (4,9)   table copy 0 SRAM pins
 (4,11)  table copy 0 SRAM pins
-(6,9)   accumulator SRAM pins
 (6,10)  accumulator SRAM pins
 (6,11)  accumulator SRAM pins
 (11,0)  ``cfg_rdata`` pins
 (12,0)  ``cfg_rdata``, ``scan_in`` and ``scan_out`` pins
 (13,0)  ``llr_data``, ``scan_in`` and ``scan_out`` pins
-(13,2)  ``llr_data`` pins
 (13,3)  ``llr_data`` pins
 (13,9)  ``llr_data`` pins
 (13,11) ``llr_data`` pins

@@ -138,7 +138,7 @@ CI17  f8ed175 CI               \-        \-      \-        \-       \-       \- 
 CI18  87b04d7 CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone, same settings: pass, 733 s
 R6    91e7d9e sign-off         +16.1     0       +8.5      \-       0 deck   7,312        release run, --release, release 1.2p: SIGNOFF PASS, 30 passed
 D6    4e4ebf0 drc draws        \-        \-      \-        \-       0 deck   \-           release 1.2f, 8 more seeds (23 in all): 160 of 168 windows, 49 of 54 pin windows
-D7    4e4ebf0 drc draws        \-        \-      \-        \-       0 deck   \-           release 1.2p, seeds 601 to 607: 128 of 168 windows, 33 of 54 pin windows
+D7    4e4ebf0 drc draws        \-        \-      \-        \-       0 deck   \-           release 1.2p, seeds 601 to 609: 135 of 168 windows, 36 of 54 pin windows
 ===== ======= ================ ========= ======= ========= ======== ======== ============ ==========================
 
 The sign-off figures of the newest recorded run of each design (``dmap``,

@@ -209,7 +209,7 @@ new benches, and D7 the named DRC draws (run record 20).
 | Equivalence, final netlist against synthesis and RTL | proved | S17 equiv and rtl pass; `make low-power-equiv` EQUIVALENT | S17, C14 | met |
 | Views rebuild | equal to `views_low_power/` | 7 of 7 | R6 | met |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 100.0% and 99.4%; 30 of 30 and 20 of 20 (design bench alone: 15 of 20 control) | S17 | met |
-| DRC and LVS | no marker beyond stock | 0 judged markers in 8 draws; 128 of 168 windows, 33 of the 54 with port or SRAM pins | S17, D7 | met on the windows checked; 21 pin windows open |
+| DRC and LVS | no marker beyond stock | 0 judged markers in 10 draws; 135 of 168 windows, 36 of the 54 with port or SRAM pins | S17, D7 | met on the windows checked; 18 pin windows open |
 | CI from a clean clone, empty HOME | under 1,000 s, twice | 837 s and 733 s | CI17, CI18 | met |
 | Whole sign-off | SIGNOFF PASS | PASS with `--record` (29 passed) and in the release run R6 (30, with `--release`) | S17, R6 | met |
 
@@ -224,9 +224,9 @@ the flow's own extraction put them 9.3 ps off flat timing.
 
 Open items of release 1.2p, and weaknesses found while making it:
 
-- Twenty-one DRC windows of release 1.2p that hold port or SRAM pins were
-  not drawn by the record run and 7 named draws, which reached 128 of the
-  168 windows and 33 of the 54 pin windows. The draws stopped short of 60
+- Eighteen DRC windows of release 1.2p that hold port or SRAM pins were
+  not drawn by the record run and 9 named draws, which reached 135 of the
+  168 windows and 36 of the 54 pin windows. The draws stopped short of 60
   to leave the machine to the release run and the clean rebuild. The
   windows are listed in run record 20 (`low_power_drc_pin_windows`).
 - The views were rebuilt after S17, when their timing models moved to
