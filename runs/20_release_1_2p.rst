@@ -293,7 +293,48 @@ ci-function                 653 s    609 s    pass
 ci-mutants                  770 s    662 s    pass
 =========================== ======== ======== ======
 
-11 DRC windows
+12 Clean rebuild
+================
+
+``make signoff`` now builds and judges release 1.2p after release 1.2f,
+with its layout held to ``views_low_power/SHA256SUMS``, its whole run, its
+own checks, its equivalence proof and the gated SRAM clock checks. C7 ran
+it in a new clone of commit 4e4ebf0 with an empty ``build/`` and an empty
+HOME. Every step passed in 9,822 s. The table gives each step's time and
+result.
+
+=================== ======== ======
+Step                Time     Result
+=================== ======== ======
+release-1.0            155 s pass
+release-1.1             63 s pass
+release-1.2             46 s pass
+compact-layout         148 s pass
+fast-layout            194 s pass
+fast-sources            54 s pass
+low-power-layout       483 s pass
+low-power-sources        0 s pass
+signoff-1.2          1,919 s pass
+checks-1.2             488 s pass
+release-checks       1,635 s pass
+signoff-compact      2,462 s pass
+checks-compact         288 s pass
+signoff-fast         2,024 s pass
+checks-fast            319 s pass
+signoff-low-power    2,943 s pass
+checks-low-power       209 s pass
+=================== ======== ======
+
+Releases 1.0 to 1.2c and releases 1.2f and 1.2p rebuilt to their recorded
+digests. The four whole runs ended in ``SIGNOFF PASS``: ``dmap`` with 30
+passed, ``dmap_compact``, ``dmap_fast`` and ``dmap_low_power`` with 29
+each, every one with its ``record`` check comparing 17 figures. The lock
+check had nothing to compare in the clone, which has no lock beside it.
+Every own check and equivalence proof of the four passed, and the release
+checks passed with the speed grade's function groups and the proof of the
+compare mutants.
+
+13 DRC windows
 ==============
 
 The deck runs on 36 of the die's 168 windows in each draw, and the windows
@@ -355,11 +396,11 @@ Window  What it holds
 They stay in the project rows ``fast_drc_pin_windows`` and
 ``low_power_drc_pin_windows``.
 
-12 Open
+14 Open
 =======
 
 * The DRC draws of both grades are short of 60 and of every pin window
-  (Section 11).
+  (Section 13).
 * S17's ``rebuilt`` check compared the views written from the flow's
   extraction. The views were rewritten from sign-off's extraction after
   it, and the release run R6 compared those (7 of 7).

@@ -93,8 +93,10 @@ ended in `SIGNOFF PASS` (29 passed) at 49.69 mW against the goal of
 53.9 mW, every own check passed on the same layout (C14, with the timing
 models written from sign-off's extraction), and its final netlist is
 proved equivalent to its synthesis and its RTL. The release run R6
-(`--release`, commit 91e7d9e) ended in `SIGNOFF PASS` with 30 passed. Its
-targets are in the section on release 1.2p below.
+(`--release`, commit 91e7d9e) ended in `SIGNOFF PASS` with 30 passed, and a
+clean `make signoff` (C7, commit 4e4ebf0) rebuilt releases 1.0 to 1.2p to
+their digests and judged 1.2, 1.2c, 1.2f and 1.2p whole with `SIGNOFF
+PASS`. Its targets are in the section on release 1.2p below.
 
 Open items and estimates, each also a project row in `signoff/pending`:
 
@@ -211,7 +213,8 @@ new benches, and D7 the named DRC draws (run record 20).
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 100.0% and 99.4%; 30 of 30 and 20 of 20 (design bench alone: 15 of 20 control) | S17 | met |
 | DRC and LVS | no marker beyond stock | 0 judged markers in 10 draws; 135 of 168 windows, 36 of the 54 with port or SRAM pins | S17, D7 | met on the windows checked; 18 pin windows open |
 | CI from a clean clone, empty HOME | under 1,000 s, twice | 837 s and 733 s | CI17, CI18 | met |
-| Whole sign-off | SIGNOFF PASS | PASS with `--record` (29 passed) and in the release run R6 (30, with `--release`) | S17, R6 | met |
+| Clean rebuild | `make signoff` passes, 1.0 to 1.2p at their digests | pass in 9,822 s; 1.2, 1.2c, 1.2f and 1.2p whole with SIGNOFF PASS | C7 (commit 4e4ebf0) | met |
+| Whole sign-off | SIGNOFF PASS | PASS with `--record` (29 passed), in the clean rebuild (29) and in the release run R6 (30, with `--release`) | S17, C7, R6 | met |
 
 The views of release 1.2p are in `views_low_power/`. `make
 low-power-layout` builds the layout and views into `build/dmap_low_power`,
