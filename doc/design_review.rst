@@ -873,7 +873,7 @@ listed below with the change and the run that covers it.
      - The draws went on with seeds from 516, and release 1.2p got draws of
        its own from seed 601. The windows that no draw reached are listed
        with what they hold.
-     - D6 and D7 (run record 20, Section 13).
+     - D6 and D7 (run record 20, Section 12).
    * - RF-2
      - medium
      - The gating case bench avoided the edge where a control reset meets a

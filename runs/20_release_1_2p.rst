@@ -106,8 +106,8 @@ total          59.90       49.69
 
 Each table copy's macro fell from 5.86 mW to 1.21 and 1.24 mW, the
 accumulator's from 5.86 to 4.84 mW, and the look-ahead and history stay
-at 5.86 and 5.87 mW. The saving of 10.2 mW matches the plan's estimate of
-10.36 mW less the gates. It rests on the kit's SRAM view, which charges
+at 5.86 and 5.87 mW. The saving of 10.21 mW is 0.13 mW short of the
+plan's estimate (10.36 mW for the pins less 0.02 mW for the gates). It rests on the kit's SRAM view, which charges
 each clock pin at every edge whatever the enables, so a compiled SRAM
 whose view charges a disabled edge less would show a smaller saving.
 
@@ -193,8 +193,17 @@ The views are in ``views_low_power/``. The abstract is byte-identical to
 release 1.2's. The timing models and constraints are written from
 sign-off's extraction, which ``make low-power-views`` takes from a run of
 sign-off's parasitics check alone (``signoff run --only parasitics``) and
-holds for every corner. ``make check-release-1.2p`` holds the GDS, SPEF and
-netlist to ``views_low_power/SHA256SUMS``.
+holds for every corner. With the views written so, the timing model check
+passed at SS and FF in both modes, with a largest difference of 1.1 ps
+(setup of ``scan_out[15]`` at SS in shift) and 0.8 ps in func::
+
+    timing_model: func SS largest difference -0.8 ps at llr setup, model llr_data[141] fall against flat llr_data[141] fall
+    timing_model: shift SS largest difference +1.1 ps at cfg_scan_out setup, model scan_out[15] fall against flat scan_out[15] fall
+
+The views script reads the new setting for every grade, and the speed
+grade's views rebuilt byte-identical with it (7 of 7). ``make
+check-release-1.2p`` holds the GDS, SPEF and netlist to
+``views_low_power/SHA256SUMS``.
 
 6 Timing model gap of release 1.2f
 ==================================
@@ -293,7 +302,7 @@ ci-function                 653 s    609 s    pass
 ci-mutants                  770 s    662 s    pass
 =========================== ======== ======== ======
 
-12 Clean rebuild
+11 Clean rebuild
 ================
 
 ``make signoff`` now builds and judges release 1.2p after release 1.2f,
@@ -334,7 +343,7 @@ Every own check and equivalence proof of the four passed, and the release
 checks passed with the speed grade's function groups and the proof of the
 compare mutants.
 
-13 DRC windows
+12 DRC windows
 ==============
 
 The deck runs on 36 of the die's 168 windows in each draw, and the windows
@@ -396,11 +405,11 @@ Window  What it holds
 They stay in the project rows ``fast_drc_pin_windows`` and
 ``low_power_drc_pin_windows``.
 
-14 Open
+13 Open
 =======
 
 * The DRC draws of both grades are short of 60 and of every pin window
-  (Section 13).
+  (Section 12).
 * S17's ``rebuilt`` check compared the views written from the flow's
   extraction. The views were rewritten from sign-off's extraction after
   it, and the release run R6 compared those (7 of 7).
