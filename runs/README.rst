@@ -134,6 +134,9 @@ C14   ba8f85a own checks       \-        \-      \-        \-       \-       \- 
 B2    98aa036 bench            \-        \-      \-        \-       \-       \-           SRAM clock bench 7 runs on RTL and netlist, 4 faults fail; request fall bench 30 trials, 2 faults fail
 PR1   aab3dfa proof            \-        \-      \-        \-       \-       \-           compare mutants: equivalent on the unit with stated assumptions, undecided on dmap
 TM1   47af6d4 own checks       \-        \-      \-        \-       \-       \-           timing model check on release 1.2f names the arc: cfg_rdata[27], 7.1 ps
+SG13  98aa036 sign-off part    \-        \-      \-        \-       \-       \-           low-power grade --only design,bench with the bench patch: pass (the design's bench only)
+SG14  98aa036 sign-off part    \-        \-      \-        \-       \-       \-           low-power grade --only coverage: every run of every extra bench passes, 100.0% and 99.4%
+P7    ba8f85a sign-off part    \-        \-      \-        \-       \-       \-           low-power grade --only parasitics, the extraction that the views are written from: pass
 CI17  f8ed175 CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone, low-power grade in CI: pass, 837 s
 CI18  87b04d7 CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone, same settings: pass, 733 s
 R6    91e7d9e sign-off         +16.1     0       +8.5      \-       0 deck   7,312        release run, --release, release 1.2p: SIGNOFF PASS, 30 passed
