@@ -163,7 +163,11 @@ adds rules for the six new gates in its own bench patch
 the accumulator read gate follows the existing accumulated-pair rule, and
 three new kinds cover a table copy's read (lookup or readback), its write
 (initialization, adaptation write or preload) and the accumulator write.
-Releases 1.2, 1.2c and 1.2f run the locked benches without it.
+Releases 1.2, 1.2c and 1.2f run the locked benches without it. Sign-off's
+design and bench groups (SG13) run the design's bench alone, so the extra
+benches were judged in its coverage group (SG14), where every run of both
+patched gating benches and of the SRAM clock bench passed, at 100.0% of
+lines and 99.4% of branches.
 
 The SRAM clock bench (``tb/sram_clock_bench.rst``) counts pulses at both
 clock pins of each macro against the port's enable, the main reset and
@@ -192,7 +196,7 @@ low-power RTL.
 The views are in ``views_low_power/``. The abstract is byte-identical to
 release 1.2's. The timing models and constraints are written from
 sign-off's extraction, which ``make low-power-views`` takes from a run of
-sign-off's parasitics check alone (``signoff run --only parasitics``) and
+sign-off's parasitics check alone (``signoff run --only parasitics``, P7) and
 holds for every corner. With the views written so, the timing model check
 passed at SS and FF in both modes, with a largest difference of 1.1 ps
 (setup of ``scan_out[15]`` at SS in shift) and 0.8 ps in func::
@@ -276,7 +280,8 @@ function group, mutant draw and placement checks moved to the release
 checks of ``make signoff``, with the unit proof of the compare mutants.
 CI17 ran ``.ci/run`` in a new clone of commit f8ed175 with an empty HOME and
 passed in 837 s, and CI18 on commit 87b04d7 (which changed only the tool
-notes) in 733 s, both on a quiet machine. The steps of the four groups are
+notes) in 733 s, both on a quiet machine. CI19 on commit 4acbb2c, after
+the records of the release, passed in 647 s. The steps of the four groups are
 below.
 
 =========================== ======== ======== ======

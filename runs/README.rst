@@ -143,6 +143,7 @@ R6    91e7d9e sign-off         +16.1     0       +8.5      \-       0 deck   7,3
 D6    4e4ebf0 drc draws        \-        \-      \-        \-       0 deck   \-           release 1.2f, 8 more seeds (23 in all): 160 of 168 windows, 49 of 54 pin windows
 D7    4e4ebf0 drc draws        \-        \-      \-        \-       0 deck   \-           release 1.2p, seeds 601 to 609: 135 of 168 windows, 36 of 54 pin windows
 C7    4e4ebf0 sign-off         +16.1     0       +8.5      \-       0 deck   7,312        clean make signoff, 1.2, 1.2c, 1.2f, 1.2p: PASS, all digests, 9,822 s
+CI19  4acbb2c CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone, after the records: pass, 647 s
 ===== ======= ================ ========= ======= ========= ======== ======== ============ ==========================
 
 The sign-off figures of the newest recorded run of each design (``dmap``,
