@@ -106,10 +106,12 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 # Clock domain crossings
 # ==================================================================
 
-set port_registers [get_cells {u_ctrl.port_write* u_ctrl.port_addr[* u_ctrl.port_wdata[*}]
+set port_registers [get_cells {u_ctrl.port_write* u_ctrl.port_addr[* u_ctrl.port_wdata[* u_ctrl.port_again*}]
 
 # The port registers load on cfg_clk one edge before the request rises
 # and hold until the access ends, so the clk side samples settled data.
+# The repeat flag changes only while the clk side is in reset or
+# initializes, long before the repeated access is performed.
 # One clk period bounds their skew against the synchronized request.
 set_max_delay 842 -ignore_clock_latency -from $port_registers -to [get_clocks clk]
 set_false_path -hold -from $port_registers -to [get_clocks clk]

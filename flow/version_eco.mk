@@ -5,6 +5,7 @@
 # Release 1.2 applies its own patch on top of the release 1.1 patch, and
 # rewires spare cells of the routed release 1.1 database in metal only.
 V12_PATCH     := eco/dmap_1_2.patch
+R121_PATCH    := eco/dmap_1_2_1.patch
 V12_DIR       := $(BUILD)/eco12
 V12_SRC       := $(V12_DIR)/src
 V12_LAYOUT    := $(BUILD)/dmap_1_2
@@ -17,7 +18,7 @@ V12_RTL_FILES := $(patsubst $(ECO_SRC)/%,$(V12_SRC)/%,$(ECO_RTL_FILES)) $(V12_SR
 # Sources of release 1.2
 # ==================================================================
 
-$(eval $(call stage_stamp,v12_src,$(ECO_PATCH) $(V12_PATCH) $(ECO_SOURCES),))
+$(eval $(call stage_stamp,v12_src,$(ECO_PATCH) $(V12_PATCH) $(R121_PATCH) $(ECO_SOURCES),))
 
 $(V12_SRC)/applied: $(STAMPS)/v12_src.stamp
 	rm -rf $(V12_SRC)
@@ -26,6 +27,7 @@ $(V12_SRC)/applied: $(STAMPS)/v12_src.stamp
 	cp tests/gen_cases.py tests/test_model.py $(V12_SRC)/tests/
 	patch -d $(V12_SRC) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
 	patch -d $(V12_SRC) -p1 --quiet --no-backup-if-mismatch < $(V12_PATCH)
+	patch -d $(V12_SRC) -p1 --quiet --no-backup-if-mismatch < $(R121_PATCH)
 	$(PYTHON) $(V12_SRC)/tests/gen_cases.py > $(V12_DIR)/gen_cases.log
 	touch $@
 

@@ -56,7 +56,7 @@ output_ns = [0.0, 2.0]
 scheme = "reset"
 from   = ["rst_n", "cfg_rst_n"]
 modes  = ["func"]
-reason = "asynchronous resets, asserted at once and released through two flops in each domain"
+reason = "asynchronous resets, asserted at once and released through two flops in each domain; the flops that take a synchronized reset as data are cleared by it, except data and memory rows that a cleared valid tag, a cleared held flag or initialization qualifies, and the control port's handshake, which takes the main reset only through the two flops of u_ctrl.u_main_sync"
 
 [[crossing]]
 scheme = "other"
@@ -76,8 +76,8 @@ reason = "acknowledge into cfg_clk, four-phase handshake"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ctrl.port_write", "u_ctrl.port_addr", "u_ctrl.port_wdata"]
-reason = "loaded one cfg_clk edge before the request rises and held until the access ends"
+from   = ["u_ctrl.port_write", "u_ctrl.port_addr", "u_ctrl.port_wdata", "u_ctrl.port_again"]
+reason = "loaded one cfg_clk edge before the request rises and held until the access ends; the repeat flag changes only while the clk side is in reset or initializes, before the access is performed"
 
 [[crossing]]
 scheme = "qualified"
