@@ -2,12 +2,12 @@
 # Makefile   DMAP build from RTL to final layout
 # ------------------------------------------------------------------
 
-# Release 1.0 from its RTL, the release 1.1 ECO on its database, the
-# release 1.2 metal-only ECO on that, release 1.2c in the compact outline
-# from the release 1.2 synthesis, the 842 ps baseline of the speed grade
-# from its own synthesis of the release 1.2 RTL, and the low-power grade
-# from its own RTL
-all: layout eco-layout v12-layout compact-layout fast-layout low-power-layout
+# Release 1.2.1 in the release 1.0 outline and release 1.2.1c in the
+# compact outline, both from the release 1.2.1 synthesis, the speed grade
+# from its own synthesis of the release 1.2.1 RTL, and the low-power
+# grade from its own RTL. The layouts of releases 1.0 to 1.2 and their
+# ECOs are no longer built (README, Releases before 1.2.1).
+all: main-layout compact-layout fast-layout low-power-layout
 
 BUILD  := build
 STAMPS := $(BUILD)/stamps
@@ -95,6 +95,7 @@ include scripts/checks/checks.mk
 include flow/clip_eco.mk
 include flow/version_eco.mk
 include flow/compact.mk
+include flow/main.mk
 include flow/fast_src.mk
 include tb/edge_bench.mk
 include tb/unit_benches.mk
@@ -116,13 +117,9 @@ SIGNOFF        := signoff
 SIGNOFF_CONFIG := signoff/dmap.toml
 SIGNOFF_JOBS   ?= 8
 
-# Releases 1.0, 1.1 and 1.2 are rebuilt first and must match their
-# recorded files. The whole run then judges the release 1.2 layout, and
-# the project's own checks measure the targets that the command does not.
-# The compact outline follows with its own layout, run and checks, then
-# the speed grade and the low-power grade, each with its layout held to
-# its recorded files, its whole run, its own checks and its equivalence
-# proof, and last the checks that CI leaves out. The steps run under make
+# Each of the four grades of release 1.2.1 is built with its layout held
+# to its recorded files, then judged by its whole run, its own checks and
+# its equivalence proof, and last come the checks that CI leaves out. The steps run under make
 # -j3 in the order of their prerequisites, with the four whole runs one
 # after another and the layouts and own checks beside them. Every step
 # runs, its time and result go to SIGNOFF_STEPS, and the target fails if
@@ -152,7 +149,7 @@ signoff-disk:
 	fi; \
 	echo "signoff: $$free GB free under $(BUILD)/"
 
-SIGNOFF_STEP_NAMES := release-1.0 release-1.1 release-1.2 signoff-1.2 checks-1.2 \
+SIGNOFF_STEP_NAMES := main-layout signoff-main checks-main \
                       compact-layout signoff-compact checks-compact fast-layout \
                       fast-sources signoff-fast checks-fast low-power-layout low-power-sources \
                       signoff-low-power checks-low-power release-checks
@@ -168,19 +165,15 @@ signoff: signoff-disk
 	@! grep -q 'FAIL$$' $(SIGNOFF_STEPS)
 
 # A step records a failure and returns, so that the steps after it still run
-signoff-step-release-1.0:
-	@$(call timed_step,release-1.0,$(MAKE) layout check-release-1.0)
-signoff-step-release-1.1: signoff-step-release-1.0
-	@$(call timed_step,release-1.1,$(MAKE) eco-layout check-release-1.1)
-signoff-step-release-1.2: signoff-step-release-1.1
-	@$(call timed_step,release-1.2,$(MAKE) v12-layout check-release-1.2)
-signoff-step-signoff-1.2: signoff-step-release-1.2
-	@$(call timed_step,signoff-1.2,$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS))
-signoff-step-checks-1.2: signoff-step-signoff-1.2
-	@$(call timed_step,checks-1.2,$(MAKE) -k v12-checks)
-signoff-step-compact-layout: signoff-step-release-1.2
+signoff-step-main-layout:
+	@$(call timed_step,main-layout,$(MAKE) main-layout check-release-1.2.1)
+signoff-step-signoff-main: signoff-step-main-layout
+	@$(call timed_step,signoff-main,$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS))
+signoff-step-checks-main: signoff-step-signoff-main
+	@$(call timed_step,checks-main,$(MAKE) -k main-checks main-equiv)
+signoff-step-compact-layout: signoff-step-main-layout
 	@$(call timed_step,compact-layout,$(MAKE) compact-layout check-release-1.2c)
-signoff-step-signoff-compact: signoff-step-signoff-1.2 signoff-step-compact-layout
+signoff-step-signoff-compact: signoff-step-signoff-main signoff-step-compact-layout
 	@$(call timed_step,signoff-compact,$(SIGNOFF) run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS))
 signoff-step-checks-compact: signoff-step-signoff-compact
 	@$(call timed_step,checks-compact,$(MAKE) -k compact-checks compact-equiv)
@@ -273,15 +266,14 @@ ci-layout: ci-start v12-src
 	@$(call ci_step,low-power-check-floorplan,$(MAKE) low-power-check-floorplan low-power-floorplan-selftest)
 	@$(call ci_step,low-power-equiv-place,$(MAKE) low-power-equiv-place)
 
-# The checks that left CI for make signoff: the mutant draws of releases
-# 1.1 and 1.2, the function group and mutant draw of the speed grade,
-# release 1.0, the compact outline and the speed grade through placement
-# with the early sign-off, the floorplan check and the placed-netlist
-# equivalence, and the unit proof of the LLR compare mutants
+# The checks that left CI for make signoff: the function group and
+# mutant draw of the speed grade, release 1.2.1, the compact outline and
+# the speed grade through placement with the early sign-off, the
+# floorplan check and the placed-netlist equivalence, and the unit proof
+# of the LLR compare mutants
 release-checks: v12-src
-	$(MAKE) clip-eco-mutants version-eco-mutants
-	$(MAKE) layout-place release-1.0-early check-floorplan check-floorplan-selftest release-1.0-equiv-place
-	$(MAKE) v12-synth compact-place compact-early compact-check-floorplan compact-equiv-place
+	$(MAKE) v12-synth main-place main-early main-check-floorplan main-equiv-place
+	$(MAKE) compact-place compact-early compact-check-floorplan compact-equiv-place
 	$(MAKE) fast-function fast-place fast-early fast-check-floorplan fast-selftest fast-equiv-place
 	$(MAKE) llr-dim-compare-proof llr-dim-compare-proof-selftest
 

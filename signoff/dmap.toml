@@ -4,7 +4,7 @@
 
 include = ["signoff/dmap.limits.toml", "signoff/dmap_common.toml"]
 
-# The RTL and bench are the release 1.2 copy that make v12-src writes.
+# The RTL and bench are the release 1.2.1 copy that make v12-src writes.
 design = "eco/design_1_2.json"
 
 # ------------------------------------------------------------------
@@ -29,28 +29,15 @@ top      = "dmap_gating_tb"
 files    = ["build/eco12/src/tb/dmap_gating_tb.sv"]
 plusargs = ["+test=traffic", "+test=reset", "+test=scan"]
 
-# Release 1.2: VERSION by a metal-only ECO on the release 1.1 layout. A
-# trial layout is judged with -D layout=NAME.
+# Release 1.2.1, laid out afresh in the release 1.0 outline. A trial
+# layout is judged with -D layout=NAME.
 [vars]
-layout = "dmap_1_2"
+layout = "dmap_main"
 
 [files]
 synth = "build/eco12/synth/dmap.synth.v"
 def   = "build/$layout/final.def"
 gds   = "build/$layout/final.gds"
-
-# ------------------------------------------------------------------
-# Frozen release 1.1 layout
-# ------------------------------------------------------------------
-
-# Metal only: every cell of release 1.1, fill included, keeps its master
-# and place, and the outline and pins stay. Signals never reach M8 and
-# M9, so the grid there and its vias are held as well.
-[frozen]
-start  = "build/dmap_1_1/final.def"
-keep   = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["M8", "M9", "V7", "V8"]
-reason = "release 1.2 adds VERSION by rewiring spare cells of the routed release 1.1 database in metal only"
 
 # ------------------------------------------------------------------
 # Hand-off views
