@@ -69,7 +69,7 @@ An access is a four-phase handshake on ``cfg_clk``:
 1. The host drives ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and raises
    ``cfg_req``, and holds all four until ``cfg_ack`` is high.
 2. DMAP performs the access and raises ``cfg_ack``. For a read,
-   ``cfg_rdata`` is valid while ``cfg_ack`` is high.
+   ``cfg_rdata`` is valid while ``cfg_ack`` is high. For a write it is zero.
 3. The host drops ``cfg_req``.
 4. DMAP drops ``cfg_ack`` one cycle after it samples ``cfg_req`` low.
 
@@ -145,6 +145,8 @@ access completes only when the operation has ended.
   and sets STATUS[0]. If no read port is free within 256 clk cycles, the
   access completes with STATUS[0] clear, and RB_HI and RB_LO keep their
   values.
+
+Only a readback changes STATUS[0]; a main reset clears it.
 
 4.3 Clip counts
 ---------------
@@ -238,16 +240,40 @@ A main reset clears all clk-domain state, the registers included, and starts
 initialization, which lasts 128 cycles after release. Symbols sampled while
 the main reset is in effect are dropped. The first pair accepted is the one
 sampled at the second rising edge of ``clk`` after the first edge at which
-``rst_n`` is high. Control accesses wait until initialization has ended. While
-the cfg_clk side sees the main reset, it captures no read data, raises no
-``cfg_ack``, holds its acknowledge synchronizer at zero, and registers no new
-request. A request already registered stays high and is performed after
-release and initialization. This holds also where the read data was captured
-but ``cfg_ack`` had not yet risen: the access is then performed again, so a
-write ends with its new value and a read returns the value after reset.
+``rst_n`` is high. Control accesses wait until initialization has ended.
+
+While ``rst_n`` is low, ``cfg_ack`` does not rise and ``cfg_rdata`` does not
+change. The rest of the cfg_clk side takes the main reset through a two-flop
+synchronizer and sees it from the third rising edge of ``cfg_clk`` after
+``rst_n`` falls, or the fourth where the fall comes within the resolution
+time of the first flop. While it sees the reset, it holds its acknowledge
+synchronizer at zero and registers no new request. The outcome of an access
+in flight is given below.
+
+=============================================== ============================================
+Access when ``rst_n`` falls                     Outcome
+=============================================== ============================================
+``cfg_ack`` has risen                           complete
+registered, ``cfg_ack`` not yet risen           performed after release and initialization,
+                                                then acknowledged
+preload registered, ``cfg_ack`` not yet risen   acknowledged after initialization without
+                                                being written
+=============================================== ============================================
+
+An access whose ``cfg_ack`` has risen is complete: a main reset does not
+repeat it, and ``cfg_ack`` falls as in Section 3.1. A request that the port
+registers before it sees the reset counts as registered. An access is
+performed again also where the clk side performed it before the reset, or
+the read data was captured, but ``cfg_ack`` had not yet risen. A write then
+ends with its new value, a read returns the value after reset, and a
+readback returns the bin as initialization wrote it. A preload is not
+performed again, because the reset has cleared PRE_LO and PRE_HI, so its
+bin holds the default scale 4096 in all four dimensions. TABLE_CMD then
+holds the bin and bit 8 of the command, as for a preload that is performed.
 
 ``cfg_rdata`` is cleared by a control reset and kept by a main reset. It is
-valid only while ``cfg_ack`` is high.
+valid only while ``cfg_ack`` is high, and is zero during the ``cfg_ack`` of a
+write.
 
 A control reset clears the cfg_clk handshake, ``cfg_ack`` and ``cfg_rdata``. An access that
 the clk side has not yet performed is abandoned, except that a waiting preload may still
@@ -262,4 +288,5 @@ then the one sampled at the first rising edge of ``clk`` at which ``rst_n``
 is high, and the control port may register a request from the first rising
 edge of ``cfg_clk`` at which ``cfg_rst_n`` is high.
 
-Both resets must stay low for at least 16 ns. They may overlap in any way.
+``cfg_clk`` may have any period of 4 ns or more; each reset is held for at
+least 16 ns and four ``cfg_clk`` cycles. The resets may overlap in any way.

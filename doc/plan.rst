@@ -502,17 +502,36 @@ the second rising edge of clk after the first edge at which ``rst_n`` is
 high (``rst_n`` rises at least 100 ps before that first edge). The
 initialization writes bins 0 to 127 at the edges of pairs 0 to 127.
 
-The cfg_clk side sees the main reset through its own synchronizer. While it
-is asserted, that side neither captures read data nor raises ``cfg_ack``,
-and it accepts no new request. A request that was registered before the
-reset stays high and is performed after release and initialization.
+The cfg_clk side takes the output of its main reset synchronizer through a
+second two-flop synchronizer (``u_ctrl.u_main_sync``), because its handshake
+flops keep their state through a main reset and must each see one settled
+value at an edge. Its decisions see the reset from the third cfg_clk edge
+after ``rst_n`` falls, or the fourth where the fall meets the resolution
+time of the first flop. From then on that side holds its acknowledge
+synchronizer at zero and registers no new request. Only the rise of
+``cfg_ack`` and the capture of read data take the reset unsynchronized, so
+that neither happens while ``rst_n`` is low. An acknowledge that the reset
+holds back sends the sequencer from PORT_ACK back to PORT_WAIT with its
+request high, whatever the synchronizer showed at that edge, and a capture
+that it holds back is repeated with its access.
+
+An access in flight when ``rst_n`` falls ends in one of three ways. If its
+``cfg_ack`` has risen, it is complete and is not repeated. Otherwise its
+request stays high and it is performed after release and initialization,
+also where the clk side performed it just before the reset, except a
+preload, which the clk side then acknowledges without writing, since the
+reset has cleared PRE_LO and PRE_HI. Its bin therefore holds the default
+scale of initialization. A flag (``port_again``) marks such a request for
+the clk side. It is set while the cfg_clk side sees the reset and holds a
+request, and it changes only while the clk side is in reset or initializes.
 
 10.2 Control reset
 ------------------
 
 A control reset alone clears the handshake, the internal request,
 ``cfg_ack`` and ``cfg_rdata``. The address, write flag and data registers are
-not reset, and a main reset leaves ``cfg_rdata`` as it was. The main side sees the request fall, abandons an
+not reset, and a main reset leaves ``cfg_rdata`` as it was. A write captures
+zero into ``cfg_rdata``, because the read word is loaded only by reads. The main side sees the request fall, abandons an
 access it has not performed, and drops its acknowledge. After release, the
 cfg_clk side accepts no request until the synchronized acknowledge is low.
 
@@ -521,8 +540,10 @@ cfg_clk side accepts no request until the synchronized acknowledge is low.
 
 Both resets must be held low for at least 16 ns, which is 4 cfg_clk cycles
 and 17 clk cycles. That covers two edges of the asserted synchronizer in
-each domain and the return of the request and acknowledge. Both resets may
-be asserted together and released in any order.
+each domain, the second synchronizer of the main reset on the cfg_clk side,
+and the return of the request and acknowledge. cfg_clk may have any period
+of 4 ns or more; each reset is held for at least 16 ns and four cfg_clk
+cycles. Both resets may be asserted together and released in any order.
 
 11 Clocks, clock gating and scan
 ================================
