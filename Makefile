@@ -107,6 +107,7 @@ include flow/low_power_src.mk
 include tb/sram_clock_bench.mk
 include flow/low_power.mk
 include tb/request_fall_bench.mk
+include tb/port_reset_bench.mk
 include scripts/checks/sram_clocks.mk
 
 # ==================================================================
@@ -214,13 +215,13 @@ check-release-1.0: $(LAYOUT_DIR)/final.gds
 # draw sets the time of CI. It builds its benches only after a proof of
 # the whole design, and then compiles the mutated design bench in one long
 # compile. The bench group runs the long runs of the main, unit, LLR port,
-# gating case, control edge, request fall and SRAM clock benches with
-# their fault copies. The layout group runs the model tests and the
-# low-power grade through placement, with the early sign-off, its
+# gating case, control edge, request fall, port reset and SRAM clock
+# benches with their fault copies. The layout group runs the model tests
+# and the low-power grade through placement, with the early sign-off, its
 # floorplan check and the equivalence of its placed netlist. The mutant
-# draws of releases 1.2 and 1.2f, and the placement checks of release 1.0,
-# the compact outline and the speed grade, are left to make signoff,
-# which rebuilds those releases whole.
+# draw of release 1.2.1f, and the placement checks of release 1.2.1, the
+# compact outline and the speed grade, are left to make signoff, which
+# rebuilds those grades whole.
 CI_FUNCTION_JOBS ?= 8
 CI_MUTANT_JOBS   ?= 7
 
@@ -254,6 +255,7 @@ ci-benches: ci-sources
 	@$(call ci_step,llr-port-bench,$(MAKE) llr-port-bench llr-port-bench-faults)
 	@$(call ci_step,gating-cases-bench,$(MAKE) gating-cases-bench gating-cases-faults)
 	@$(call ci_step,request-fall-bench,$(MAKE) request-fall-bench request-fall-bench-faults)
+	@$(call ci_step,port-reset-bench,$(MAKE) port-reset-bench port-reset-bench-unmended)
 	@$(call ci_step,sram-clock-bench,$(MAKE) sram-clock-bench sram-clock-bench-faults)
 	@$(call ci_step,edge-bench-sweep,$(MAKE) edge-bench-sweep)
 	@$(call ci_step,edge-bench-faults,$(MAKE) edge-bench-faults)
