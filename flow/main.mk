@@ -84,8 +84,8 @@ $(MAIN_DIR)/final.png: $(MAIN_DIR)/8_final.odb flow/picture.tcl
 	$(call draw_picture,$(MAIN_DIR),final)
 
 main-pictures: $(MAIN_DIR)/final.png $(MAIN_DIR)/final.def flow/density_picture.py
-	cp $(MAIN_DIR)/final.png doc/dmap_main_layout.png
-	$(PYTHON_EXE) flow/density_picture.py $(MAIN_DIR)/final.def doc/dmap_main_density.png $(LAYOUT_LEFS)
+	cp $(MAIN_DIR)/final.png doc/dmap_layout.png
+	$(PYTHON_EXE) flow/density_picture.py $(MAIN_DIR)/final.def doc/dmap_density.png $(LAYOUT_LEFS)
 
 # The spare cells as placed in the final layout, for the spare map
 $(MAIN_DIR)/spare_cells.txt: $(MAIN_DIR)/8_final.odb
