@@ -545,6 +545,38 @@ and the return of the request and acknowledge. cfg_clk may have any period
 of 4 ns or more; each reset is held for at least 16 ns and four cfg_clk
 cycles. Both resets may be asserted together and released in any order.
 
+10.4 Flops that take a reset as data
+------------------------------------
+
+Every flop that a reset does not clear, and that takes an asynchronously
+asserted reset (a synchronizer's output) in the cone of its D input, its
+clock gate's enable or an SRAM pin, falls into one of the classes below.
+The table counts the release 1.2.1 RTL, whose 402 registers hold 8,181
+bits. The low-power grade adds six SRAM port gates, three in each of the
+last two classes.
+
+====================================== ========= ====== ===== ===================================================
+Class                                  Registers Bits   Gates What makes the value at the reset edge harmless
+====================================== ========= ====== ===== ===================================================
+synchronizer first stage               1         1      0     ``u_ctrl.u_main_sync.stage1``, resolved by stage 2
+cfg_ack rise                           1         1      0     ``u_ctrl.ack_out`` is read one cfg_clk period later
+read data capture                      1         32     1     ``u_ctrl.read_data`` is captured again before
+                                                              ``cfg_ack`` rises
+pipeline data                          288       6,186  20    read only under a valid tag that the reset clears
+words reloaded before use              8         416    2     scale words and SRAM forwarding, reloaded at the
+                                                              next read
+SRAM write ports                       0         0      0     rows rewritten by initialization
+====================================== ========= ====== ===== ===================================================
+
+``ack_out`` samples the unsynchronized main reset only at the edge that
+leaves PORT_CAPTURE. Its value is used one cfg_clk period later, by the
+sequencer in PORT_ACK and by the host, so it has a full period to resolve,
+as the first stage of a two-flop synchronizer has. Every other flop that a
+reset reaches is cleared by it. The handshake flops ``port_state``,
+``request`` and ``port_again`` see the main reset only through
+``u_main_sync``, and the clk side of ``dmap_ctrl`` has no flop in any class
+of the table.
+
 11 Clocks, clock gating and scan
 ================================
 

@@ -56,7 +56,7 @@ output_ns = [0.0, 2.0]
 scheme = "reset"
 from   = ["rst_n", "cfg_rst_n"]
 modes  = ["func"]
-reason = "asynchronous resets, asserted at once and released through two flops in each domain; the flops that take a synchronized reset as data are cleared by it, except data and memory rows that a cleared valid tag, a cleared held flag or initialization qualifies, and the control port's handshake, which takes the main reset only through the two flops of u_ctrl.u_main_sync"
+reason = "asynchronous resets, asserted at once and released through two flops in each domain; a flop that takes a synchronized reset as data is cleared by it, holds data that a cleared valid tag, a cleared held flag or initialization qualifies, or is on the control port, whose sequencer takes the main reset through the two flops of u_ctrl.u_main_sync and whose cfg_ack rise and read capture, which take it at once, are read a cfg_clk period later and repeated where it held them back (specification, Section 10.4)"
 
 [[crossing]]
 scheme = "other"
