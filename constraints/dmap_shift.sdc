@@ -90,7 +90,7 @@ set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 # Clock domain crossings
 # ==================================================================
 
-set port_registers [get_cells {u_ctrl.port_write* u_ctrl.port_addr[* u_ctrl.port_wdata[*}]
+set port_registers [get_cells {u_ctrl.port_write* u_ctrl.port_addr[* u_ctrl.port_wdata[* u_ctrl.port_again*}]
 
 # The functional crossings keep their bounds, now one shift period, so
 # that the two trees are never timed against each other.
