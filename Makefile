@@ -173,13 +173,13 @@ signoff-step-signoff-main: signoff-step-main-layout
 signoff-step-checks-main: signoff-step-signoff-main
 	@$(call timed_step,checks-main,$(MAKE) -k main-checks main-equiv)
 signoff-step-compact-layout: signoff-step-main-layout
-	@$(call timed_step,compact-layout,$(MAKE) compact-layout check-release-1.2c)
+	@$(call timed_step,compact-layout,$(MAKE) compact-layout check-release-1.2.1c)
 signoff-step-signoff-compact: signoff-step-signoff-main signoff-step-compact-layout
 	@$(call timed_step,signoff-compact,$(SIGNOFF) run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS))
 signoff-step-checks-compact: signoff-step-signoff-compact
 	@$(call timed_step,checks-compact,$(MAKE) -k compact-checks compact-equiv)
 signoff-step-fast-layout: signoff-step-compact-layout
-	@$(call timed_step,fast-layout,$(MAKE) fast-layout check-release-1.2f)
+	@$(call timed_step,fast-layout,$(MAKE) fast-layout check-release-1.2.1f)
 signoff-step-fast-sources: signoff-step-fast-layout
 	@$(call timed_step,fast-sources,$(MAKE) fast-bench-sources)
 signoff-step-signoff-fast: signoff-step-signoff-compact signoff-step-fast-sources
@@ -187,7 +187,7 @@ signoff-step-signoff-fast: signoff-step-signoff-compact signoff-step-fast-source
 signoff-step-checks-fast: signoff-step-signoff-fast
 	@$(call timed_step,checks-fast,$(MAKE) -k fast-checks fast-equiv)
 signoff-step-low-power-layout: signoff-step-fast-layout
-	@$(call timed_step,low-power-layout,$(MAKE) low-power-layout check-release-1.2p)
+	@$(call timed_step,low-power-layout,$(MAKE) low-power-layout check-release-1.2.1p)
 signoff-step-low-power-sources: signoff-step-low-power-layout signoff-step-fast-sources
 	@$(call timed_step,low-power-sources,$(MAKE) low-power-bench-sources)
 signoff-step-signoff-low-power: signoff-step-signoff-fast signoff-step-low-power-sources

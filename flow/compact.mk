@@ -166,12 +166,12 @@ compact-checks: v12-src
 # Recorded layout
 # ==================================================================
 
-# The GDS, parasitics and netlist of release 1.2c, as views-commit
+# The GDS, parasitics and netlist of release 1.2.1c, as views-commit
 # recorded them
-check-release-1.2c: $(COMPACT_DIR)/final.gds
-	@$(call check_digests,views_compact/SHA256SUMS,$(COMPACT_DIR),check-release-1.2c)
+check-release-1.2.1c: $(COMPACT_DIR)/final.gds
+	@$(call check_digests,views_compact/SHA256SUMS,$(COMPACT_DIR),check-release-1.2.1c)
 
-.PHONY: check-release-1.2c
+.PHONY: check-release-1.2.1c
 
 # ==================================================================
 # DRC windows of the compact layout

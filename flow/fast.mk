@@ -149,10 +149,10 @@ fast-views-commit: $(FAST_DIR)/final.gds fast-views
 
 # The GDS, parasitics and netlist of the speed grade, as views-commit
 # recorded them
-check-release-1.2f: $(FAST_DIR)/final.gds
-	@$(call check_digests,views_fast/SHA256SUMS,$(FAST_DIR),check-release-1.2f)
+check-release-1.2.1f: $(FAST_DIR)/final.gds
+	@$(call check_digests,views_fast/SHA256SUMS,$(FAST_DIR),check-release-1.2.1f)
 
-.PHONY: fast-views fast-views-commit check-release-1.2f
+.PHONY: fast-views fast-views-commit check-release-1.2.1f
 
 # ==================================================================
 # Checks

@@ -164,10 +164,10 @@ low-power-views-commit: $(LP_DIR)/final.gds low-power-views
 
 # The GDS, parasitics and netlist of the low-power grade, as
 # views-commit recorded them
-check-release-1.2p: $(LP_DIR)/final.gds
-	@$(call check_digests,views_low_power/SHA256SUMS,$(LP_DIR),check-release-1.2p)
+check-release-1.2.1p: $(LP_DIR)/final.gds
+	@$(call check_digests,views_low_power/SHA256SUMS,$(LP_DIR),check-release-1.2.1p)
 
-.PHONY: low-power-views low-power-views-commit check-release-1.2p
+.PHONY: low-power-views low-power-views-commit check-release-1.2.1p
 
 # ==================================================================
 # Checks
