@@ -109,6 +109,7 @@ include flow/low_power.mk
 include tb/request_fall_bench.mk
 include tb/port_reset_bench.mk
 include scripts/checks/sram_clocks.mk
+include scripts/checks/reset_cone.mk
 
 # ==================================================================
 # Sign-off
@@ -218,7 +219,8 @@ check-release-1.0: $(LAYOUT_DIR)/final.gds
 # gating case, control edge, request fall, port reset and SRAM clock
 # benches with their fault copies. The layout group runs the model tests
 # and the low-power grade through placement, with the early sign-off, its
-# floorplan check and the equivalence of its placed netlist. The mutant
+# floorplan check and the equivalence of its placed netlist, and the
+# reset cone check of the release 1.2.1 and low-power RTL. The mutant
 # draw of release 1.2.1f, and the placement checks of release 1.2.1, the
 # compact outline and the speed grade, are left to make signoff, which
 # rebuilds those grades whole.
@@ -267,6 +269,7 @@ ci-layout: ci-start v12-src
 	@$(call ci_step,low-power-early,$(MAKE) low-power-early)
 	@$(call ci_step,low-power-check-floorplan,$(MAKE) low-power-check-floorplan low-power-floorplan-selftest)
 	@$(call ci_step,low-power-equiv-place,$(MAKE) low-power-equiv-place)
+	@$(call ci_step,reset-cone,$(MAKE) check-reset-cone check-reset-cone-selftest)
 
 # The checks that left CI for make signoff: the function group and
 # mutant draw of the speed grade, release 1.2.1, the compact outline and
