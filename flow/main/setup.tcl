@@ -12,8 +12,12 @@ if {[info exists ::env(TOOL_HOOKS)] && [file exists $::env(TOOL_HOOKS)]} {
 # Floorplan
 # ==================================================================
 
-# The outline, macro columns, pins and start figure are those of the
-# shared settings, so that release 1.2.1 drops in where release 1.2 sat.
+# The outline, macro columns and pins are those of release 1.0, so that
+# release 1.2.1 drops in where release 1.2 sat. Only the start figure
+# differs: the release 1.2.1 netlist fills 55.4% of the frozen core at the
+# floorplan (release 1.0: 55.0%), and register cloning and the spare
+# cells take it to 57.3% (release 1.0: 56.2% with no spares).
+set target_utilization  0.57
 
 # ==================================================================
 # Spare cells
