@@ -67,11 +67,23 @@ $(MAIN_DIR)/final.gds: $(MAIN_DIR)/8_final.odb $(MAIN_DIR)/klayout.lyt flow/stab
 	$(call stream_gds,$(MAIN_DIR))
 
 # The views read the final files as they stand, so the sub-make never
-# takes up the stage rules of the shared flow.
-MAIN_VIEWS_ARGS := LAYOUT_DIR=$(MAIN_DIR) STAMPS=$(MAIN_STAMPS) \
-                      LAYOUT_HOOKS=$(MAIN_HOOKS) TOOL_HOOKS=$(TOOL_HOOKS) VIEWS_AFTER=
+# takes up the stage rules of the shared flow. The timing models are
+# written from sign-off's extraction of the layout, since the flow's own
+# put the cfg_clk outputs 10.3 ps off flat timing at SS (run record 21).
+# Sign-off gives every corner the same parasitics, and the rule fails
+# where it does not. The copy leaves out the date of the extraction.
+MAIN_VIEW_SPEF  := $(MAIN_DIR)/signoff.spef
+MAIN_EXTRACTION := $(BUILD)/signoff/main-parasitics
+MAIN_VIEWS_ARGS := LAYOUT_DIR=$(MAIN_DIR) STAMPS=$(MAIN_STAMPS) VIEW_SPEF=$(MAIN_VIEW_SPEF) \
+                   LAYOUT_HOOKS=$(MAIN_HOOKS) TOOL_HOOKS=$(TOOL_HOOKS) VIEWS_AFTER=
 
-main-views: $(MAIN_DIR)/8_final.odb
+$(MAIN_VIEW_SPEF): $(MAIN_DIR)/final.gds
+	$(SIGNOFF) run $(MAIN_CONFIG) --only parasitics -j 4 --out $(MAIN_EXTRACTION) > $(MAIN_DIR)/logs/signoff_parasitics.log 2>&1 \
+	    || { tail -n 5 $(MAIN_DIR)/logs/signoff_parasitics.log; exit 1; }
+	cmp $(MAIN_EXTRACTION)/parasitics/SS.spef $(MAIN_EXTRACTION)/parasitics/FF.spef
+	grep -v '^\*DATE ' $(MAIN_EXTRACTION)/parasitics/SS.spef > $@
+
+main-views: $(MAIN_DIR)/8_final.odb $(MAIN_VIEW_SPEF)
 	$(MAKE) views $(MAIN_VIEWS_ARGS)
 
 main-views-commit: $(MAIN_DIR)/final.gds main-views
@@ -151,7 +163,7 @@ $(BUILD)/eq_main/dmap.eq.pass: $(STAMPS)/main_equiv.stamp
 
 # The project checks on the layout's own placement, chains, clones and
 # sign-off parasitics
-MAIN_CONFIG     := $(SIGNOFF_CONFIG)
+MAIN_CONFIG     := signoff/dmap.toml
 MAIN_CHECK_ARGS  = LAYOUT_DIR=$(MAIN_DIR) LAYOUT_HOOKS=$(MAIN_HOOKS) \
                       RTL_FILES="$(V12_RTL_FILES)" CHECKS_DIR=$(BUILD)/checks_main \
                       CHECK_PARASITICS_SS=$(BUILD)/signoff/dmap/parasitics/SS.spef \
