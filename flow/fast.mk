@@ -125,14 +125,27 @@ fast-layout: $(FAST_DIR)/final.gds $(FAST_DIR)/4_place.png $(FAST_DIR)/final.png
 # The views rules of the shared flow, run on the final files as they
 # stand, with the 842 ps constraints for the func model and the func
 # hand-off constraints
-FAST_STAMPS    := $(FAST_DIR)/stamps
-FAST_VIEWS_ARGS := LAYOUT_DIR=$(FAST_DIR) STAMPS=$(FAST_STAMPS) SDC=$(FAST_SDC) \
+# The timing models are written from sign-off's extraction of the
+# layout, since the flow's own put the cfg_clk outputs of release 1.2.1f
+# 11.1 ps off flat timing at SS (run record 21). Sign-off gives every
+# corner the same parasitics, and the rule fails where it does not. The
+# copy leaves out the date of the extraction.
+FAST_STAMPS     := $(FAST_DIR)/stamps
+FAST_VIEW_SPEF  := $(FAST_DIR)/signoff.spef
+FAST_EXTRACTION := $(BUILD)/signoff/fast-parasitics
+FAST_VIEWS_ARGS := LAYOUT_DIR=$(FAST_DIR) STAMPS=$(FAST_STAMPS) SDC=$(FAST_SDC) VIEW_SPEF=$(FAST_VIEW_SPEF) \
                    LAYOUT_HOOKS=$(FAST_HOOKS) TOOL_HOOKS=$(TOOL_HOOKS) VIEWS_AFTER=
+
+$(FAST_VIEW_SPEF): $(FAST_DIR)/final.gds
+	$(SIGNOFF) run $(FAST_CONFIG) --only parasitics -j 4 --out $(FAST_EXTRACTION) > $(FAST_DIR)/logs/signoff_parasitics.log 2>&1 \
+	    || { tail -n 5 $(FAST_DIR)/logs/signoff_parasitics.log; exit 1; }
+	cmp $(FAST_EXTRACTION)/parasitics/SS.spef $(FAST_EXTRACTION)/parasitics/FF.spef
+	grep -v '^\*DATE ' $(FAST_EXTRACTION)/parasitics/SS.spef > $@
 
 # The hand-off func constraints must carry the 842 ps clock and name the
 # speed grade's file, and both func models must have read that file,
 # whose crossing bounds they hold.
-fast-views: $(FAST_DIR)/8_final.odb
+fast-views: $(FAST_DIR)/8_final.odb $(FAST_VIEW_SPEF)
 	$(MAKE) views $(FAST_VIEWS_ARGS)
 	@grep -q '^create_clock -name clk -period 842\.0* ' $(FAST_DIR)/views/dmap_func.sdc \
 	    || { echo "fast-views: FAIL $(FAST_DIR)/views/dmap_func.sdc does not carry the 842 ps clock"; exit 1; }
