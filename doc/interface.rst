@@ -270,6 +270,9 @@ readback returns the bin as initialization wrote it. A preload is not
 performed again, because the reset has cleared PRE_LO and PRE_HI, so its
 bin holds the default scale 4096 in all four dimensions. TABLE_CMD then
 holds the bin and bit 8 of the command, as for a preload that is performed.
+A request raised while the cfg_clk side sees the reset is registered after
+it and performed after initialization like any other access, so a preload
+then writes PRE_LO and PRE_HI as the reset left them.
 
 ``cfg_rdata`` is cleared by a control reset and kept by a main reset. It is
 valid only while ``cfg_ack`` is high, and is zero during the ``cfg_ack`` of a

@@ -43,6 +43,7 @@ module dmap_port_reset_tb;
   localparam logic [63:0] DEFAULT_WORD   = {4{16'h1000}};
   localparam int          SWEEP_TRIALS   = 96;
   localparam int          LATE_TRIALS    = 8;
+  localparam int          RAISED_TRIALS  = 4;
   localparam realtime     CUT_DELAY_PS   = 5000;
   localparam realtime     SWEEP_FIRST_PS = 4000;
   localparam realtime     SWEEP_LAST_PS  = 16000;
@@ -508,6 +509,57 @@ module dmap_port_reset_tb;
              late ? "R, acknowledge in flight" : "R", outcome, word_text(cut_word));
   endtask
 
+  // A preload raised while the port sees the reset is registered only
+  // after the reset, so it is performed and writes PRE_LO and PRE_HI as
+  // the reset left them. The request is raised three cfg_clk periods after
+  // the fall, when the port's synchronizer shows the reset.
+  localparam logic [63:0] RESET_PRE_WORD = 64'd0;
+
+  task automatic raised_trial(input logic [6:0] bin, input logic [63:0] word);
+    logic [63:0] table_word;
+    bit          seen;
+    bit          done;
+
+    trials++;
+    trial_errors = 0;
+    start_run();
+    write_register(ADDR_PRE_LO, word[31:0]);
+    write_register(ADDR_PRE_HI, word[63:32]);
+    repeat (IDLE_CYCLES)
+      @(negedge cfg_clk);
+
+    fork
+      main_reset_at($realtime + OFF_GRID_PS);
+      begin
+        #(OFF_GRID_PS + 3 * CFG_PERIOD_PS);
+        raise_request(1'b1, ADDR_TABLE_CMD, {25'd0, bin});
+        if (rst_n !== 1'b0)
+          fail("the preload was raised after the main reset had ended");
+        wait_ack_high(raise_time, seen);
+        if (seen) begin
+          if (ack_rise_time <= init_end())
+            fail($sformatf("cfg_ack rose at %t for the preload raised in the reset, before initialization ended at %t",
+                           ack_rise_time, init_end()));
+          end_request("preload raised in the main reset", done);
+          accesses++;
+        end else begin
+          fail("no cfg_ack within 20 us for the preload raised in the main reset");
+          cfg_req = 1'b0;
+          hangs++;
+        end
+      end
+    join
+
+    read_table(bin, table_word);
+    if (table_word !== RESET_PRE_WORD)
+      fail($sformatf("bin %0d reads %s after the preload raised in the reset, expected %s from the reset values of PRE_LO and PRE_HI",
+                     bin, word_text(table_word), word_text(RESET_PRE_WORD)));
+    if (trial_errors != 0)
+      failed++;
+    $display("TRIAL %s bin %3d word %s: preload raised 12 ns after the fall of rst_n, bin reads %s",
+             padded(trial_name, 10), bin, word_text(word), word_text(table_word));
+  endtask
+
   task automatic run_preload();
     logic [63:0] word;
     logic [6:0]  bin;
@@ -535,6 +587,11 @@ module dmap_port_reset_tb;
         delay = cycle * CFG_PERIOD_PS + 100 + $urandom_range(int'(CFG_PERIOD_PS) - 200) + OFF_GRID_PS;
         preload_trial(bin, word, 1'b1, delay, 1'b0);
       end
+
+    for (int index = 0; index < RAISED_TRIALS; index++) begin
+      trial_name = $sformatf("raised %0d", index);
+      raised_trial($urandom_range(127), {$urandom, $urandom});
+    end
   endtask
 
   // ========================================================================

@@ -97,4 +97,41 @@ port-reset-bench-unmended: $(PORT_DIR)/unmended.f $(foreach run,$(PORT_RUNS),$(P
 	done; \
 	test -z "$$failed" && echo "port-reset-bench-unmended: PASS all $(words $(PORT_RUNS)) runs failed on the unmended RTL as expected"
 
-.PHONY: port-reset-bench port-reset-bench-unmended
+
+# ==================================================================
+# Faults
+# ==================================================================
+
+# Each patch under tests/faults/port_reset_* spoils the mended RTL in a
+# copy. Its header names the run that must catch it (run:) and the
+# message that the run must print (expect:), and the target passes only
+# when every patch fails so.
+PORT_FAULTS      := $(PORT_DIR)/faults
+PORT_FAULT_NAMES := $(patsubst tests/faults/port_reset_%.patch,%,$(wildcard tests/faults/port_reset_*.patch))
+
+$(PORT_FAULTS)/%/files.f: tests/faults/port_reset_%.patch eco/design_1_2.json $(V12_SRC)/applied
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(V12_SRC)/rtl $(@D)/rtl
+	patch -d $(@D) -p1 --quiet --no-backup-if-mismatch < $<
+	sed -n 's/^expect: //p' $< > $(@D)/expect
+	echo 'BENCH FAIL' >> $(@D)/expect
+	sed -n 's/^run: //p' $< > $(@D)/run
+	printf '%s\n' $(call port_files,$(@D)/rtl) > $@
+
+port-reset-bench-faults: $(foreach fault,$(PORT_FAULT_NAMES),$(PORT_FAULTS)/$(fault)/files.f)
+	@test -n "$(PORT_FAULT_NAMES)" || { echo "port-reset-bench-faults: FAIL no fault patches"; exit 1; }
+	@for fault in $(PORT_FAULT_NAMES); do \
+	    folder=$(PORT_FAULTS)/$$fault; \
+	    if $(CHECK_EXPECT_FAILURE) $$folder/expect $$folder/run.log \
+	        timeout $(PORT_TIMEOUT) $(call check_simulation,dmap_port_reset_tb) -f $$folder/files.f \
+	            $(PORT_DEFINES_mended) +test=$$(cat $$folder/run) > $$folder/run.check; then \
+	        printf '%-10s %s\n' $$fault "$$(grep -m 1 -E -- "$$(head -n 1 $$folder/expect)" $$folder/run.log | cut -c 1-150)"; \
+	    else \
+	        printf '%-10s FAIL %s\n' $$fault "$$(cat $$folder/run.check)"; \
+	        failed=1; \
+	    fi; \
+	done; \
+	test -z "$$failed" && echo "port-reset-bench-faults: PASS the bench failed on all $(words $(PORT_FAULT_NAMES)) faults"
+
+.PHONY: port-reset-bench port-reset-bench-unmended port-reset-bench-faults
