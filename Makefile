@@ -257,7 +257,7 @@ ci-benches: ci-sources
 	@$(call ci_step,llr-port-bench,$(MAKE) llr-port-bench llr-port-bench-faults)
 	@$(call ci_step,gating-cases-bench,$(MAKE) gating-cases-bench gating-cases-faults)
 	@$(call ci_step,request-fall-bench,$(MAKE) request-fall-bench request-fall-bench-faults)
-	@$(call ci_step,port-reset-bench,$(MAKE) port-reset-bench port-reset-bench-unmended)
+	@$(call ci_step,port-reset-bench,$(MAKE) port-reset-bench port-reset-bench-unmended port-reset-bench-faults)
 	@$(call ci_step,sram-clock-bench,$(MAKE) sram-clock-bench sram-clock-bench-faults)
 	@$(call ci_step,edge-bench-sweep,$(MAKE) edge-bench-sweep)
 	@$(call ci_step,edge-bench-faults,$(MAKE) edge-bench-faults)
