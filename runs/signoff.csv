@@ -1,34 +1,34 @@
 name,figure,value
 dmap,bench_lane_mbaud,1062.7
 dmap,bench_latency_cycles,139
-dmap,cell_area_um2,7277.93
+dmap,cell_area_um2,7430.77
 dmap,core_area_um2,14360
 dmap,die_area_um2,15726.8
-dmap,excepted_endpoints,3766
+dmap,excepted_endpoints,3812
 dmap,exceptions,27
-dmap,hold_slack_ns,0.009616
+dmap,hold_slack_ns,0.009435
 dmap,max_delays_ns,14.941
 dmap,period_ns,0.941
-dmap,power_mw,59.8972
-dmap,setup_slack_ns,0.020082
-dmap,synth_cells,41575
-dmap,timed_endpoints,34230
-dmap,wire_length_um,231459
+dmap,power_mw,60.6347
+dmap,setup_slack_ns,0.036599
+dmap,synth_cells,41581
+dmap,timed_endpoints,34470
+dmap,wire_length_um,233017
 dmap_compact,bench_lane_mbaud,1062.7
 dmap_compact,bench_latency_cycles,139
-dmap_compact,cell_area_um2,7314.22
+dmap_compact,cell_area_um2,7356.62
 dmap_compact,core_area_um2,12709.1
 dmap_compact,die_area_um2,13996.8
-dmap_compact,excepted_endpoints,3798
+dmap_compact,excepted_endpoints,3804
 dmap_compact,exceptions,27
-dmap_compact,hold_slack_ns,0.009886
+dmap_compact,hold_slack_ns,0.012474
 dmap_compact,max_delays_ns,14.941
 dmap_compact,period_ns,0.941
-dmap_compact,power_mw,59.6025
-dmap_compact,setup_slack_ns,0.028975
-dmap_compact,synth_cells,41575
-dmap_compact,timed_endpoints,34574
-dmap_compact,wire_length_um,225136
+dmap_compact,power_mw,60.3105
+dmap_compact,setup_slack_ns,0.023739
+dmap_compact,synth_cells,41581
+dmap_compact,timed_endpoints,34614
+dmap_compact,wire_length_um,224544
 dmap_fast,bench_lane_mbaud,1187.65
 dmap_fast,bench_latency_cycles,139
 dmap_fast,cell_area_um2,7479.7
