@@ -944,3 +944,91 @@ listed below with the change and the run that covers it.
      - The rules of the new gates are in a bench patch of the low-power
        grade alone, applied to its own copy of the sources.
      - S17, and C7 for releases 1.2 and 1.2f.
+
+8 Review of the release 1.2.1 job
+==================================
+
+Release 1.2.1 mends three faults of the control port under a main reset
+(PR-1 to PR-3) and lays every grade out again. The findings of the job's
+own runs follow them (PJ-1 to PJ-6). Each is listed below with the change
+and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - PR-1
+     - high
+     - A preload registered when a main reset comes was performed again
+       after initialization from the cleared PRE_LO and PRE_HI, and wrote
+       scale 0 into its bin.
+     - The port marks a request that it holds while it sees the reset
+       (``port_again``), and the clk side acknowledges such a preload
+       without writing it, so the bin keeps the default scale.
+     - B3: the port reset bench's preload run, 125 trials; it fails on the
+       RTL without the mend.
+   * - PR-2
+     - high
+     - A fall of ``rst_n`` inside the capture window of a cfg_clk edge could
+       split the handshake flops and hang the port.
+     - The sequencer takes the main reset through ``u_ctrl.u_main_sync``.
+       Only the rise of ``cfg_ack`` and the read capture take it
+       unsynchronized, and a held-back acknowledge is repeated.
+     - B3: the split run, 180 trials, none hangs (112 of 496 hang without
+       the mend); RC1, the reset cone check, and its self-test.
+   * - PR-3
+     - medium
+     - ``cfg_rdata`` was unknown after reset until the first read, when the
+       first access was a write.
+     - A write captures zero.
+     - B3: the four-state write-first run; C15 to C18 four-state runs.
+   * - PJ-1
+     - high
+     - The first mend took the main reset only through the synchronizer, so
+       ``cfg_ack`` rose and ``cfg_rdata`` changed while ``rst_n`` was low.
+     - The rise of ``cfg_ack`` and the capture see the reset at once.
+     - SG15 (fail, 15 errors of the xreset run) and SG16 (pass).
+   * - PJ-2
+     - medium
+     - The shift constraints left ``port_again`` out of the port registers'
+       crossing bounds: two hold misses in shift mode (-12.9 ps at FF).
+     - ``port_again`` joins the port registers in both modes.
+     - S18 (fail) and S18b.
+   * - PJ-3
+     - medium
+     - The timing models of releases 1.2.1 and 1.2.1f from the flow's
+       extraction were 10.3 and 11.1 ps off flat timing at SS.
+     - Both are written from sign-off's extraction, as those of the
+       low-power grade are.
+     - C15 and C17 (0.8 ps at most).
+   * - PJ-4
+     - medium
+     - Sign-off's mutant draw left ``u_main_sync.stage2`` held at 1 in
+       ``port_load``: no bench raised a request while the port sees the
+       reset.
+     - The preload run raises a preload then and checks that it is
+       registered after the reset; the survivor is a hand-made fault.
+     - B3 and ``make port-reset-bench-faults``; the row
+       ``port_reset_mutant`` stays open, since sign-off's draw does not run
+       the port reset bench.
+   * - PJ-5
+     - low
+     - The floorplan check held release 1.2.1's start figure (57.26% after
+       cloning and spares) to the shared 56% within one point.
+     - The grade's settings give 57%, as the other grades in the same
+       outline have their own start figures; the outline is unchanged.
+     - F, C15.
+   * - PJ-6
+     - low
+     - The reset cone walk found ``u_ctrl.ack_out`` to be the one flop
+       whose own value, taken from the unsynchronized reset, the next edge
+       uses.
+     - Kept, since ``cfg_ack`` must not rise while ``rst_n`` is low. The
+       value is used one cfg_clk period later, as a synchronizer's first
+       stage is (specification, Section 10.4).
+     - RC1 (class of its own in the table).

@@ -130,8 +130,8 @@ Address Name      Type Reset        Fields
 Unused bits read as zero. A write of rate 0 stores 1. STATUS reads
 ``0x00000202`` after reset with ``LANES = 2``.
 
-VERSION exists from release 1.2 and reads ``0x00000102`` there (Section
-4.5).
+VERSION exists from release 1.2 and reads ``0x00000102`` there and in
+release 1.2.1 (Section 4.5).
 
 4.2 Table commands
 ------------------
@@ -222,8 +222,9 @@ therefore repeat the preload after the release.
 -----------
 
 VERSION gives the release of the block: bits [15:8] hold the major and bits
-[7:0] the minor release number, and every other bit reads zero. Release 1.2
-reads ``0x00000102``. It is a constant: writes to it are ignored, and it
+[7:0] the minor release number, and every other bit reads zero. Releases
+1.2 and 1.2.1 and all their grades read ``0x00000102``, since the patch level
+and the grade are not encoded. It is a constant: writes to it are ignored, and it
 reads the same at any time, after a main or a control reset and in the
 first access after either ends.
 
