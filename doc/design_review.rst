@@ -950,7 +950,7 @@ listed below with the change and the run that covers it.
 
 Release 1.2.1 mends three faults of the control port under a main reset
 (PR-1 to PR-3) and lays every grade out again. The findings of the job's
-own runs follow them (PJ-1 to PJ-6). Each is listed below with the change
+own runs follow them (PJ-1 to PJ-8). Each is listed below with the change
 and the run that covers it.
 
 .. list-table::
@@ -1032,3 +1032,18 @@ and the run that covers it.
        value is used one cfg_clk period later, as a synchronizer's first
        stage is (specification, Section 10.4).
      - RC1 (class of its own in the table).
+   * - PJ-7
+     - high
+     - Sign-off's rtl check of release 1.2.1f leaves the 85 register clones
+       of its layout unpartnered and fails 1,179 registers downstream.
+     - None yet: the synthesis made again is byte-identical, and the
+       equivalence proof with clone hints passes. The grade is not signed
+       off.
+     - S20 and P11 (both fail); row ``fast_rtl_clones``.
+   * - PJ-8
+     - medium
+     - Three hand-made faults of the gating case and request fall benches
+       no longer applied to the mended ``dmap_ctrl.v``, and CI20 failed.
+     - Each was made again with the same spoil on the release 1.2.1 RTL.
+     - ``make gating-cases-faults`` (8 of 8) and ``make
+       request-fall-bench-faults`` (2 of 2); CI21.

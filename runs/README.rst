@@ -144,6 +144,27 @@ D6    4e4ebf0 drc draws        \-        \-      \-        \-       0 deck   \- 
 D7    4e4ebf0 drc draws        \-        \-      \-        \-       0 deck   \-           release 1.2p, seeds 601 to 609: 135 of 168 windows, 36 of 54 pin windows
 C7    4e4ebf0 sign-off         +16.1     0       +8.5      \-       0 deck   7,312        clean make signoff, 1.2, 1.2c, 1.2f, 1.2p: PASS, all digests, 9,822 s
 CI19  4acbb2c CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone, after the records: pass, 647 s
+SG15  4dc1c17 sign-off part    \-        \-      \-        \-       \-       \-           first control port mend, uncommitted: design pass, bench FAIL (xreset, 15 errors)
+SG16  812d3fe sign-off part    \-        \-      \-        \-       \-       \-           release 1.2.1 RTL, design and bench: pass, 16 of 16
+B3    4164fff bench            \-        \-      \-        \-       \-       \-           port reset bench: 3 runs pass; all fail without the mend; its fault fails
+RC1   8155967 own checks       \-        \-      \-        \-       \-       \-           reset cone check of the 1.2.1 and 1.2.1p RTL: pass, 64 s; self-test fails as it must
+L2    bea32ed final            +27.4     0       +9.7      \-       0        8,918        release 1.2.1, new layout in the release 1.0 outline
+L3    bea32ed final            +14.0     0       +13.0     \-       0        8,839        release 1.2.1c, compact outline
+L4    bea32ed final            +15.5     0       +11.7     \-       0        8,962        release 1.2.1f, 842 ps
+L5    bea32ed final            +18.4     0       +9.9      \-       0        8,825        release 1.2.1p, gated SRAM port clocks
+S18   f1ea850 sign-off         +36.6     0       -12.9     \-       0 deck   7,431        release 1.2.1 with --record: FAIL slack (shift hold at port_again), 28 passed
+P8    bea32ed sign-off part    \-        \-      \-        \-       \-       \-           release 1.2.1p --only parasitics, the extraction its views are written from
+S19   8155967 sign-off         +23.7     0       +12.5     \-       0 deck   7,357        release 1.2.1c with --record: SIGNOFF PASS, 29 passed
+C16   8155967 own checks       \-        \-      \-        \-       \-       \-           make compact-checks on S19: all 8 pass; timing models 7.6 ps; make compact-equiv EQUIVALENT
+P9    fdd8979 sign-off part    \-        \-      \-        \-       \-       \-           release 1.2.1 --only parasitics for its views
+P10   e21ec35 sign-off part    \-        \-      \-        \-       \-       \-           release 1.2.1f --only parasitics for its views
+S18b  4164fff sign-off         +36.6     0       +9.4      \-       0 deck   7,431        release 1.2.1 with --record: SIGNOFF PASS, 29 passed, 3,104 s
+C15   4164fff own checks       \-        \-      \-        \-       \-       \-           make main-checks on S18b: all 8 pass, timing models 0.8 ps (10.3 ps before the views moved to sign-off's extraction); make main-equiv EQUIVALENT
+D8    030d060 drc draws        \-        \-      \-        \-       0 deck   \-           release 1.2.1, seeds 701 to 704: 108 of 168 windows, 28 of 54 pin windows with the record draw
+S20   030d060 sign-off         +24.4     0       +10.9     \-       0 deck   7,475        release 1.2.1f with --record: FAIL rtl (85 clones unpartnered, 342 points undecided), 28 passed; its end ran beside CI20
+C17   030d060 own checks       \-        \-      \-        \-       \-       \-           make fast-checks on S20: all 8 pass, timing models 0.8 ps; make fast-equiv EQUIVALENT
+CI20  f6fac82 CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone: FAIL, a gating case fault patch no longer applied; stopped
+C18   ec5699e own checks       \-        \-      \-        \-       \-       \-           make low-power-checks on S21's parasitics, low-power-gate-checks, low-power-equiv: all pass
 ===== ======= ================ ========= ======= ========= ======== ======== ============ ==========================
 
 The sign-off figures of the newest recorded run of each design (``dmap``,
@@ -179,4 +200,5 @@ Record                   Subject
 18_speed_grade.rst       speed grade bench at 842 ps, new benches, baseline, plan
 19_release_1_2f.rst      release 1.2f: sign-off, own checks, views, DRC windows, benches, CI
 20_release_1_2p.rst      release 1.2p: gated SRAM clocks, sign-off, own checks, views, benches, proofs, DRC windows, CI
+21_release_1_2_1.rst     release 1.2.1: control port mend, new layouts of the four grades, sign-off, own checks, views, CI
 ======================== ==================================================
