@@ -31,31 +31,31 @@ dmap_compact,timed_endpoints,34614
 dmap_compact,wire_length_um,224544
 dmap_fast,bench_lane_mbaud,1187.65
 dmap_fast,bench_latency_cycles,139
-dmap_fast,cell_area_um2,7479.7
+dmap_fast,cell_area_um2,7475.3
 dmap_fast,core_area_um2,14360
 dmap_fast,die_area_um2,15726.8
-dmap_fast,excepted_endpoints,3770
+dmap_fast,excepted_endpoints,3774
 dmap_fast,exceptions,27
-dmap_fast,hold_slack_ns,0.009702
+dmap_fast,hold_slack_ns,0.010945
 dmap_fast,max_delays_ns,14.842
 dmap_fast,period_ns,0.842
-dmap_fast,power_mw,66.8288
-dmap_fast,setup_slack_ns,0.021728
-dmap_fast,synth_cells,43017
-dmap_fast,timed_endpoints,34310
-dmap_fast,wire_length_um,232010
+dmap_fast,power_mw,66.1545
+dmap_fast,setup_slack_ns,0.024436
+dmap_fast,synth_cells,43219
+dmap_fast,timed_endpoints,34302
+dmap_fast,wire_length_um,229488
 dmap_low_power,bench_lane_mbaud,1062.7
 dmap_low_power,bench_latency_cycles,139
-dmap_low_power,cell_area_um2,7311.75
+dmap_low_power,cell_area_um2,7337.73
 dmap_low_power,core_area_um2,14360
 dmap_low_power,die_area_um2,15726.8
-dmap_low_power,excepted_endpoints,3820
+dmap_low_power,excepted_endpoints,3832
 dmap_low_power,exceptions,27
-dmap_low_power,hold_slack_ns,0.008541
+dmap_low_power,hold_slack_ns,0.008806
 dmap_low_power,max_delays_ns,14.941
 dmap_low_power,period_ns,0.941
-dmap_low_power,power_mw,49.6903
-dmap_low_power,setup_slack_ns,0.016067
-dmap_low_power,synth_cells,41514
-dmap_low_power,timed_endpoints,34454
-dmap_low_power,wire_length_um,231789
+dmap_low_power,power_mw,49.8108
+dmap_low_power,setup_slack_ns,0.025386
+dmap_low_power,synth_cells,41590
+dmap_low_power,timed_endpoints,34498
+dmap_low_power,wire_length_um,229461
