@@ -158,45 +158,22 @@ It passed 28 checks and failed one::
 The shift constraints had left ``port_again`` out of the port registers'
 crossing bounds. With it in, S18b on commit 4164fff, on the same layout,
 ended in ``SIGNOFF PASS`` (29 passed) in 3,104 s. S19 judged the compact
-grade on commit 8155967 and ended in ``SIGNOFF PASS`` (29 passed).
+grade on commit 8155967 and S21 the low-power grade on commit ec5699e,
+and both ended in ``SIGNOFF PASS`` (29 passed).
 
-===================== ========== ========== ========== ==========
-Figure                S18b 1.2.1 S19 1.2.1c S20 1.2.1f S21 1.2.1p
-===================== ========== ========== ========== ==========
-Setup, func SS (ps)   +36.6      +23.7      @S20SETUP@ @S21SETUP@
-Hold, func FF (ps)    +9.4       +12.5      @S20HOLD@  @S21HOLD@
-Power, TT (mW)        60.63      60.31      @S20POW@   @S21POW@
-IR drop               2.12%      2.28%      @S20IR@    @S21IR@
-Placed cells          51,077     50,395     @S20CELLS@ @S21CELLS@
-Mutants, all          29 of 30   29 of 30   @S20MUT@   @S21MUT@
-Mutants, control      18 of 20   18 of 20   @S20CMUT@  @S21CMUT@
-DRC judged markers    0          0          @S20DRC@   @S21DRC@
-Verdict               PASS (29)  PASS (29)  @S20V@     @S21V@
-===================== ========== ========== ========== ==========
-
-S20 judged the speed grade on commit 030d060. It passed 28 checks and
-failed ``rtl``, the comparison of the final netlist with the RTL::
-
-    FAIL  rtl          4 of 6 items passed, 4319 s
-            fail registers: 1179 of 8181 registers' next states differ from the RTL: u_adapt.g_stage[1].g_dim[0].g_carry.remainder_q[0], ...
-            note: 85 registers of the final netlist have no partner: in_v_clone1, in_v_clone2, u_adapt.error_from_update_clone1, ...
-            note: every difference comes through those registers: rebuild if the RTL changed; if synthesis moved or recoded them, keep their names or list them in [[retimed]] (signoff help logic)
-
-Its ``points.txt`` lists 85 unpartnered registers (the layout's clones),
-1,257 unmatched points downstream of them and 342 undecided ones. The
-speed grade's synthesis was run again from the release 1.2.1 RTL and gave a
-byte-identical netlist, so the layout is not older than the RTL, and ``make
-fast-equiv`` proves the final netlist EQUIVALENT to that synthesis with
-the clone hints and the synthesis to the RTL. The end of S20 ran beside
-CI20, which loaded the machine well past its 15 cores, so P11 ran the rtl
-group alone on the same layout (``signoff run signoff/dmap_fast.toml
---only rtl``, 2,105 s). It failed the same way, with the same 85
-unpartnered registers, 1,257 unmatched and 342 undecided points, so the
-failure does not come from the load. The same check paired the clones of
-releases 1.2.1 (127) and 1.2.1c (163), and those of release 1.2f, and why
-it leaves the speed grade's unpaired was not found. Release 1.2.1f is
-therefore not signed off (``fast_rtl_clones``); the equivalence proof of
-``make fast-equiv`` stands in for the check.
+=================== ========== ========== ========== ==========
+Figure              S18b 1.2.1 S19 1.2.1c S20 1.2.1f S21 1.2.1p
+=================== ========== ========== ========== ==========
+Setup, func SS (ps) +36.6      +23.7      +24.4      +25.4
+Hold, func FF (ps)  +9.4       +12.5      +10.9      +8.8
+Power, TT (mW)      60.63      60.31      66.15      49.81
+IR drop             2.12%      2.28%      2.74%      1.93%
+Placed cells        51,077     50,395     51,761     50,473
+Mutants, all        29 of 30   29 of 30   29 of 30   29 of 30
+Mutants, control    18 of 20   18 of 20   18 of 20   18 of 20
+DRC judged markers  0          0          0          0
+Verdict             PASS (29)  PASS (29)  FAIL (28)  PASS (29)
+=================== ========== ========== ========== ==========
 
 Release 1.2 had +20.1 ps of setup, +9.6 ps of hold and 59.90 mW on its
 metal-only layout (S11). The new layout of the same function draws
@@ -219,14 +196,14 @@ models were moved to sign-off's extraction too (0.8 ps). The compact
 outline's models from the flow's extraction stay within 7.6 ps, and were
 kept.
 
-====== ======== ========= ==== ======== ===== ========= ============= ======
-Run    Grade    Fanout    SLVT Band ps  Scan  Start     Timing model  Result
-====== ======== ========= ==== ======== ===== ========= ============= ======
-C15    1.2.1    24        24.17% 29.5   8,302 57.55%    0.8 ps        8 of 8
-C16    1.2.1c   19        19.85% 28.5   8,338 65.04%    7.6 ps        8 of 8
-C17    1.2.1f   @C17FAN@  @C17VT@ @C17BAL@ @C17SCAN@ @C17UTIL@ @C17TM@ @C17RES@
-C18    1.2.1p   @C18FAN@  @C18VT@ @C18BAL@ @C18SCAN@ @C18UTIL@ @C18TM@ @C18RES@
-====== ======== ========= ==== ======== ===== ========= ============= ======
+====== ======== ====== ====== ======= ====== ====== ============ ======
+Run    Grade    Fanout SLVT   Band ps Scan   Start  Timing model Result
+====== ======== ====== ====== ======= ====== ====== ============ ======
+C15    1.2.1    24     24.17% 29.5    8,302  57.55% 0.8 ps       8 of 8
+C16    1.2.1c   19     19.85% 28.5    8,338  65.04% 7.6 ps       8 of 8
+C17    1.2.1f   24     20.73% 28.0    8,260  58.60% 0.8 ps       8 of 8
+C18    1.2.1p   22     20.29% 31.5    8,306  57.49% 0.8 ps       8 of 8
+====== ======== ====== ====== ======= ====== ====== ============ ======
 
 Every four-state run passed on the RTL and the final netlist, and the port
 registers of every grade are within 30 ps of the mean clock arrival at SS
@@ -263,8 +240,32 @@ and on the east edge (``llr_data`` pins); ``make main-drc-windows`` lists
 them. The speed and
 low-power grades were drawn only by their record runs.
 
-9 Not run
-=========
+9 CI
+====
+
+CI20 ran ``.ci/run`` in a clean clone of commit f6fac82 with an empty
+HOME. Its bench group failed at once: the hand-made fault
+``tests/faults/gating_cases_preload_kept.patch`` no longer applied to the
+mended ``dmap_ctrl.v``, and neither did
+``gating_cases_read_gate_no_reset.patch`` nor ``request_fall_late.patch``.
+The run was stopped. The three were made again with the same spoil on the
+release 1.2.1 RTL, and their benches fail on all of them (8 of 8 and 2 of
+2). CI21, a clean clone of commit 918811d with an empty HOME, passed in
+1,036 s, its first 12 minutes beside the end of S21. Its steps:
+
+=========================== ======== ======
+Step                        Time     Result
+=========================== ======== ======
+ci-function                    743 s pass
+ci-mutants                     925 s pass
+edge-bench-sweep               135 s pass
+reset-cone                      68 s pass
+low-power-place                 67 s pass
+port-reset-bench                 8 s pass
+=========================== ======== ======
+
+10 Not run
+==========
 
 - A clean ``make signoff`` from a new clone. Its layout, whole-run, own
   check and equivalence steps ran one by one in one build, and the release

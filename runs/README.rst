@@ -165,6 +165,9 @@ S20   030d060 sign-off         +24.4     0       +10.9     \-       0 deck   7,4
 C17   030d060 own checks       \-        \-      \-        \-       \-       \-           make fast-checks on S20: all 8 pass, timing models 0.8 ps; make fast-equiv EQUIVALENT
 CI20  f6fac82 CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone: FAIL, a gating case fault patch no longer applied; stopped
 C18   ec5699e own checks       \-        \-      \-        \-       \-       \-           make low-power-checks on S21's parasitics, low-power-gate-checks, low-power-equiv: all pass
+P11   ec5699e sign-off part    \-        \-      \-        \-       \-       \-           release 1.2.1f --only rtl, alone: FAIL the same way as S20 (85 clones unpartnered), 2,105 s
+S21   ec5699e sign-off         +25.4     0       +8.8      \-       0 deck   7,338        release 1.2.1p with --record: SIGNOFF PASS, 29 passed, 49.81 mW
+CI21  918811d CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone, empty HOME: pass, 1,036 s, beside the end of S21
 ===== ======= ================ ========= ======= ========= ======== ======== ============ ==========================
 
 The sign-off figures of the newest recorded run of each design (``dmap``,
