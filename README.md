@@ -110,11 +110,14 @@ Open items and estimates, each also a project row in `signoff/pending`:
   equivalent to it with the clone hints and it to the RTL, which stands in.
   The same check paired the clones of releases 1.2.1 and 1.2.1c, and why it
   does not pair these was not found (`fast_rtl_clones`).
-- Sign-off's mutant draw leaves one survivor of the new logic in every
-  grade: `u_ctrl.u_main_sync.stage2` held at 1 in `port_load`, which lets
-  the port register a request while it sees the reset. The port reset
-  bench catches it as a hand-made fault, but it is not one of sign-off's
-  extra benches, so the draw counts 29 of 30 (`port_reset_mutant`).
+- Sign-off's mutant draws leave three survivors of the new control logic
+  in every grade (29 of 30 and 18 of 20). The port reset bench, which is not
+  one of sign-off's extra benches, catches two of them as hand-made faults:
+  `u_main_sync.stage2` held at 1 in `port_load`, and `port_again` cleared at
+  every edge. No bench catches the third, in which the PORT_ACK branch that
+  repeats a held-back acknowledge sends the sequencer to an unused state;
+  the split run passes on it (`tests/faults/missed_port_reset_ack_recovery.patch`,
+  `port_reset_mutant`).
 - Clip count bits 23 to 31 are out of reach of a bench run in CI time, so
   a mutant that holds one of them at zero would survive; the design's bench
   reaches bits 16 to 22 (`clip_mutant_survivors`).
