@@ -308,12 +308,12 @@ low-power-gate-checks: check-sram-clocks check-sram-clocks-selftest sram-clock-b
 # ==================================================================
 
 # The arrival at SS at every flop, SRAM gate and SRAM clock pin, on the
-# final layout with the record run's parasitics, and on release 1.2
+# final layout with the record run's parasitics, and on release 1.2.1
 low-power-arrival:
 	CHECK_DEF=$(LP_DIR)/final.def CHECK_PARASITICS=$(LP_SIGNOFF_DIR)/parasitics/SS.spef \
 	    CHECK_SDC=$(LP_SDC) LAYOUT_DIR=$(LP_DIR) LAYOUT_HOOKS=$(LP_HOOKS) \
 	    $(OPENROAD) -exit -no_splash scripts/sram_arrival.tcl | grep -E '^(sram_arrival|flops|u_)'
-	CHECK_DEF=$(V12_LAYOUT)/final.def CHECK_PARASITICS=$(BUILD)/signoff/dmap/parasitics/SS.spef \
+	CHECK_DEF=$(MAIN_DIR)/final.def CHECK_PARASITICS=$(BUILD)/signoff/dmap/parasitics/SS.spef \
 	    CHECK_SDC=$(LP_SDC) $(OPENROAD) -exit -no_splash scripts/sram_arrival.tcl | grep -E '^(sram_arrival|flops|u_)'
 
 .PHONY: low-power-arrival

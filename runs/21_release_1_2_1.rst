@@ -110,8 +110,15 @@ fault, and the bench fails on it::
     load       ERROR 63467.7335 ns: preload: raised 0: bin 35 reads 10001000_10001000 after the preload raised in the reset, expected 00000000_00000000 from the rese
     port-reset-bench-faults: PASS the bench failed on all 1 faults
 
-The port reset bench is not an extra bench of sign-off, so sign-off's draw
-still counts the mutant as a survivor (``port_reset_mutant``).
+S18b's control-block draw left two more survivors of the new logic:
+``port_again`` cleared at every edge, and the PORT_ACK branch that repeats
+a held-back acknowledge sent to an unused state. The first is
+``tests/faults/port_reset_again_cleared.patch``, on which the preload run
+fails (bin 106 reads zero). The split run passes on the second, which
+stays in the tree as ``tests/faults/missed_port_reset_ack_recovery.patch``,
+outside the faults target, as a miss of the bench. The port reset bench is
+not an extra bench of sign-off, so sign-off's draws still count all three
+as survivors (``port_reset_mutant``).
 
 5 Layouts
 =========
