@@ -1013,9 +1013,10 @@ and the run that covers it.
        reset.
      - The preload run raises a preload then and checks that it is
        registered after the reset; the survivor is a hand-made fault.
-     - B3 and ``make port-reset-bench-faults``; the row
-       ``port_reset_mutant`` stays open, since sign-off's draw does not run
-       the port reset bench.
+     - B3 and ``make port-reset-bench-faults``. The control draw left two
+       more survivors; the bench catches ``port_again`` cleared at every
+       edge and misses the PORT_ACK repeat sent to an unused state. The row
+       ``port_reset_mutant`` stays open.
    * - PJ-5
      - low
      - The floorplan check held release 1.2.1's start figure (57.26% after
