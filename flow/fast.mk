@@ -127,9 +127,7 @@ fast-layout: $(FAST_DIR)/final.gds $(FAST_DIR)/4_place.png $(FAST_DIR)/final.png
 # hand-off constraints
 # The timing models are written from sign-off's extraction of the
 # layout, since the flow's own put the cfg_clk outputs of release 1.2.1f
-# 11.1 ps off flat timing at SS (run record 21). Sign-off gives every
-# corner the same parasitics, and the rule fails where it does not. The
-# copy leaves out the date of the extraction.
+# 11.1 ps off flat timing at SS (run record 21).
 FAST_STAMPS     := $(FAST_DIR)/stamps
 FAST_VIEW_SPEF  := $(FAST_DIR)/signoff.spef
 FAST_EXTRACTION := $(BUILD)/signoff/fast-parasitics
@@ -137,10 +135,7 @@ FAST_VIEWS_ARGS := LAYOUT_DIR=$(FAST_DIR) STAMPS=$(FAST_STAMPS) SDC=$(FAST_SDC) 
                    LAYOUT_HOOKS=$(FAST_HOOKS) TOOL_HOOKS=$(TOOL_HOOKS) VIEWS_AFTER=
 
 $(FAST_VIEW_SPEF): $(FAST_DIR)/final.gds
-	$(SIGNOFF) run $(FAST_CONFIG) --only parasitics -j 4 --out $(FAST_EXTRACTION) > $(FAST_DIR)/logs/signoff_parasitics.log 2>&1 \
-	    || { tail -n 5 $(FAST_DIR)/logs/signoff_parasitics.log; exit 1; }
-	cmp $(FAST_EXTRACTION)/parasitics/SS.spef $(FAST_EXTRACTION)/parasitics/FF.spef
-	grep -v '^\*DATE ' $(FAST_EXTRACTION)/parasitics/SS.spef > $@
+	$(call signoff_extraction,$(FAST_CONFIG),$(FAST_DIR),$(FAST_EXTRACTION))
 
 # The hand-off func constraints must carry the 842 ps clock and name the
 # speed grade's file, and both func models must have read that file,

@@ -108,6 +108,18 @@ VIEW_INPUTS  := flow/views.tcl flow/no_driver.tcl $(LAYOUT_SETUP)
 # extraction unless a grade names another
 VIEW_SPEF ?= $(LAYOUT_DIR)/final.spef
 
+# $(call signoff_extraction,CONFIG,LAYOUT FOLDER,RUN FOLDER) writes the
+# target from sign-off's extraction of a layout, for a grade whose models
+# are written from it. Sign-off gives every corner the same parasitics,
+# and the rule fails where it does not. The copy leaves out the date of
+# the extraction.
+define signoff_extraction
+	$(SIGNOFF) run $(1) --only parasitics -j 4 --out $(3) > $(2)/logs/signoff_parasitics.log 2>&1 \
+	    || { tail -n 5 $(2)/logs/signoff_parasitics.log; exit 1; }
+	cmp $(3)/parasitics/SS.spef $(3)/parasitics/FF.spef
+	grep -v '^\*DATE ' $(3)/parasitics/SS.spef > $@
+endef
+
 # The constraints that each mode's hand-off file is written from. A grade
 # with its own func constraints passes them in SDC.
 VIEW_SDC_func  = $(SDC)

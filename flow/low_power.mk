@@ -140,8 +140,6 @@ low-power-layout: $(LP_DIR)/final.gds $(LP_DIR)/4_place.png $(LP_DIR)/final.png 
 # stand, with the 941 ps constraints of release 1.2. The timing models
 # are written from sign-off's extraction of the layout, since the flow's
 # own put the models up to 9.3 ps off flat timing at SS (run record 20).
-# Sign-off gives every corner the same parasitics, and the rule fails
-# where it does not. The copy leaves out the date of the extraction.
 LP_STAMPS     := $(LP_DIR)/stamps
 LP_VIEW_SPEF  := $(LP_DIR)/signoff.spef
 LP_VIEWS_ARGS := LAYOUT_DIR=$(LP_DIR) STAMPS=$(LP_STAMPS) SDC=$(LP_SDC) VIEW_SPEF=$(LP_VIEW_SPEF) \
@@ -149,10 +147,7 @@ LP_VIEWS_ARGS := LAYOUT_DIR=$(LP_DIR) STAMPS=$(LP_STAMPS) SDC=$(LP_SDC) VIEW_SPE
 LP_EXTRACTION := $(BUILD)/signoff/low-power-parasitics
 
 $(LP_VIEW_SPEF): $(LP_DIR)/final.gds
-	$(SIGNOFF) run $(LP_CONFIG) --only parasitics -j 4 --out $(LP_EXTRACTION) > $(LP_DIR)/logs/signoff_parasitics.log 2>&1 \
-	    || { tail -n 5 $(LP_DIR)/logs/signoff_parasitics.log; exit 1; }
-	cmp $(LP_EXTRACTION)/parasitics/SS.spef $(LP_EXTRACTION)/parasitics/FF.spef
-	grep -v '^\*DATE ' $(LP_EXTRACTION)/parasitics/SS.spef > $@
+	$(call signoff_extraction,$(LP_CONFIG),$(LP_DIR),$(LP_EXTRACTION))
 
 low-power-views: $(LP_DIR)/8_final.odb $(LP_VIEW_SPEF)
 	$(MAKE) views $(LP_VIEWS_ARGS)

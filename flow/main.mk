@@ -70,18 +70,13 @@ $(MAIN_DIR)/final.gds: $(MAIN_DIR)/8_final.odb $(MAIN_DIR)/klayout.lyt flow/stab
 # takes up the stage rules of the shared flow. The timing models are
 # written from sign-off's extraction of the layout, since the flow's own
 # put the cfg_clk outputs 10.3 ps off flat timing at SS (run record 21).
-# Sign-off gives every corner the same parasitics, and the rule fails
-# where it does not. The copy leaves out the date of the extraction.
 MAIN_VIEW_SPEF  := $(MAIN_DIR)/signoff.spef
 MAIN_EXTRACTION := $(BUILD)/signoff/main-parasitics
 MAIN_VIEWS_ARGS := LAYOUT_DIR=$(MAIN_DIR) STAMPS=$(MAIN_STAMPS) VIEW_SPEF=$(MAIN_VIEW_SPEF) \
                    LAYOUT_HOOKS=$(MAIN_HOOKS) TOOL_HOOKS=$(TOOL_HOOKS) VIEWS_AFTER=
 
 $(MAIN_VIEW_SPEF): $(MAIN_DIR)/final.gds
-	$(SIGNOFF) run $(MAIN_CONFIG) --only parasitics -j 4 --out $(MAIN_EXTRACTION) > $(MAIN_DIR)/logs/signoff_parasitics.log 2>&1 \
-	    || { tail -n 5 $(MAIN_DIR)/logs/signoff_parasitics.log; exit 1; }
-	cmp $(MAIN_EXTRACTION)/parasitics/SS.spef $(MAIN_EXTRACTION)/parasitics/FF.spef
-	grep -v '^\*DATE ' $(MAIN_EXTRACTION)/parasitics/SS.spef > $@
+	$(call signoff_extraction,$(MAIN_CONFIG),$(MAIN_DIR),$(MAIN_EXTRACTION))
 
 main-views: $(MAIN_DIR)/8_final.odb $(MAIN_VIEW_SPEF)
 	$(MAKE) views $(MAIN_VIEWS_ARGS)

@@ -412,6 +412,17 @@ module dmap_port_reset_tb;
   // Preload cut by a main reset
   // ========================================================================
 
+  // Both resets, then PRE_LO and PRE_HI, then a few idle cycles
+  task automatic start_preload_trial(input logic [63:0] word);
+    trials++;
+    trial_errors = 0;
+    start_run();
+    write_register(ADDR_PRE_LO, word[31:0]);
+    write_register(ADDR_PRE_HI, word[63:32]);
+    repeat (IDLE_CYCLES)
+      @(negedge cfg_clk);
+  endtask
+
   // late = 0: rst_n falls `delay` after the edge R that registers the
   // preload. late = 1: it falls `delay` after the clk side's acknowledge
   // reached the first flop of the port's synchronizer, which means the
@@ -431,13 +442,7 @@ module dmap_port_reset_tb;
     realtime     preload_ack;
     string       outcome;
 
-    trials++;
-    trial_errors = 0;
-    start_run();
-    write_register(ADDR_PRE_LO, word[31:0]);
-    write_register(ADDR_PRE_HI, word[63:32]);
-    repeat (IDLE_CYCLES)
-      @(negedge cfg_clk);
+    start_preload_trial(word);
 
     raise_request(1'b1, ADDR_TABLE_CMD, {25'd0, bin});
     @(posedge cfg_clk);
@@ -520,13 +525,7 @@ module dmap_port_reset_tb;
     bit          seen;
     bit          done;
 
-    trials++;
-    trial_errors = 0;
-    start_run();
-    write_register(ADDR_PRE_LO, word[31:0]);
-    write_register(ADDR_PRE_HI, word[63:32]);
-    repeat (IDLE_CYCLES)
-      @(negedge cfg_clk);
+    start_preload_trial(word);
 
     fork
       main_reset_at($realtime + OFF_GRID_PS);
