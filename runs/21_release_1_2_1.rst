@@ -271,6 +271,10 @@ low-power-place                 67 s pass
 port-reset-bench                 8 s pass
 =========================== ======== ======
 
+CI22 ran it again on commit b051926, after the last records and the
+review mends (one rule for the sign-off extraction, one set-up task in the
+port reset bench), alone on the machine: pass in 1,007 s.
+
 10 Not run
 ==========
 

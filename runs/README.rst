@@ -168,6 +168,7 @@ C18   ec5699e own checks       \-        \-      \-        \-       \-       \- 
 P11   ec5699e sign-off part    \-        \-      \-        \-       \-       \-           release 1.2.1f --only rtl, alone: FAIL the same way as S20 (85 clones unpartnered), 2,105 s
 S21   ec5699e sign-off         +25.4     0       +8.8      \-       0 deck   7,338        release 1.2.1p with --record: SIGNOFF PASS, 29 passed, 49.81 mW
 CI21  918811d CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone, empty HOME: pass, 1,036 s, beside the end of S21
+CI22  b051926 CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone, empty HOME, after the review mends: pass, 1,007 s
 ===== ======= ================ ========= ======= ========= ======== ======== ============ ==========================
 
 The sign-off figures of the newest recorded run of each design (``dmap``,

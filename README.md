@@ -257,7 +257,7 @@ the floorplan check that CI runs (run record 21).
 | Views rebuild | equal to `views_low_power/` | 7 of 7 | S21 | met |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 100.0% and 99.5%; 29 of 30 and 18 of 20 | S21 | met |
 | DRC and LVS | no marker beyond stock | 0 judged markers in the record run's draw (36 of 168 windows) | S21 | met on the windows checked; no named draws |
-| CI from a clean clone, empty HOME | about 20 minutes | 1,036 s, its first 12 minutes beside the end of S21 | CI21 (commit 918811d) | met |
+| CI from a clean clone, empty HOME | about 20 minutes | 1,007 s alone; 1,036 s with its first 12 minutes beside the end of S21 | CI22 (commit b051926), CI21 (commit 918811d) | met |
 | Whole sign-off | SIGNOFF PASS | PASS with `--record`, 29 passed | S21 | met |
 
 The views of release 1.2.1p are in `views_low_power/`. `make
