@@ -112,12 +112,12 @@ Open items and estimates, each also a project row in `signoff/pending`:
   does not pair these was not found (`fast_rtl_clones`).
 - Sign-off's mutant draws leave three survivors of the new control logic
   in every grade (29 of 30 and 18 of 20). The port reset bench, which is not
-  one of sign-off's extra benches, catches two of them as hand-made faults:
-  `u_main_sync.stage2` held at 1 in `port_load`, and `port_again` cleared at
-  every edge. No bench catches the third, in which the PORT_ACK branch that
-  repeats a held-back acknowledge sends the sequencer to an unused state;
-  the split run passes on it (`tests/faults/missed_port_reset_ack_recovery.patch`,
-  `port_reset_mutant`).
+  one of sign-off's extra benches, catches all three as hand-made faults in
+  its preload run: `u_main_sync.stage2` held at 1 in `port_load`,
+  `port_again` cleared at every edge, and the PORT_ACK branch that repeats a
+  held-back acknowledge sent to an unused state. Its split run passes on
+  the third, which is kept as that run's miss
+  (`tests/faults/missed_port_reset_ack_recovery.patch`, `port_reset_mutant`).
 - Clip count bits 23 to 31 are out of reach of a bench run in CI time, so
   a mutant that holds one of them at zero would survive; the design's bench
   reaches bits 16 to 22 (`clip_mutant_survivors`).
