@@ -11,6 +11,20 @@ set block       [ord::get_db_block]
 set scan_master [[ord::get_db] findMaster $scan_cell]
 set sync_names  {(^|\.)u_\w*sync\w*\.}
 
+# Registers that a block's settings keep from cloning, as glob patterns
+# on the netlist's names. None by default.
+if {![info exists clone_excluded]} {
+    set clone_excluded {}
+}
+proc clone_excluded_name {name} {
+    foreach pattern $::clone_excluded {
+        if {[string match $pattern [string map {\\ ""} $name]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 estimate_parasitics -placement
 
 # ==================================================================
@@ -115,6 +129,10 @@ set over_limit 0
 set failing    0
 foreach inst [$block getInsts] {
     if {[$inst getMaster] ne $scan_master || [regexp $sync_names [$inst getName]]} {
+        continue
+    }
+    if {[clone_excluded_name [$inst getName]]} {
+        puts "Clone: [plain_name [$inst getName]] is excluded by the settings"
         continue
     }
     set output [$inst findITerm QN]

@@ -38,3 +38,19 @@ set spare_mix {
     AND2x2_ASAP7_75t_L    1
     OR2x2_ASAP7_75t_L     1
 }
+
+# ==================================================================
+# Register cloning
+# ==================================================================
+
+# Sign-off's rtl check gave none of this grade's 85 clones a partner
+# while the layout had a clone of difference_sum[18], and passed with
+# that one clone merged back into its register and nothing else changed
+# (run record 22). The register starts no failing path and is kept whole.
+set clone_excluded      {{u_energy.difference_sum\[18\]*}}
+
+# With that register kept whole, the layout that cloned from 20 sinks
+# ended with five product registers at 25 to 27 sinks, since repair
+# copies gates in their fan-out (run record 22). The grade clones from
+# 16 sinks, as the compact outline does.
+set clone_sink_margin   8
