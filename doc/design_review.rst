@@ -1037,10 +1037,13 @@ and the run that covers it.
      - high
      - Sign-off's rtl check of release 1.2.1f leaves the 85 register clones
        of its layout unpartnered and fails 1,179 registers downstream.
-     - None yet: the synthesis made again is byte-identical, and the
-       equivalence proof with clone hints passes. The grade is not signed
-       off.
-     - S20 and P11 (both fail); row ``fast_rtl_clones``.
+     - Mended by a new layout. Timing repair had rebuilt one gate to take
+       ``u_energy.difference_sum[18]`` from the register and from its
+       clone; with that clone merged back the check passed. The grade's
+       settings keep the register whole and clone from 16 sinks, so that
+       no register passes 24 sinks.
+     - S20 and P11 fail; P12 and P14 to P17 pass; S22 ``SIGNOFF PASS``
+       (run record 22).
    * - PJ-8
      - medium
      - Three hand-made faults of the gating case and request fall benches

@@ -1520,6 +1520,15 @@ settings change with the set: 60% with the first set and 63% with both.
 The SLVT share is 21.42% placed and 20.71% at the end, against 18.28% for
 release 1.2 and the limit of 28%.
 
+The speed grade clones from 16 sinks, a margin of 8 below the limit as in
+the compact outline, because timing repair copies gates in the fan-out of
+the product registers: cloned from 20, five of them ended at 25 to 27
+sinks. Its settings keep ``u_energy.difference_sum[18]`` whole. With a
+clone of that register, timing repair rebuilt one gate to take both
+copies, and sign-off's rtl check then paired none of the layout's clones
+(run record 22). Release 1.2.1f holds 213 clones of 174 registers and
+starts at 58.66% after cloning.
+
 16.9 Power and static drop
 --------------------------
 

@@ -169,6 +169,19 @@ P11   ec5699e sign-off part    \-        \-      \-        \-       \-       \- 
 S21   ec5699e sign-off         +25.4     0       +8.8      \-       0 deck   7,338        release 1.2.1p with --record: SIGNOFF PASS, 29 passed, 49.81 mW
 CI21  918811d CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone, empty HOME: pass, 1,036 s, beside the end of S21
 CI22  b051926 CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone, empty HOME, after the review mends: pass, 1,007 s
+P12   e2b5e5f sign-off part    \-        \-      \-        \-       \-       \-           1.2.1f --only rtl, S20 layout with the clone of difference_sum[18] merged back: PASS, 659 s
+P13   e2b5e5f sign-off part    \-        \-      \-        \-       \-       \-           1.2.1f --only rtl, all 85 clones merged back by a scratch script: FAIL 67 registers; not used
+P14   e2b5e5f sign-off part    \-        \-      \-        \-       \-       \-           1.2.1f --only rtl, S20 netlist after scan, before cloning: PASS, 612 s
+P15   e2b5e5f sign-off part    \-        \-      \-        \-       \-       \-           1.2.1f --only rtl, S20 netlist after cloning, before repair: PASS, 700 s
+B4    1857257 bench            \-        \-      \-        \-       \-       \-           port reset bench faults: 3 of 3 fail the bench, ack_recovery by the preload run
+L6    1857257 final            +14.8     0       +11.6     \-       0        \-           release 1.2.1f, difference_sum[18] whole, uncommitted settings; 84 clones
+P16   1857257 sign-off part    \-        \-      \-        \-       \-       \-           1.2.1f --only rtl on L6: PASS, 1,088 s; own fanout FAIL (27 sinks)
+L7    1857257 final            \-        \-      \-        \-       \-       \-           1.2.1, 1.2.1c, 1.2.1p from the cloning stage with the new cloning script: GDS, SPEF and netlist equal to their digests
+L8    e29e55e final            +22.3     0       +12.9     \-       0        9,031        release 1.2.1f, clones from 16 sinks, difference_sum[18] whole: 213 clones
+P17   e29e55e sign-off part    \-        \-      \-        \-       \-       \-           1.2.1f --only rtl on L8: PASS, 973 s
+C19   e29e55e own checks       \-        \-      \-        \-       \-       \-           make fast-checks on sign-off's extraction of L8: all 8 pass, fanout 22, timing models 0.4 ps; make fast-equiv EQUIVALENT; floorplan check 58.66%
+S22   e29e55e sign-off         +28.0     0       +12.3     \-       0 deck   7,544        release 1.2.1f with --record: SIGNOFF PASS, 29 passed, 3,315 s
+CB1   e29e55e clean rebuild    \-        \-      \-        \-       \-       \-           clean clone, make: four grades to GDS and views in 2,288 s; all digest checks pass, 28 view files equal
 ===== ======= ================ ========= ======= ========= ======== ======== ============ ==========================
 
 The sign-off figures of the newest recorded run of each design (``dmap``,
@@ -205,4 +218,5 @@ Record                   Subject
 19_release_1_2f.rst      release 1.2f: sign-off, own checks, views, DRC windows, benches, CI
 20_release_1_2p.rst      release 1.2p: gated SRAM clocks, sign-off, own checks, views, benches, proofs, DRC windows, CI
 21_release_1_2_1.rst     release 1.2.1: control port mend, new layouts of the four grades, sign-off, own checks, views, CI
+22_release_1_2_1f.rst    release 1.2.1f: the clone that the rtl check lost, new layout, sign-off, port reset fault, DRC draws
 ======================== ==================================================

@@ -31,19 +31,19 @@ dmap_compact,timed_endpoints,34614
 dmap_compact,wire_length_um,224544
 dmap_fast,bench_lane_mbaud,1187.65
 dmap_fast,bench_latency_cycles,139
-dmap_fast,cell_area_um2,7475.3
+dmap_fast,cell_area_um2,7543.97
 dmap_fast,core_area_um2,14360
 dmap_fast,die_area_um2,15726.8
-dmap_fast,excepted_endpoints,3774
+dmap_fast,excepted_endpoints,3808
 dmap_fast,exceptions,27
-dmap_fast,hold_slack_ns,0.010945
+dmap_fast,hold_slack_ns,0.012283
 dmap_fast,max_delays_ns,14.842
 dmap_fast,period_ns,0.842
-dmap_fast,power_mw,66.1545
-dmap_fast,setup_slack_ns,0.024436
+dmap_fast,power_mw,66.9089
+dmap_fast,setup_slack_ns,0.028032
 dmap_fast,synth_cells,43219
-dmap_fast,timed_endpoints,34302
-dmap_fast,wire_length_um,229488
+dmap_fast,timed_endpoints,34814
+dmap_fast,wire_length_um,231674
 dmap_low_power,bench_lane_mbaud,1062.7
 dmap_low_power,bench_latency_cycles,139
 dmap_low_power,cell_area_um2,7337.73

@@ -83,7 +83,7 @@ judged on their own new layouts:
 |---|---|---|---|---|
 | 1.2.1 `dmap` | S18b, commit 4164fff | SIGNOFF PASS, 29 passed | C15: all 8 pass | EQUIVALENT |
 | 1.2.1c `dmap_compact` | S19, commit 8155967 | SIGNOFF PASS, 29 passed | C16: all 8 pass | EQUIVALENT |
-| 1.2.1f `dmap_fast` | S20, commit 030d060 | SIGNOFF FAIL, 28 passed, rtl failed (see Release 1.2.1f) | C17: all 8 pass | EQUIVALENT |
+| 1.2.1f `dmap_fast` | S22, commit e29e55e | SIGNOFF PASS, 29 passed | C19: all 8 pass | EQUIVALENT |
 | 1.2.1p `dmap_low_power` | S21, commit ec5699e | SIGNOFF PASS, 29 passed | C18: all 8 pass | EQUIVALENT |
 
 Not run for release 1.2.1, and so not yet shown:
@@ -102,14 +102,6 @@ Open items and estimates, each also a project row in `signoff/pending`:
 - The SRAM timing and power rest on the kit's typical-only view, so those
   figures are estimates, and the GDS holds the SRAM as an empty cell that
   the integrator fills (`sram_typical_views`).
-- Release 1.2.1f is not signed off. Sign-off's rtl check leaves the 85
-  register clones of its layout without a partner and fails 1,179 of 8,181
-  registers and 78 of 730 macro inputs downstream of them, in S20 and in
-  the rtl group run alone (P11). Its synthesis made again is
-  byte-identical, and `make fast-equiv` proves the final netlist
-  equivalent to it with the clone hints and it to the RTL, which stands in.
-  The same check paired the clones of releases 1.2.1 and 1.2.1c, and why it
-  does not pair these was not found (`fast_rtl_clones`).
 - Sign-off's mutant draws leave three survivors of the new control logic
   in every grade (29 of 30 and 18 of 20). The port reset bench, which is not
   one of sign-off's extra benches, catches all three as hand-made faults in
@@ -191,8 +183,8 @@ ECO on release 1.1, itself an ECO on release 1.0) gives way to a new
 layout: release 1.2.1 is laid out afresh from its synthesis in the
 release 1.0 outline, pins and grid, with the 504 spare cells of the other
 grades (`flow/main.mk`, `flow/main/setup.tcl`). Releases 1.2c, 1.2f and
-1.2p were laid out again with their unchanged settings as 1.2.1c, 1.2.1f
-and 1.2.1p. The layouts of releases 1.0 to 1.2p, their ECO stages and
+1.2p were laid out again as 1.2.1c, 1.2.1f and 1.2.1p, with their settings
+unchanged but for the cloning of 1.2.1f. The layouts of releases 1.0 to 1.2p, their ECO stages and
 their digest checks are no longer built; they run at commit 4dc1c17
 (section Releases 1.0 to 1.2p).
 
@@ -291,39 +283,41 @@ limits are in `signoff/dmap_fast.limits.toml`, its configuration in
 `signoff/dmap_fast.toml`, its settings in `flow/fast/setup.tcl` and
 `constraints/dmap_fast_func.sdc`, and its plan in the specification,
 Section 16. The settings are those of release 1.2f, which the grade
-replaces. Its layout and density are in
+replaces, except that it clones registers from 16 sinks and keeps
+`u_energy.difference_sum[18]` whole (specification, Section 16.8). Its layout and density are in
 [doc/dmap_fast_layout.png](doc/dmap_fast_layout.png) and
 [doc/dmap_fast_density.png](doc/dmap_fast_density.png).
 
 The table gives each target against the measurement on the release 1.2.1f
-layout. S20 is the whole sign-off run with `--record` on commit
-030d060, C17 the own checks (`make fast-checks`, `make fast-equiv`)
-on its parasitics, and F the floorplan check (run record 21).
+layout. S22 is the whole sign-off run with `--record` on commit
+e29e55e, C19 the own checks (`make fast-checks`, `make fast-equiv`) on
+sign-off's extraction of the same layout, and F2 the floorplan check
+(run record 22).
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Setup at SS, 842 ps, 5% OCV, 28 ps uncertainty | slack >= 0 | +24.4 ps (func), +7.71 ns (shift) | S20 | met |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +10.9 ps (FF), +39.9 ps (SS) in func; +10.9 ps (FF) in shift | S20 | met |
-| Port budgets: sym 420 ps, llr 380 ps, cfg 2 ns | sdc check | pass | S20 | met |
-| Lane throughput | >= 1,187.5 MBd | 1,187.6 MBd | S20 | met |
-| Latency, fixed | <= 148 cycles | 139 | S20 | met |
-| Die area, release 1.0 outline | <= 15,727 um2 | 137.376 x 114.480 um (15,727 um2) | S20 | met |
-| Static IR drop per rail | <= 3% | 2.74% (19.2 mV) | S20 | met |
-| Power and energy, TT workload | reported | 66.15 mW, 27.9 pJ per symbol | S20 | measured |
-| Size | about 50,000 cells | 51,761 placed (504 spares), 43,219 synthesized | S20 | met |
-| Start utilization | 58%, within 1 point after cloning, -1 to +2 placed | 56.65% for the floorplan's netlist, 58.30% after cloning, 58.60% placed, 61.84% at the end | F, C17 | met |
-| SLVT share | <= 28% | 20.73% | C17 | met |
-| Register fanout after cloning | <= 24 sinks | worst 24 | C17 | met |
-| LLR-lane stage band at SS | <= 50 ps | 28.0 ps | C17 | met |
-| Port registers against mean clock arrival | within 30 ps | pass at SS and FF | C17 | met |
-| Scan: 16 chains shift | flush of every chain | 16 chains, 8,260 flops | C17 | met |
-| No control output unknown after a reset | four-state run at 842 ps | pass on RTL and final netlist | C17 | met |
-| Hand-off timing models against flat timing | within 8 ps | worst 0.8 ps (shift SS, scan_out), from sign-off's extraction; 11.1 ps from the flow's | C17 | met |
-| Equivalence, final netlist against synthesis and RTL | proved | S20 equiv pass, rtl FAIL; `make fast-equiv` EQUIVALENT, which stands in for the rtl check | S20, C17 | open |
-| Views rebuild | equal to `views_fast/` | 7 of 7 | S20 | met |
-| DRC and LVS | no marker beyond stock | 0 judged markers in the record run's draw (36 of 168 windows) | S20 | met on the windows checked; no named draws |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 100.0% and 99.5%; 29 of 30 and 18 of 20 | S20 | met |
-| Whole sign-off | SIGNOFF PASS | FAIL: 28 passed, `rtl` failed with the layout's 85 register clones unpartnered; the rtl group alone on the same layout (P11) failed the same way | S20 | open |
+| Setup at SS, 842 ps, 5% OCV, 28 ps uncertainty | slack >= 0 | +28.0 ps (func), +7.69 ns (shift) | S22 | met |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +12.3 ps (FF), +38.9 ps (SS) in func; +12.3 ps (FF) in shift | S22 | met |
+| Port budgets: sym 420 ps, llr 380 ps, cfg 2 ns | sdc check | pass | S22 | met |
+| Lane throughput | >= 1,187.5 MBd | 1,187.6 MBd | S22 | met |
+| Latency, fixed | <= 148 cycles | 139 | S22 | met |
+| Die area, release 1.0 outline | <= 15,727 um2 | 137.376 x 114.480 um (15,727 um2) | S22 | met |
+| Static IR drop per rail | <= 3% | 2.75% (19.3 mV) | S22 | met |
+| Power and energy, TT workload | reported | 66.91 mW, 28.2 pJ per symbol | S22 | measured |
+| Size | about 50,000 cells | 51,955 placed (504 spares), 43,219 synthesized | S22 | met |
+| Start utilization | 58%, within 1 point after cloning, -1 to +2 placed | 56.65% for the floorplan's netlist, 58.66% after cloning, 58.96% placed, 62.32% at the end | F2, C19 | met |
+| SLVT share | <= 28% | 22.85% | C19 | met |
+| Register fanout after cloning | <= 24 sinks | worst 22 | C19 | met |
+| LLR-lane stage band at SS | <= 50 ps | 28.7 ps | C19 | met |
+| Port registers against mean clock arrival | within 30 ps | pass at SS and FF | C19 | met |
+| Scan: 16 chains shift | flush of every chain | 16 chains, 8,388 flops | C19 | met |
+| No control output unknown after a reset | four-state run at 842 ps | pass on RTL and final netlist | C19 | met |
+| Hand-off timing models against flat timing | within 8 ps | worst 0.4 ps (func and shift SS, cfg_rdata), from sign-off's extraction | C19 | met |
+| Equivalence, final netlist against synthesis and RTL | proved | S22 equiv and rtl pass; `make fast-equiv` EQUIVALENT | S22, C19 | met |
+| Views rebuild | equal to `views_fast/` | 7 of 7 | S22 | met |
+| DRC and LVS | no marker beyond stock | 0 judged markers in the record run's draw and 3 named draws (seeds 501 to 503); 103 of 168 windows, 21 of the 54 with port or SRAM pins | S22, D9 | met on the windows checked |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 100.0% and 99.5%; 29 of 30 and 18 of 20 | S22 | met |
+| Whole sign-off | SIGNOFF PASS | PASS with `--record`, 29 passed; S20 on the first layout of the grade failed its rtl check (run record 22) | S22 | met |
 
 The views of release 1.2.1f are in `views_fast/`, with timing models
 written from sign-off's extraction of the layout, since the flow's own put
