@@ -1,6 +1,6 @@
-==================================================
+=====================================================
 Run 22: release 1.2.1f, the clone that the check lost
-==================================================
+=====================================================
 
 Release 1.2.1f, the speed grade, failed sign-off's rtl check in S20 (run
 record 21): the check left the 85 register clones of its layout without a
@@ -198,16 +198,19 @@ the port reset bench is not one of its extra benches.
 =============
 
 D9 added named draws of sign-off's DRC check on release 1.2.1 (seeds 705 to
-711) and on the new layout of release 1.2.1f (seeds 501 to 503), each
+712), on the new layout of release 1.2.1f (seeds 501 to 506) and on
+release 1.2.1p (seeds 601 to 605), each
 ``make build/signoff-GRADE-drc-SEED/drc.done``, one or two at a time beside
-the other runs. Every draw passed. The windows reached, with each grade's
+the other runs, in 625 to 859 s each. Every draw passed. The windows reached, with each grade's
 record run:
 
 ======== ====================== ============= ==================
 Grade    Draws                  Windows       Port or SRAM pins
 ======== ====================== ============= ==================
-1.2.1    S18b, 701 to 711       142 of 168    44 of 54
-1.2.1f   S22, 501 to 503        103 of 168    21 of 54
+1.2.1    S18b, 701 to 712       143 of 168    44 of 54
+1.2.1f   S22, 501 to 506        122 of 168    27 of 54
+1.2.1p   S21, 601 to 605        114 of 168    28 of 54
+1.2.1c   S19                    36 of 143     9 of 51
 ======== ====================== ============= ==================
 
 No draw found a judged marker. The pin windows of release 1.2.1 that no
@@ -215,7 +218,32 @@ draw reached lie on the west edge (``sym_data`` and scan pins), over the
 SRAM pin columns, at the south edge's control pins and on the east edge
 (``llr_data`` pins); ``make main-drc-windows`` lists them.
 
-8 Clean rebuild
+8 Release runs
+==============
+
+R7 ran ``signoff run signoff/dmap.toml --release -j 8`` on release 1.2.1
+(commit 6ee173e, its own ``--out``, beside one DRC draw at a time), in
+2,483 s. It ended in ``SIGNOFF PASS``, 30 checks passed, the record check among them:
+all 15 figures of S18b within their bounds. At a release only the
+design's own bench counts toward the mutant bars, and the control draw
+then stands exactly at its bar::
+
+    mutants control 70 % (at least 70), 14 of 20 caught (1 others proved equivalent)
+
+The six survivors are the three clock-gate reset mutants and
+``u_adapt.carry_en`` held at 1, which release 1.2 had too, and two of the
+control port: ``port_again`` cleared at every edge and the PORT_ACK branch
+sent to an unused state. The design's bench is locked, and the benches
+that catch them are not counted at a release, so one more survivor of a
+control change would fail the release bar.
+
+R8 ran the same on release 1.2.1f (``signoff/dmap_fast.toml``, commit
+6ee173e) after R7, and also ended in ``SIGNOFF PASS`` with 30 checks
+passed, the record check holding the 15 figures of S22. Its control draw
+left the same six survivors, 14 of 20 against the bar of 14. The release
+runs of releases 1.2.1c and 1.2.1p were not run.
+
+9 Clean rebuild
 ===============
 
 CB1 cloned commit e29e55e into a new folder with an empty ``build/`` and
@@ -226,14 +254,16 @@ their views: 2,288 s, beside the DRC draws. ``make check-release-1.2.1``,
 rebuilt to its committed digest, and all 28 view files equal those in
 ``views/``, ``views_compact/``, ``views_fast/`` and ``views_low_power/``.
 
-9 Not run
-=========
+10 Not run
+==========
 
 - A clean ``make signoff``: CB1 rebuilt the layouts and views only, and the
   whole runs, own checks and equivalence proofs ran in the working build
   (S18b, S19, S21 and S22 on layouts whose digests CB1 matched). The
   release checks were not run.
-- More named DRC draws. The speed grade's new layout and the low-power
-  grade have fewer draws than release 1.2.1.
+- The release runs of releases 1.2.1c and 1.2.1p.
+- More named DRC draws: 10 pin windows of release 1.2.1, 27 of release
+  1.2.1f, 26 of release 1.2.1p and 42 of release 1.2.1c were reached by
+  no draw.
 - The port reset bench as an extra bench of sign-off, so that sign-off's
   draws would count its three faults as caught.

@@ -182,6 +182,9 @@ P17   e29e55e sign-off part    \-        \-      \-        \-       \-       \- 
 C19   e29e55e own checks       \-        \-      \-        \-       \-       \-           make fast-checks on sign-off's extraction of L8: all 8 pass, fanout 22, timing models 0.4 ps; make fast-equiv EQUIVALENT; floorplan check 58.66%
 S22   e29e55e sign-off         +28.0     0       +12.3     \-       0 deck   7,544        release 1.2.1f with --record: SIGNOFF PASS, 29 passed, 3,315 s
 CB1   e29e55e clean rebuild    \-        \-      \-        \-       \-       \-           clean clone, make: four grades to GDS and views in 2,288 s; all digest checks pass, 28 view files equal
+D9    e29e55e drc draws        \-        \-      \-        \-       0 deck   \-           1.2.1 seeds 705 to 712 (143 of 168, 44 of 54 pin windows), 1.2.1f 501 to 506 (122, 27), 1.2.1p 601 to 605 (114, 28)
+R7    6ee173e sign-off         +36.6     0       +9.4      \-       0 deck   7,431        release run, --release, release 1.2.1: SIGNOFF PASS, 30 passed; control mutants 14 of 20, at the bar
+R8    6ee173e sign-off         +28.0     0       +12.3     \-       0 deck   7,544        release run, --release, release 1.2.1f: SIGNOFF PASS, 30 passed; control mutants 14 of 20, at the bar
 ===== ======= ================ ========= ======= ========= ======== ======== ============ ==========================
 
 The sign-off figures of the newest recorded run of each design (``dmap``,

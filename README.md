@@ -44,8 +44,9 @@ The table gives each target of the specification against the newest
 measurement, on the release 1.2.1 layout (`build/dmap_main`). S18b is the
 whole sign-off run with `--record` on commit 4164fff, C15 the project's own
 checks (`make main-checks`, `make main-equiv`) on its parasitics, F the
-floorplan check (`make main-check-floorplan`), B3 the port reset bench and
-RC1 the reset cone check (run record 21). Run records are in `runs/`.
+floorplan check (`make main-check-floorplan`), B3 the port reset bench,
+RC1 the reset cone check and D8 four named DRC draws (run record 21), and
+D9 eight more (run record 22). Run records are in `runs/`.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
@@ -69,7 +70,7 @@ RC1 the reset cone check (run record 21). Run records are in `runs/`.
 | Control port under a main reset | interface, Section 5 | port reset bench: 3 runs pass, fail on the RTL without the mend, and its fault fails | B3 | met |
 | Flops that take a reset as data | each in a class of specification 10.4 | 402 registers walked in the release 1.2.1 and low-power RTL; none unmatched | RC1 | met |
 | Hand-off timing models against flat timing | within 8 ps | worst 0.8 ps (shift SS, scan_out), from sign-off's extraction | C15 | met |
-| DRC and LVS | no marker beyond stock | 0 judged markers in the record run's draw and 4 named draws (seeds 701 to 704); 108 of 168 windows, 28 of the 54 with port or SRAM pins | S18b, D8 | met on the windows checked |
+| DRC and LVS | no marker beyond stock | 0 judged markers in the record run's draw and 12 named draws (seeds 701 to 712); 143 of 168 windows, 44 of the 54 with port or SRAM pins | S18b, D8, D9 | met on the windows checked |
 | Equivalence, netlist against RTL | proved | S18b equiv and rtl pass; `make main-equiv`: EQUIVALENT | S18b, C15 | met |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 100.0% and 99.5%; 29 of 30 and 18 of 20 | S18b | met |
 | Whole sign-off | SIGNOFF PASS | PASS with `--record`, 29 passed; S18 on the same layout failed only its shift hold (run record 21) | S18b | met |
@@ -86,16 +87,22 @@ judged on their own new layouts:
 | 1.2.1f `dmap_fast` | S22, commit e29e55e | SIGNOFF PASS, 29 passed | C19: all 8 pass | EQUIVALENT |
 | 1.2.1p `dmap_low_power` | S21, commit ec5699e | SIGNOFF PASS, 29 passed | C18: all 8 pass | EQUIVALENT |
 
+Release runs (`signoff run ... --release`): R7 on release 1.2.1 ended in
+SIGNOFF PASS with 30 checks passed, the record check among them
+(run record 22), and R8 on release 1.2.1f the same, 30 passed. At a release only the design's own bench
+counts toward the mutant bars, and the control draw stands exactly at its
+bar (14 of 20 against 14) in both.
+
 Not run for release 1.2.1, and so not yet shown:
 
-- A clean `make signoff` from a new clone with an empty `build/`. Its
-  layout, whole-run, own-check and equivalence steps were run one by one in
-  one build (run record 21), and its release checks were not run
-  (`clean_rebuild`).
-- The release runs (`signoff run ... --release`) of the four grades.
-- Named DRC draws beyond four on release 1.2.1. The other grades' DRC
-  windows are only those of their record runs' own draws
-  (`drc_windows_1_2_1`).
+- A clean `make signoff` from a new clone. A clean clone rebuilt the four
+  grades with `make` to their GDS, SPEF and netlist digests and committed
+  views (CB1), but the whole runs, own checks and equivalence proofs ran in
+  the working build, and the release checks were not run (`clean_rebuild`).
+- The release runs of releases 1.2.1c and 1.2.1p.
+- DRC windows beyond those drawn: no draw reached 10 of the 54 pin windows
+  of release 1.2.1, 27 of release 1.2.1f, 26 of release 1.2.1p and 42 of
+  the 51 of release 1.2.1c (`drc_windows_1_2_1`).
 
 Open items and estimates, each also a project row in `signoff/pending`:
 
@@ -248,7 +255,7 @@ the floorplan check that CI runs (run record 21).
 | Equivalence, final netlist against synthesis and RTL | proved | S21 equiv and rtl pass; `make low-power-equiv` EQUIVALENT | S21, C18 | met |
 | Views rebuild | equal to `views_low_power/` | 7 of 7 | S21 | met |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 100.0% and 99.5%; 29 of 30 and 18 of 20 | S21 | met |
-| DRC and LVS | no marker beyond stock | 0 judged markers in the record run's draw (36 of 168 windows) | S21 | met on the windows checked; no named draws |
+| DRC and LVS | no marker beyond stock | 0 judged markers in the record run's draw and 5 named draws (seeds 601 to 605); 114 of 168 windows, 28 of the 54 with port or SRAM pins | S21, D9 | met on the windows checked |
 | CI from a clean clone, empty HOME | about 20 minutes | 1,007 s alone; 1,036 s with its first 12 minutes beside the end of S21 | CI22 (commit b051926), CI21 (commit 918811d) | met |
 | Whole sign-off | SIGNOFF PASS | PASS with `--record`, 29 passed | S21 | met |
 
@@ -315,9 +322,9 @@ sign-off's extraction of the same layout, and F2 the floorplan check
 | Hand-off timing models against flat timing | within 8 ps | worst 0.4 ps (func and shift SS, cfg_rdata), from sign-off's extraction | C19 | met |
 | Equivalence, final netlist against synthesis and RTL | proved | S22 equiv and rtl pass; `make fast-equiv` EQUIVALENT | S22, C19 | met |
 | Views rebuild | equal to `views_fast/` | 7 of 7 | S22 | met |
-| DRC and LVS | no marker beyond stock | 0 judged markers in the record run's draw and 3 named draws (seeds 501 to 503); 103 of 168 windows, 21 of the 54 with port or SRAM pins | S22, D9 | met on the windows checked |
+| DRC and LVS | no marker beyond stock | 0 judged markers in the record run's draw and 6 named draws (seeds 501 to 506); 122 of 168 windows, 27 of the 54 with port or SRAM pins | S22, D9 | met on the windows checked |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 100.0% and 99.5%; 29 of 30 and 18 of 20 | S22 | met |
-| Whole sign-off | SIGNOFF PASS | PASS with `--record`, 29 passed; S20 on the first layout of the grade failed its rtl check (run record 22) | S22 | met |
+| Whole sign-off | SIGNOFF PASS | PASS with `--record`, 29 passed | S22 | met |
 
 The views of release 1.2.1f are in `views_fast/`, with timing models
 written from sign-off's extraction of the layout, since the flow's own put
