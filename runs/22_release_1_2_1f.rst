@@ -254,7 +254,14 @@ their views: 2,288 s, beside the DRC draws. ``make check-release-1.2.1``,
 rebuilt to its committed digest, and all 28 view files equal those in
 ``views/``, ``views_compact/``, ``views_fast/`` and ``views_low_power/``.
 
-10 Not run
+10 CI
+=====
+
+CI23 ran ``.ci/run`` in a clean clone of commit b333dbc with an empty
+HOME, alone on the machine, and passed in 1,103 s: ci-function 792 s,
+ci-mutants 1,026 s, and the port reset bench with its three faults 9 s.
+
+11 Not run
 ==========
 
 - A clean ``make signoff``: CB1 rebuilt the layouts and views only, and the
