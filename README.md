@@ -87,9 +87,9 @@ judged on their own new layouts:
 | 1.2.1f `dmap_fast` | S22, commit e29e55e | SIGNOFF PASS, 29 passed | C19: all 8 pass | EQUIVALENT |
 | 1.2.1p `dmap_low_power` | S21, commit ec5699e | SIGNOFF PASS, 29 passed | C18: all 8 pass | EQUIVALENT |
 
-Release runs (`signoff run ... --release`): R7 on release 1.2.1 ended in
-SIGNOFF PASS with 30 checks passed, the record check among them
-(run record 22), and R8 on release 1.2.1f the same, 30 passed. At a release only the design's own bench
+Release runs (`signoff run ... --release`), both on commit 6ee173e: R7 on
+release 1.2.1 ended in SIGNOFF PASS with 30 checks passed, the record check
+among them, and R8 on release 1.2.1f the same, 30 passed (run record 22). At a release only the design's own bench
 counts toward the mutant bars, and the control draw stands exactly at its
 bar (14 of 20 against 14) in both.
 
