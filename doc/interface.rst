@@ -244,8 +244,9 @@ sampled at the second rising edge of ``clk`` after the first edge at which
 ``rst_n`` is high. Control accesses wait until initialization has ended.
 
 While ``rst_n`` is low, ``cfg_ack`` does not rise, and ``cfg_rdata`` changes
-only when a control reset clears it. The rest of the cfg_clk side takes the main reset through a two-flop
-synchronizer and sees it from the third rising edge of ``cfg_clk`` after
+only when a control reset clears it. The rest of the cfg_clk side takes the
+main reset through a two-flop synchronizer and sees it from the third rising
+edge of ``cfg_clk`` after
 ``rst_n`` falls, or the fourth where the fall comes within the resolution
 time of the first flop. While it sees the reset, it holds its acknowledge
 synchronizer at zero and registers no new request. The outcome of an access

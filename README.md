@@ -74,6 +74,7 @@ D9 eight more (run record 22). Run records are in `runs/`.
 | Equivalence, netlist against RTL | proved | S18b equiv and rtl pass; `make main-equiv`: EQUIVALENT | S18b, C15 | met |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 100.0% and 99.5%; 29 of 30 and 18 of 20 | S18b | met |
 | Whole sign-off | SIGNOFF PASS | PASS with `--record`, 29 passed; S18 on the same layout failed only its shift hold (run record 21) | S18b | met |
+| CI from a clean clone, empty HOME | about 20 minutes | 906 s | CI24 (commit 775023e) | met |
 
 ## Status
 
@@ -89,9 +90,9 @@ judged on their own new layouts:
 
 Release runs (`signoff run ... --release`), both on commit 6ee173e: R7 on
 release 1.2.1 ended in SIGNOFF PASS with 30 checks passed, the record check
-among them, and R8 on release 1.2.1f the same, 30 passed (run record 22). At a release only the design's own bench
-counts toward the mutant bars, and the control draw stands exactly at its
-bar (14 of 20 against 14) in both.
+among them, and R8 on release 1.2.1f the same, 30 passed (run record 22).
+At a release only the design's own bench counts toward the mutant bars, and
+the control draw stands exactly at its bar (14 of 20 against 14) in both.
 
 Not run for release 1.2.1, and so not yet shown:
 
@@ -191,9 +192,9 @@ layout: release 1.2.1 is laid out afresh from its synthesis in the
 release 1.0 outline, pins and grid, with the 504 spare cells of the other
 grades (`flow/main.mk`, `flow/main/setup.tcl`). Releases 1.2c, 1.2f and
 1.2p were laid out again as 1.2.1c, 1.2.1f and 1.2.1p, with their settings
-unchanged but for the cloning of 1.2.1f. The layouts of releases 1.0 to 1.2p, their ECO stages and
-their digest checks are no longer built; they run at commit 4dc1c17
-(section Releases 1.0 to 1.2p).
+unchanged but for the cloning of 1.2.1f. The layouts of releases 1.0 to
+1.2p, their ECO stages and their digest checks are no longer built; they
+run at commit 4dc1c17 (section Releases 1.0 to 1.2p).
 
 ## Release 1.2.1p
 
