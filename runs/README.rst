@@ -187,6 +187,7 @@ R7    6ee173e sign-off         +36.6     0       +9.4      \-       0 deck   7,4
 R8    6ee173e sign-off         +28.0     0       +12.3     \-       0 deck   7,544        release run, --release, release 1.2.1f: SIGNOFF PASS, 30 passed; control mutants 14 of 20, at the bar
 CI23  b333dbc CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone, empty HOME, with the new port reset fault: pass, 1,103 s
 CI24  775023e CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone, empty HOME, after the reset wording of the interface and integration notes: pass, 906 s
+CI25  858e7fc CI               \-        \-      \-        \-       \-       \-           .ci/run, clean clone, empty HOME, on the closing commit of the docs: pass, 925 s
 ===== ======= ================ ========= ======= ========= ======== ======== ============ ==========================
 
 The sign-off figures of the newest recorded run of each design (``dmap``,

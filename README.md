@@ -74,7 +74,7 @@ D9 eight more (run record 22). Run records are in `runs/`.
 | Equivalence, netlist against RTL | proved | S18b equiv and rtl pass; `make main-equiv`: EQUIVALENT | S18b, C15 | met |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 100.0% and 99.5%; 29 of 30 and 18 of 20 | S18b | met |
 | Whole sign-off | SIGNOFF PASS | PASS with `--record`, 29 passed; S18 on the same layout failed only its shift hold (run record 21) | S18b | met |
-| CI from a clean clone, empty HOME | about 20 minutes | 906 s | CI24 (commit 775023e) | met |
+| CI from a clean clone, empty HOME | about 20 minutes | 925 s | CI25 (commit 858e7fc) | met |
 
 ## Status
 
